@@ -1,0 +1,574 @@
+.. ============================================================================
+.. specification.rst : Grodno-PIMC block specification
+.. ============================================================================
+
+==========================================
+Grodno-PIMC cross-band PIM canceller
+==========================================
+
+1. Overview
+===========
+
+Grodno-PIMC removes transmitter leakage and passive intermodulation (PIM) from
+the receive streams of a two-band FDD off-air repeater. It is one flat block,
+``grodno_pimc``, on IHP SG13G2, clocked at 115.2 MHz (8.68 ns). The block is
+not partitioned, so its flat timing is the timing of the whole block.
+
+Each of the four paths (band 1 and band 2, downlink and uplink) has a receive
+stream and a transmit reference. References are written to history memory and
+read back at programmed delays. The delayed references feed one isolation
+canceller per path. Through the basis generator, the two downlink references
+also feed one PIM canceller per uplink. Four MAC lanes evaluate all six FIR
+cancellers, and the cancel stage subtracts each path's estimate from its
+receive stream. A sliding-window RLS engine adapts the weights of one
+canceller at a time. A register-ring node gives the chip's control ring access
+to the registers.
+
+Every input delivers one sample per 15 cycles (7.68 Msps), so one sample
+period is one frame of 15 clock cycles. The ports and registers are specified
+in the interface document (Grodno-PIMC interface). This document gives the
+arithmetic, the frame schedule, the memories, the clocking and the floorplan.
+
+The main figures are given in the following table.
+
+============================  ==================================
+Item                          Value
+============================  ==================================
+Main clock ``clk``            115.2 MHz, 8.68 ns
+Ring clock ``ring_clk``       20 MHz, asynchronous
+Sample rate                   7.68 Msps on every stream
+Paths                         4 (band 1 and 2, downlink and uplink)
+Cancellers                    6 (4 isolation, 2 PIM)
+MAC lanes (``NUM_LANES``)     4
+Isolation taps                12 per path
+PIM taps                      6 per uplink (3 third-order, 3 fifth-order)
+Programmed delay              0 to 1,023 samples
+Receive latency               3 cycles (bound 4)
+Reference latency             15 (D + 1) + 3 cycles (bound 15 D + 25)
+Memories                      8 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+============================  ==================================
+
+2. Paths and indices
+====================
+
+The paths are numbered as in the following table. The number is used for the
+registers, the lanes and the cancellers.
+
+====  ===============  ==================  ====================  ===================
+Path  Name             Receive input       Reference input       Output
+====  ===============  ==================  ====================  ===================
+0     band-1 downlink  ``rx1_dl``          ``ref1_dl``           ``out1_dl``
+1     band-1 uplink    ``rx1_ul``          ``ref1_ul``           ``out1_ul``
+2     band-2 downlink  ``rx2_dl``          ``ref2_dl``           ``out2_dl``
+3     band-2 uplink    ``rx2_ul``          ``ref2_ul``           ``out2_ul``
+====  ===============  ==================  ====================  ===================
+
+The cancellers are numbered as follows.
+
+=========  =====================  =====  ====================================
+Canceller  Kind                   Taps   Subtracted from
+=========  =====================  =====  ====================================
+0 to 3     isolation of path c    12     path c
+4          PIM of band-1 uplink   6      path 1
+5          PIM of band-2 uplink   6      path 3
+=========  =====================  =====  ====================================
+
+Samples are complex, 16-bit two's complement, with I in bits 15:0 and Q in
+bits 31:16 of every 32-bit word. Weights are complex, 12-bit two's complement
+per component, with I in bits 11:0 and Q in bits 23:12 of a 24-bit weight word
+inside the block (the ring register layout is given in the interface document).
+
+3. Frame timing
+===============
+
+3.1 Lock
+--------
+
+All inputs present ``tvalid`` in the same cycle of the frame (slot 0),
+because the chip's channelizers share one sample strobe. The frame counter
+runs only while the block is enabled (``CONTROL.enable``). When enabled and
+not locked, the first cycle in which ``tvalid`` is high on any enabled input
+becomes slot 0 of frame 0, and the samples of that cycle are accepted. From
+then on the slot counts 0 to 14 and the frame index counts up by one at every
+slot 0. The frame index is 32 bits wide and wraps.
+
+In a locked frame, an enabled input delivers its sample when ``tvalid`` is
+high in slot 0. A ``tvalid`` in any other slot sets the input's phase-error
+bit, and the sample is dropped. An enabled input that has no ``tvalid`` in
+slot 0 of a frame sets its gap bit at the end of the frame.
+
+3.2 Relock
+----------
+
+A frame is a moved frame with slot ``s`` (1 to 14) when at least one enabled
+input has ``tvalid`` in it, no enabled input has ``tvalid`` in slot 0, and
+every such ``tvalid`` is in slot ``s``. When frame F is a moved frame with
+slot ``s``, and in frame F+1 the first ``tvalid`` of an enabled input is again
+in slot ``s``, that cycle becomes slot 0 of a new frame 0 and its samples are
+accepted. Frame F sets its phase-error and gap bits as usual. Frame F+1 is
+abandoned and sets no bits. ``STATUS.relock`` is set.
+
+A relock, a lock after enable, and the clearing of ``CONTROL.enable`` all
+flush the block: the history fill counts, tap lines, basis pipeline and NCO
+phases restart from zero, the estimates are zero, and the RLS engine ends its
+turn (section 8.4). Weights, registers and sticky bits are kept.
+
+3.3 Frame schedule
+------------------
+
+Latency is counted from the cycle in which an input's ``tvalid`` is high to
+the cycle in which the corresponding output ``tvalid`` is high, so each
+register on the path adds one cycle. Edge e\ *n* is the clock edge at the end
+of slot *n* of a frame (e0 captures the inputs). The schedule below holds at
+every delay.
+
+=================  ================================================  =========================================
+Edge               History and basis                                 MAC lanes
+=================  ================================================  =========================================
+e0                 inputs captured                                   older taps of the next estimate
+e1                 write registers loaded; delayed samples for       tap lines shift
+                   frame j registered (prefetch or bypass)
+e2                 history write of x[j]                             older taps
+e3 to e6           four prefetch reads for frame j+1                 older taps
+e4 to e8           read registers, then bank select                  older taps
+e2 to e8           basis generator, both uplinks, one cycle apart    older taps
+e9 to e11                                                            newest taps issued
+e12 to e14                                                           multiply and accumulate; the next window
+                                                                     opens at e12
+e15 (next e0)                                                        estimate registered, used at next e1
+=================  ================================================  =========================================
+
+Each estimate's window is the 15 issue slots from e12 of one frame to e11 of
+the next, so every slot of every lane is used. Weights change only at a
+window boundary. The receive path has three registers: the input register,
+the subtract register and the round and saturate register, which drives the
+port. The receive latency is therefore 3 cycles, and the output ``tvalid`` of
+frame f is high in slot 3 of frame f.
+
+3.4 Latency budget
+------------------
+
+The following table derives both latencies.
+
+===================================  ====================  ==================
+Step                                 Receive               Reference
+===================================  ====================  ==================
+Input register                       1                     1
+Frames until the sample is a tap     0                     15 D + 14
+Estimate registered                  (ready at e0)         (included above)
+Subtract register                    1                     1
+Round and saturate register          1                     1
+Total                                3                     15 D + 18
+Bound                                4                     15 D + 25
+Margin                               1                     7
+===================================  ====================  ==================
+
+A reference sample x[n] of frame n is tap 0 of the estimate of frame
+n + D + 1, so it reaches the output 15 (D + 1) + 3 cycles after its port.
+
+4. Arithmetic
+=============
+
+4.1 Notation
+------------
+
+All values are integers. ``a >>> s`` is an arithmetic shift right, which
+rounds toward minus infinity. The rounding and saturating operators are:
+
+* ``rnd(v, s) = (v + 2^(s-1)) >>> s`` (round half up),
+* ``sat16(v)`` limits v to -32768 to 32767,
+* ``cmul(a, b)`` is the exact complex product
+  ``(aI bI - aQ bQ) + j (aI bQ + aQ bI)``,
+* ``conj(a) = aI - j aQ``.
+
+Every operator below applies ``rnd`` and ``sat16`` to the I and Q components
+separately.
+
+4.2 Delayed references
+----------------------
+
+Let ``x_p[n]`` be the reference sample of path p in frame n after the last
+lock, taken as zero where the reference input is disabled or delivered no
+sample in slot 0, and for n < 0. The history memories keep the last 1,024
+samples of each reference. With delay register value D (0 to 1,023), the
+tap-line entry of frame n is ``xd_p[n] = x_p[n - D]``, where D is the value
+held at slot 0 of frame n - 1 (frame 0 uses the value held at the lock). A
+read for which n - D < 0 returns zero, which the fill count of the reference
+decides. For D = 0 the sample is taken from the input register.
+
+4.3 Isolation canceller
+-----------------------
+
+The isolation canceller of path p has the regressor
+``u_k[f] = xd_p[f - 1 - k]`` for tap k = 0 to 11, so that with a constant
+delay D, ``u_k[f] = x_p[f - 1 - D - k]``. Its accumulator for frame f is
+
+    ``A_p[f] = sum over k of cmul(w_k, u_k[f])``
+
+exactly, with the weights w_k in effect for frame f (section 8.5).
+
+4.4 Basis generator
+-------------------
+
+Each uplink (PIM canceller 4 on path 1 and 5 on path 3) reads both downlink
+references at its own two delays (``DELAY_PIM`` registers), giving
+``a1[n] = x_0[n - D1]`` and ``a2[n] = x_2[n - D2]`` with the rules of 4.2.
+``PIM_SELECT`` chooses which one is squared: with the bit clear ``xb = a1``
+and ``xo = a2``, with it set ``xb = a2`` and ``xo = a1``. For each frame n:
+
+================  =========================================================
+Step              Value (each component rounded by ``rnd(., 15)`` then ``sat16``)
+================  =========================================================
+square            ``sq = (xbI^2 - xbQ^2) + j (2 xbI xbQ)``
+magnitude         ``m2 = xbI^2 + xbQ^2`` (real)
+third order       ``p3 = cmul(sq, conj(xo))``
+fifth order       ``p5 = (p3I m2) + j (p3Q m2)``
+rotation          ``b3 = cmul(p3, c + j s)``, ``b5 = cmul(p5, c + j s)``
+================  =========================================================
+
+Each line uses the rounded and saturated results of the lines above it. The
+NCO of the uplink has a 24-bit phase, ``phi[0] = 0`` at the lock and
+``phi[n] = (phi[n-1] + F) mod 2^24``, where F is the ``NCO_FREQUENCY``
+register value held at slot 0 of frame n - 1. With ``i = phi[n] >>> 14`` (10
+bits), ``c = COS_TABLE[i]`` and ``s = SIN_TABLE[i]``, where
+
+    ``SIN_TABLE[i] = round(32767 sin(2 pi i / 1024))``,
+    ``COS_TABLE[i] = round(32767 cos(2 pi i / 1024))``.
+
+Squaring (-32768, 0) gives +32768 before saturation, and rotating
+(32767, 32767) by 45 degrees gives 46340, so the saturation matters.
+
+4.5 PIM canceller
+-----------------
+
+The PIM canceller of an uplink has six taps, with the regressor
+
+    ``u[f] = (b3[f-1], b3[f-2], b3[f-3], b5[f-1], b5[f-2], b5[f-3])``
+
+(zero for negative indices), and the accumulator
+``A[f] = sum over k of cmul(w_k, u_k[f])``. A reference sample of frame n
+therefore reaches the output of frame n + D + 1, as for an isolation tap.
+
+4.6 Cancel stage
+----------------
+
+For path p with receive sample ``r[f]`` in frame f, the estimate is
+``E_p[f] = A_p[f]`` for the downlinks and ``E_p[f] = A_p[f] + A_pim[f]`` for
+the uplinks. The output is
+
+    ``y[f] = sat16(rnd((r[f] << 11) - E_p[f], 11))``
+
+per component. Weights are thus in units of 2^-11. An output is produced for
+every accepted receive sample and for no other frame. Its ``tvalid`` is high
+in slot 3 of the frame.
+
+4.7 Residual power
+------------------
+
+Each path has a power meter. It sums ``yI^2 + yQ^2`` over blocks of 1,024
+consecutive outputs of the path, counted from the lock, and at the end of each
+block loads ``sum >>> 10`` into its ``POWER`` register. The register holds the
+last complete block, and is zero after reset.
+
+5. Widths and ranges
+====================
+
+The following table gives the widths that hold every value of section 4
+without overflow.
+
+========================================  =============  ===================================
+Value                                     Bits           Bound
+========================================  =============  ===================================
+sample, weight components                 16, 12         two's complement
+one tap product component                 29             2^27 + 2^27
+isolation accumulator (12 taps)           33             12 x 2^28
+uplink estimate (18 taps)                 34             18 x 2^28
+subtract register ``(r << 11) - E``       35
+RLS product before rounding               33             2 x 2^30
+RLS product after ``rnd(., 12)``          21
+sub-window sum (at most 128 snapshots)    28
+window sum (at most 12 sub-windows)       32             1,536 x 2^20 = 1.6 x 10^9
+solver residual                           56             see 8.3
+========================================  =============  ===================================
+
+6. MAC lanes
+============
+
+A lane performs one complex multiply-accumulate per cycle, 16-bit data by
+12-bit weight, so four lanes give 60 MACs per frame. Lane p (p = 0 to 3)
+runs the 12 isolation taps of path p and three PIM taps. Lanes 0 and 1 carry
+PIM canceller 4 (taps 0 to 2 in lane 0, taps 3 to 5 in lane 1), and lanes 2
+and 3 carry PIM canceller 5 likewise. A lane therefore keeps two accumulators:
+its isolation canceller's and its share of a PIM canceller's. The accumulator
+loop closes in one cycle, so it is kept in carry-save form and resolved after
+the last slot.
+
+``NUM_LANES`` (3 to 5, default 4) sets the isolation tap count as
+floor((15 NUM_LANES - 12) / 4), which gives 8, 12 or 15 taps in 45, 60 or
+75 slots. The PIM cancellers keep six taps at every lane count. A schedule
+function maps (lane, slot) to (canceller, tap) for each lane count. Only the
+default of 4 is built and verified.
+
+7. Memories
+===========
+
+7.1 Macros
+----------
+
+The 1024x64 single-port macro has been withdrawn, so each memory of the
+frozen architecture is built from two ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+banks, each behind ``gp_sram_512x64``. BIST inputs are tied inactive, the bit
+mask is all ones and ``A_DLY`` is tied high. Memory contents are never
+assumed after power-up, reset or scan. Clock-to-output is 6.4 to 6.6 ns at
+the slow corner, so every read is registered at the macro's pins, and the bank
+select is in the next cycle.
+
+===================  ======================  ==========================================  =================================
+Memory               Banks                   Contents                                    Accesses per frame
+===================  ======================  ==========================================  =================================
+history band 1       2, by address bit 9     words {``ref1_ul``, ``ref1_dl``}, 1,024     one write, four prefetch reads
+history band 2       2, by address bit 9     words {``ref2_ul``, ``ref2_dl``}, 1,024     one write, four prefetch reads
+correlation store    4 independent banks     sub-window and window sums                  RLS engine only
+===================  ======================  ==========================================  =================================
+
+7.2 History
+-----------
+
+Word address n mod 1,024 holds the two references of frame n, the uplink's in
+bits 63:32 and the downlink's in bits 31:0. The write is at e2, and the four
+prefetch reads for frame j+1 are at e3 to e6, so a write and a read never
+meet on one bank in one cycle. The reads of the band-1 memory are, in order:
+isolation path 0, isolation path 1, PIM canceller 4 (band-1 delay), PIM
+canceller 5 (band-1 delay). The band-2 memory serves paths 2 and 3 and the
+band-2 delays of the two PIM cancellers. A fill count per memory counts writes
+since the lock and decides which reads return zero.
+
+7.3 Correlation store
+---------------------
+
+Each entry is one 64-bit word, with the I sum in bits 31:0 and the Q sum in
+bits 63:32. One set holds the upper triangle of ``R`` (N (N + 1) / 2 words)
+and the vector ``b`` (N words) of one canceller: 90 words at 12 taps, and 135
+at 15. The store holds K + 2 sets: K sub-windows, the window sums, and one set
+kept cleared for the next sub-window. At 15 taps and K = 12 that is 14 sets of
+135 words, 1,890 of the 2,048 words.
+
+8. RLS engine
+=============
+
+8.1 Turns
+---------
+
+The engine adapts one canceller at a time, in turn over the cancellers whose
+``ADAPT_ENABLE`` bit is set. It is idle while the block is not locked or no bit
+is set. An idle engine starts a turn at the first frame f0 with f0 mod 16 = 0
+at which a bit is set. The canceller of the turn is the first enabled one
+after the canceller of the previous turn, in cyclic order 0 to 5 (after a
+flush the search starts at canceller 0). At f0 the engine latches
+``RLS_CONFIG`` (decimation ``N_dec``, snapshots per sub-window S, sub-windows
+K, update limit ``N_u``), loads the canceller's weights as its starting point
+``w_e``, and clears the store during frames f0 to f0 + 63.
+
+8.2 Snapshots and sums
+----------------------
+
+Snapshot i (i = 0, 1, 2, ...) of a turn is taken at frame
+``f0 + 64 + i N_dec``. It holds the canceller's regressor u of that frame
+(section 4) and its desired signal, which is the path's residual plus the
+canceller's own estimate:
+
+    ``d[f] = sat16(rnd((r[f] << 11) - E_p[f] + A_c[f], 11))``
+
+where r[f] is zero if the path's receive input delivered no sample in frame f.
+For a downlink, d equals r. Because d does not depend on the weights, the sums
+stay valid across updates. Snapshot i belongs to sub-window ``s = floor(i / S)``.
+Each sub-window accumulates, for ``0 <= i <= j < N``,
+
+    ``R_ij += rnd(cmul(u_i, conj(u_j)), 12)`` and ``b_i += rnd(cmul(u_i, conj(d)), 12)``
+
+per component. ``R_ji`` is ``conj(R_ij)``. Sub-window s closes with its last
+snapshot, at frame ``fc(s) = f0 + 64 + ((s + 1) S - 1) N_dec``. At the close
+the window sums take the new sub-window, and from s = K on they also lose
+sub-window s - K, so the window holds the last K sub-windows.
+
+8.3 Solver
+----------
+
+When sub-window s closes with s + 1 >= K, and no solve is pending, a solve
+starts on the window sums. Otherwise the close only updates the sums. The
+solver is dichotomous coordinate descent on ``R w = 2^11 b``, started from
+``w_e``:
+
+1. ``r_i = (b_i << 11) - sum over j of cmul(R_ij, w_j)`` for every i.
+2. For e = 11 down to 0, passes are made over the coordinates in the order
+   (tap 0 I, tap 0 Q, tap 1 I, ...). A pass that makes no update ends the
+   step e.
+3. For the I part of tap n, when ``2 |Re r_n| > (R_nn << e)``: with
+   ``delta = +2^e`` if ``Re r_n > 0`` and ``-2^e`` otherwise, if
+   ``w_nI + delta`` lies in -2,048 to 2,047, then ``w_nI += delta`` and
+   ``r_i -= delta R_in`` for every i. For the Q part, when
+   ``2 |Im r_n| > (R_nn << e)``, with delta from the sign of ``Im r_n``, if
+   ``w_nQ + delta`` is in range, then ``w_nQ += delta``,
+   ``Re r_i += delta Im R_in`` and ``Im r_i -= delta Re R_in``.
+4. The solve stops after its ``N_u``-th update, or when step e = 0 ends.
+
+With the bounds of section 5 the residual needs 48 bits, and 56 are kept.
+The result replaces ``w_e`` and all taps of the canceller for the outputs of
+frames ``fc(s) + 256`` onward. The solve is pending until then.
+
+8.4 End of a turn
+-----------------
+
+After an update has taken effect at frame ``fa = fc(s) + 256``, the turn ends
+if another canceller's bit is set, and the next turn starts at the first frame
+at or after fa with frame mod 16 = 0. With only the canceller's own bit set,
+the turn goes on, so the window slides and every later close starts a solve.
+A turn also ends at any snapshot frame at which the canceller's own bit is
+clear, and a pending solve is then dropped. A flush (section 3.2) ends the
+turn at once and drops a pending solve.
+
+8.5 Weight updates
+------------------
+
+Weights change only at a window boundary. An RLS update replaces all taps of
+its canceller at once. A ring write replaces one tap at the next window
+boundary after it reaches the main domain. When both meet at one boundary on
+one canceller, the RLS update wins. A ring write to the weights of a canceller
+under adaptation is therefore overwritten at its next update, and the solver
+keeps starting from ``w_e``.
+
+8.6 Store timing
+----------------
+
+Each snapshot is a read-modify-write of 90 words (12 taps), and each close a
+pass over the window set. Both are spread over the four banks. ``N_dec`` is at
+least 16 frames (240 cycles), so the snapshots use at most a fifth of the
+store's bandwidth, and a solve with ``N_u`` up to 64 finishes well inside its
+256 frames.
+
+9. Register ring
+================
+
+The ring is 8 bits wide on ``ring_clk`` (20 MHz, asynchronous to ``clk``). The
+node forwards frames that are not addressed to it and executes register reads
+and writes that are. Requests and responses cross as held bundles with a
+synchronized request and acknowledge handshake. Each domain's reset is also
+synchronized into the other domain, so that either reset clears both halves of
+the handshake. The main domain takes a new request only after it has seen the
+request line low since its reset. While the main domain is in reset, the node
+answers register requests with an error status. The frame format and the
+outcomes are in the interface document.
+
+10. Clocks, resets and modes
+============================
+
+The following table lists the clocks.
+
+=========  ============  ==============================  ========
+Clock      Port          Functional                      Shift
+=========  ============  ==============================  ========
+main       ``clk``       8.68 ns, uncertainty 0.26 setup  40 ns
+ring       ``ring_clk``  50 ns, uncertainty 1.5 setup     40 ns
+=========  ============  ==============================  ========
+
+Hold uncertainty is 0.05 ns on both. The two clocks are asynchronous in
+functional mode. Crossing paths are bounded by set_max_delay of 8 ns, with no
+clock groups. The modes are ``func`` and ``shift``. In shift mode both clocks
+run at 25 MHz from the tester.
+
+``rst_n`` resets the main domain and ``ring_rst_n`` the ring domain, each
+through its own reset synchronizer (``gp_reset_sync``), asserted
+asynchronously and released on the second clock edge. In ``test_mode`` a mux
+after each synchronizer passes the reset pin directly, so that shifting
+through the synchronizer flops never resets the domain. Clock gates
+(``sg13g2_slgcp_1`` behind ``gp_clock_gate``) gate the tap lines, weights,
+prefetch registers, basis pipeline and RLS engine. Their test enable is
+``scan_en``, so every gate is open in shift mode.
+
+Every flop is a scan flop. There are eight chains, balanced within a few
+flops. A chain that passes from ring-domain flops to main-domain flops does so
+once, through a lockup latch. No chain ends on a synchronizer's first stage.
+
+11. Units
+=========
+
+The following table lists each unit with its planned size at four lanes.
+The count at the first synthesis is recorded in the run records.
+
+=====================  ============================================  =============================================  ===========
+Unit                   Modules                                       Function                                       Cells (plan)
+=====================  ============================================  =============================================  ===========
+input capture          ``gp_axis_in`` (x8)                           port registers, phase and gap checks           600
+frame timing           ``gp_frame``                                  slot and frame counters, lock and relock       200
+history                ``gp_history`` (x2)                           write, prefetch reads, fill counts, delays     900
+memory pair            ``gp_mem_pair`` (x2)                          two banks, read registers, bank select         900
+basis generator        ``gp_basis``, ``gp_nco`` (x2)                 third and fifth order products, NCO rotation   6,500
+MAC lane               ``gp_mac_lane`` (x4)                          tap lines, weights, complex MAC, schedule      14,000
+cancel stage           ``gp_cancel`` (x4), ``gp_power_meter``        subtract, round, saturate, residual power      2,500
+RLS engine             ``gp_rls``, ``gp_corr_store``                 snapshots, clears, sums, solver, update        6,000
+ring node              ``gp_ring_node``, ``gp_ring_cdc``, ``gp_regs``  ring protocol, crossing, register file       2,500
+wrappers               ``gp_sram_512x64``, ``gp_clock_gate``,        kit cells behind wrappers                      100
+                       ``gp_sync``, ``gp_reset_sync``
+=====================  ============================================  =============================================  ===========
+
+The total is about 34,000 cells before scan, against the estimate of 31,000.
+
+12. Floorplan
+=============
+
+12.1 Outline
+------------
+
+The outline is a 3:2 rectangle with its north-east quarter removed for the
+band-2 channelizer. The notch is covered by placement and routing blockages
+on every layer, and nothing of the block is drawn there. At a utilization of
+52% over the L, with 8 x 0.150 = 1.20 mm2 of macros and 0.85 to 0.9 mm2 of
+cells after scan and the clock tree, the L is about 4.0 mm2 and the rectangle
+about 2.82 mm by 1.88 mm. The first placed area sets the exact size, and RTL
+freeze fixes it.
+
+12.2 Macros
+-----------
+
+Banks are placed without rotation (R0, or MX to face up), as strips flush with
+the die edges. The two banks that face each other across a logic region have
+their pins on the edges that face it. Every region is at least 220 um tall
+and opens sideways into the core, so no pin edge faces a narrow channel. The
+west column holds three pairs of 2 x 191.34 um banks and three regions, so a
+height of 1.88 mm leaves regions of (1,880 - 6 x 191.34) / 3 = 244 um.
+
+==========================  ======================================================  ==========================================
+Object                      Place                                                   Reason
+==========================  ======================================================  ==========================================
+west column, x 0 to 784 um  six banks from south to north: history band 1, then     the west edge keeps frontage in each
+                            correlation-store banks 0 and 1, then banks 2 and 3,    region for band-1 receive and test pins
+                            each pair face to face across a region
+history band 2 pair         east end of the south arm: one bank at the south-east   reference writes from the south edge,
+                            corner (pins up), one under the notch (pins down),       reads toward the lanes
+                            a region of about 550 um between
+read, write registers       in each region, along the pin edges                     reads are registered at the pins
+MAC lanes, cancel stage     middle of the south arm, lanes north of the cancel      outputs and references on the south edge
+                            stage
+basis generator             middle of the south arm, south of the inner corner      takes both downlink references
+RLS engine, ring, registers north arm, east of the correlation store               low-rate links to the lanes are pipelined
+==========================  ======================================================  ==========================================
+
+12.3 Pins
+---------
+
+Pins are placed by script from the port groups, never on an edge that a macro
+blocks: band-1 receive and test pins on the west edge in the regions between
+west-column banks, references, outputs, ``clk`` and ``rst_n`` on the south
+edge between the corner banks, ``rx2_dl`` on the notch's south-facing edge,
+``rx2_ul`` on its west-facing edge, and the ring on the north edge east of the
+west column.
+
+12.4 Power grid and routing
+---------------------------
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps over
+each macro that cross its Metal4 supply pins, and TopMetal1 straps, which are
+the block's supply pins. TopMetal2 is left to the chip. For the IR analysis
+the block is fed only where the chip's TopMetal2 straps cross the TopMetal1
+straps, taken as one strap for each rail every 150 um, and the drop must stay
+within 3% per rail.
