@@ -99,14 +99,19 @@ Byte  Name         Request                          Answer
 0     node         node address, 0x50 for this block (the same in the answer)
 1     command      0x01 write, 0x02 read; bit 7 is clear in a request and set in an answer
 2     address      register word address (the same in the answer)
-3..6  data         write data, bits 7:0 first; ignored in a read   read data, or the written data
+3..6  data         write data, bits 7:0 first; ignored in a read   read data for 0x82, zero for a refused read,
+                                                                     otherwise the request's data
 ====  ===========  ======================================================================
 
 The ring holds one frame at a time: the master sends the next frame only
 after the previous one has come back to it. The node takes a frame whose node
 byte is 0x50 and whose command byte has bit 7 clear. It forwards every other
 frame unchanged, two ``ring_clk`` cycles later. A taken frame is executed, and
-its answer is sent as seven consecutive bytes once the access has completed.
+its answer is sent as seven consecutive bytes once the access has completed,
+eight ``ring_clk`` cycles after the request's last byte in normal operation.
+A frame ends after its seventh byte, so frames may follow each other without
+an idle cycle. A byte that cannot start a taken frame, such as a lone first
+byte, is forwarded.
 A frame in which ``ring_in_valid`` falls before the seventh byte is
 discarded; the bytes of a forwarded frame that were already sent are not
 recalled.
@@ -136,11 +141,13 @@ The following table gives the outcome when a reset meets a transfer.
 Case                                                Outcome
 ==================================================  ==================================================================
 request while the main domain is in reset           answered with 0xE0 and not executed
-``rst_n`` asserted during a transfer                answered with 0xE0; a write may or may not have been done before
-                                                    the reset, which clears every register anyway
-``ring_rst_n`` asserted during a transfer           no answer; the partial or taken frame is discarded; a write that
-                                                    has reached the main domain completes, one that has not is never
-                                                    done; the main domain never replays a request
+``rst_n`` asserted during a transfer                answered with 0xE0, unless the access had completed and its
+                                                    acknowledge had reached the ring side first, in which case the
+                                                    normal status comes back and the access was done; a normal status
+                                                    always means the access was done, and nothing is replayed
+``ring_rst_n`` asserted during a transfer           no answer; the partial or taken frame is discarded; a request that
+                                                    the main domain's synchronizer has already registered completes,
+                                                    one that it has not is never done; nothing is done twice
 first ring cycle after the ring reset ends          a frame that starts in that cycle is taken normally
 first clock cycle after the main reset ends         registers hold their reset values; a request that arrives at once is
                                                     answered normally or, while the ring side still sees the reset,
