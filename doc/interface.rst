@@ -192,8 +192,8 @@ Address  Name                    Access  Fields                                 
 0x11     ``STATUS``              RW      [7:0] ``phase_error`` W1C, [15:8] ``gap`` W1C, [16] ``locked`` RO,   0
                                          [17] ``relock`` W1C
 0x12     ``RLS_STATUS``          RO      [2:0] canceller of the turn (7 when idle), [7:4] sub-windows in      0x0000_0007
-                                         the window, [15:8] solves completed (wraps), [22:16] updates made
-                                         by the last solve
+                                         the window, [15:8] updates issued (wraps), [22:16] coordinate
+                                         updates of the last issued solve; see 4.3
 0x13     ``FRAME_INDEX``         RO      frame index (specification, Lock)                                    0
 0x14     ``POWER0``              RO      residual power of path 0                                             0
 0x15     ``POWER1``              RO      residual power of path 1                                             0
@@ -237,7 +237,9 @@ A register write takes effect in the main domain when its answer is sent or
 before. Delays and NCO frequencies take effect at a frame boundary, a weight
 at the next window boundary (specification, Weight updates), and the other
 fields at once. A status bit set in the same cycle as its W1C write stays
-set.
+set. ``RLS_STATUS`` changes its sub-window count at each close, and its two
+counts in the frame in which an update is issued (``fc(s) + 254``); a turn
+start sets the count of sub-windows to zero.
 
 4.4 Outcomes where requests meet
 --------------------------------

@@ -348,10 +348,19 @@ since the lock and decides which reads return zero.
 
 Each entry is one 64-bit word, with the I sum in bits 31:0 and the Q sum in
 bits 63:32. One set holds the upper triangle of ``R`` (N (N + 1) / 2 words)
-and the vector ``b`` (N words) of one canceller: 90 words at 12 taps, and 135
-at 15. The store holds K + 2 sets: K sub-windows, the window sums, and one set
-kept cleared for the next sub-window. At 15 taps and K = 12 that is 14 sets of
-135 words, 1,890 of the 2,048 words.
+and the vector ``b`` (N words) of one canceller: 90 words at 12 taps. The
+store keeps running sums: set ``s mod (K + 1)`` holds the sum ``P(s)`` of
+sub-windows 0 to s of the turn, and the window sums are ``P(s) - P(s - K)``.
+The difference is exact modulo 2^32, because the true window sums fit 32 bits
+(section 5). Each set is spread over banks 0 to 2, with an offset that puts
+``P(s)``, ``P(s - 1)`` and ``P(s - K)`` of any word in different banks, so
+the reads of one read-modify-write never meet on a bank. Bank 3 holds the
+window of the solve in progress. At K = 12 the sets use 13 x 30 = 390 words
+of each of banks 0 to 2.
+
+The first access to each set in a turn reads as zero, so stale or random
+contents never reach a result. This is the clear that the engine makes at the
+start of every turn, after reset, at enable and at every change of canceller.
 
 8. RLS engine
 =============
@@ -412,9 +421,11 @@ solver is dichotomous coordinate descent on ``R w = 2^11 b``, started from
    ``Re r_i += delta Im R_in`` and ``Im r_i -= delta Re R_in``.
 4. The solve stops after its ``N_u``-th update, or when step e = 0 ends.
 
-With the bounds of section 5 the residual needs 48 bits, and 56 are kept.
+With the bounds of section 5, ``|r| <= 2^42 + 24 x 2^42 < 2^47``, so 48 bits
+hold the residual.
 The result replaces ``w_e`` and all taps of the canceller for the outputs of
-frames ``fc(s) + 256`` onward. The solve is pending until then.
+frames ``fc(s) + 256`` onward. The update is issued to the lanes in frame
+``fc(s) + 254``, and the solve is pending until then.
 
 8.4 End of a turn
 -----------------
@@ -424,8 +435,9 @@ if another canceller's bit is set, and the next turn starts at the first frame
 at or after fa with frame mod 16 = 0. With only the canceller's own bit set,
 the turn goes on, so the window slides and every later close starts a solve.
 A turn also ends at any snapshot frame at which the canceller's own bit is
-clear, and a pending solve is then dropped. A flush (section 3.2) ends the
-turn at once and drops a pending solve.
+clear, and a solve still pending then is dropped. An update issued before
+that frame stands. A flush (section 3.2) ends the turn at once and drops a
+pending solve in the same way.
 
 8.5 Weight updates
 ------------------
@@ -440,8 +452,8 @@ keeps starting from ``w_e``.
 8.6 Store timing
 ----------------
 
-Each snapshot is a read-modify-write of 90 words (12 taps), and each close a
-pass over the window set. Both are spread over the four banks. ``N_dec`` is at
+Each snapshot is a read-modify-write of 90 words (12 taps), and a close that
+starts a solve also writes the window into bank 3 in the same pass. ``N_dec`` is at
 least 16 frames (240 cycles), so the snapshots use at most a fifth of the
 store's bandwidth, and a solve with ``N_u`` up to 64 finishes well inside its
 256 frames.
