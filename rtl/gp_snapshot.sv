@@ -1,0 +1,142 @@
+// ============================================================================
+// gp_snapshot.sv : RLS snapshot vectors and weight read-back
+// ============================================================================
+
+module gp_snapshot
+    import gp_pkg::*;
+(
+    input  logic                                        clk,
+    input  logic                                        rst_n,
+    input  logic [14:0]                                 at_edge,
+    input  logic                                        start,
+    input  logic [31:0]                                 frame_index,
+    input  logic [2:0]                                  snapshot_canceller,
+    input  logic [2:0]                                  weight_read_canceller,
+    input  logic [3:0]                                  weight_read_tap,
+    input  logic [NUM_LANES-1:0][ISO_TAPS-1:0][31:0]    iso_line,
+    input  logic [NUM_LANES-1:0][1:0][31:0]             pim_line,
+    input  logic [NUM_LANES-1:0][31:0]                  basis,
+    input  logic [NUM_LANES-1:0][FRAME_SLOTS-1:0][23:0] weight,
+    input  logic [3:0][31:0]                            receive_sample,
+    input  logic [1:0][1:0][ACC_BITS-1:0]               uplink_iso_estimate,
+    input  logic [1:0][1:0][PIM_BITS-1:0]               pim_estimate,
+    input  logic [31:0]                                 desired,
+    output logic [31:0]                                 desired_sample,
+    output logic [1:0][ACC_BITS-1:0]                    desired_iso,
+    output logic [1:0][PIM_BITS-1:0]                    desired_pim,
+    output logic                                        snapshot_valid,
+    output logic [31:0]                                 snapshot_frame,
+    output logic [REGRESSOR-1:0][31:0]                  snapshot_regressor,
+    output logic [31:0]                                 snapshot_desired,
+    output logic [REGRESSOR-1:0][23:0]                  current_weights,
+    output logic [23:0]                                 weight_read_value
+);
+
+    // ------------------------------------------------------------------------
+    // Desired signal
+    // ------------------------------------------------------------------------
+    // d = r - (E - A_c): the path's receive sample less the estimates of the
+    // other canceller on the path, which only an uplink has. The canceller
+    // changes only at a turn start, so the select comes from a register and
+    // keeps the RLS state off the subtract path.
+
+    logic [2:0] desired_canceller;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            desired_canceller <= 3'd7;
+        end else begin
+            desired_canceller <= snapshot_canceller;
+        end
+    end
+
+    always_comb begin
+        desired_sample = 32'd0;
+        desired_iso    = '0;
+        desired_pim    = '0;
+        case (desired_canceller)
+            3'd0:    desired_sample = receive_sample[0];
+            3'd1: begin
+                desired_sample = receive_sample[1];
+                desired_pim    = pim_estimate[0];
+            end
+            3'd2:    desired_sample = receive_sample[2];
+            3'd3: begin
+                desired_sample = receive_sample[3];
+                desired_pim    = pim_estimate[1];
+            end
+            3'd4: begin
+                desired_sample = receive_sample[1];
+                desired_iso    = uplink_iso_estimate[0];
+            end
+            3'd5: begin
+                desired_sample = receive_sample[3];
+                desired_iso    = uplink_iso_estimate[1];
+            end
+            default: ;
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Snapshot
+    // ------------------------------------------------------------------------
+    // Between edges 2 and 5 of frame f the cancel stage holds d[f] and every
+    // tap line still holds the regressor of frame f
+
+    assign snapshot_valid   = at_edge[SNAPSHOT_EDGE] && !start;
+    assign snapshot_frame   = frame_index;
+    assign snapshot_desired = desired;
+
+    logic [5:0][REGRESSOR-1:0][23:0] canceller_weight;
+    logic [5:0][REGRESSOR-1:0][31:0] canceller_regressor;
+
+    for (genvar canceller = 0; canceller < 6; canceller++) begin : g_canceller
+        for (genvar tap = 0; tap < REGRESSOR; tap++) begin : g_tap
+            localparam int LANE = weight_lane(canceller, tap);
+
+            if (LANE < 0) begin : g_unmapped
+                assign canceller_weight[canceller][tap]    = 24'd0;
+                assign canceller_regressor[canceller][tap] = 32'd0;
+            end else begin : g_mapped
+                assign canceller_weight[canceller][tap] = weight[LANE][weight_slot(canceller, tap)];
+
+                if (canceller < 4) begin : g_iso
+                    assign canceller_regressor[canceller][tap] = iso_line[canceller][tap];
+                end else if (tap % PIM_DEPTH == 0) begin : g_head
+                    assign canceller_regressor[canceller][tap] = basis[LANE];
+                end else begin : g_line
+                    assign canceller_regressor[canceller][tap] = pim_line[LANE][tap % PIM_DEPTH - 1];
+                end
+            end
+        end
+    end
+
+    always_comb begin
+        snapshot_regressor = '0;
+        current_weights    = '0;
+        for (int canceller = 0; canceller < 6; canceller++) begin
+            if (snapshot_canceller == 3'(canceller)) begin
+                snapshot_regressor = canceller_regressor[canceller];
+                current_weights    = canceller_weight[canceller];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Weight read-back
+    // ------------------------------------------------------------------------
+
+    logic [6*REGRESSOR-1:0][23:0] weight_table;
+    logic [6:0]                   read_index;
+
+    assign weight_table = canceller_weight;
+    assign read_index   = 7'(weight_read_canceller) * 7'(REGRESSOR) + 7'(weight_read_tap);
+
+    always_comb begin
+        weight_read_value = 24'd0;
+        if (weight_read_canceller < 3'd6 && weight_read_tap < 4'(REGRESSOR)) begin
+            weight_read_value = weight_table[read_index];
+        end
+    end
+
+endmodule
