@@ -1,0 +1,107 @@
+# ============================================================================
+# shift.sdc : scan shift mode constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# The tester drives both clocks at 25 MHz from one source, so they are timed
+# as synchronous here. Chains that pass from ring to main flops do so through
+# a lockup latch.
+create_clock -name clk      -period 40.0 [get_ports clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -setup 1.50 [get_clocks ring_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks {clk ring_clk}]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Scan enable high: every scan flop takes its scan input and every clock gate
+# is held open by its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# Test mode high: the reset pins drive their domains through the bypass muxes,
+# so shifting through the synchronizer flops never resets a domain.
+set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.015 [get_ports *]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Scan interface
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set main [at_mean_arrival clk]
+
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$main -max 16.0 $scan_inputs
+set_input_delay {*}$main -min  0.0 $scan_inputs
+
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$main -max 16.0 $scan_outputs
+set_output_delay {*}$main -min  0.0 $scan_outputs
+
+# ----------------------------------------------------------------------------
+# Functional ports at their functional budgets
+# ----------------------------------------------------------------------------
+# band-1 receive
+set rx1 [get_ports {rx1_dl_tvalid rx1_dl_tdata[*] rx1_ul_tvalid rx1_ul_tdata[*]}]
+set_input_delay {*}$main -max 3.9 $rx1
+set_input_delay {*}$main -min 0.0 $rx1
+
+# band-2 receive
+set rx2 [get_ports {rx2_dl_tvalid rx2_dl_tdata[*] rx2_ul_tvalid rx2_ul_tdata[*]}]
+set_input_delay {*}$main -max 3.1 $rx2
+set_input_delay {*}$main -min 0.0 $rx2
+
+# references
+set refs [get_ports {ref1_dl_* ref1_ul_* ref2_dl_* ref2_ul_*}]
+set_input_delay {*}$main -max 4.3 $refs
+set_input_delay {*}$main -min 0.0 $refs
+
+# outputs
+set outs [get_ports {out1_dl_* out1_ul_* out2_dl_* out2_ul_*}]
+set_output_delay {*}$main -max 4.3 $outs
+set_output_delay {*}$main -min 0.0 $outs
+
+# ring
+set ring [at_mean_arrival ring_clk]
+
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring -max 20.0 $ring_inputs
+set_input_delay {*}$ring -min  0.0 $ring_inputs
+
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring -max 20.0 $ring_outputs
+set_output_delay {*}$ring -min  0.0 $ring_outputs
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+set_input_delay {*}$main 0.0 [get_ports rst_n]
+set_input_delay {*}$ring 0.0 [get_ports ring_rst_n]
+
+# rst_n is held inactive by the tester during shift and reaches the main
+# domain's reset pins through the bypass mux; it gets a bound, not a cycle.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+# No hold check on rst_n: it does not toggle while the chains shift.
+set_false_path -hold -from [get_ports rst_n]
+
+# ring_rst_n is held inactive during shift and reaches the ring domain's
+# reset pins through the bypass mux; it gets a bound, not a cycle.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports ring_rst_n]
+# No hold check on ring_rst_n: it does not toggle while the chains shift.
+set_false_path -hold -from [get_ports ring_rst_n]

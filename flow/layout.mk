@@ -1,0 +1,74 @@
+# ============================================================================
+# layout.mk : floorplan, placement, clock tree and routing settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# One number sizes the block: the 3:2 rectangle's width, from the first
+# synthesis at 52% utilization over the L. The width is rounded to an even
+# number of sites and the height to an even number of rows, so that the rows
+# fill the die and the notch's corner falls on the site and row grid.
+export BLOCK_WIDTH         ?= 3303
+export DIE_WIDTH           := $(shell awk 'BEGIN { printf "%.2f", int($(BLOCK_WIDTH) / 0.96 + 0.5) * 0.96 }')
+export DIE_HEIGHT          := $(shell awk 'BEGIN { printf "%.2f", 2 * int($(DIE_WIDTH) / 3 / 3.78 + 0.5) * 3.78 }')
+export DIE_AREA            = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA           = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+
+# Utilization over the L. Before the clock tree the placed cell area is
+# raised by TREE_ALLOWANCE percent for the tree and the hold buffers; the
+# repairs made during placement are already in it.
+export UTILIZATION_TARGET  = 52
+export UTILIZATION_MARGIN  = 2
+export TREE_ALLOWANCE      = 8
+
+export REGION_MIN_HEIGHT   = 220
+export MACRO_HALO          = 20
+export INNER_CORNER_KEEPOUT = 150
+export INNER_CORNER_DENSITY = 30
+
+export MAKE_TRACKS         = $(FLOW_DIR)/flow/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/flow/fastroute.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/flow/pins.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/flow/rows.tcl
+export PDN_TCL             = $(FLOW_DIR)/flow/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/flow/post_pdn.tcl
+
+# Scan: eight chains, flops replaced before the grid is built
+export SCAN_CHAINS         = 8
+
+# TopMetal1 supply straps: one pair every STRAP_PITCH
+export STRAP_PITCH         = 75
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY       = 0.60
+
+# The placer's congestion estimate counts the obstructed notch and the banks
+# as overflow (37% of tiles on the first layout, without change over its
+# iterations), and asking the global router instead (-routability_use_grt)
+# ends in a floating-point exception in the detailed placer on this build.
+# Placement is therefore not routability-driven, and congestion is judged at
+# global routing.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/flow/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/flow/detail_place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export CTS_CLUSTER_SIZE    = 8
+export CTS_BUF_DISTANCE    = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL        = $(FLOW_DIR)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN   = 0.03
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/flow/global_route.tcl

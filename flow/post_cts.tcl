@@ -1,0 +1,19 @@
+# ============================================================================
+# post_cts.tcl : port budgets against the built tree, then timing repair
+# ============================================================================
+# Port delays count from the mean clock arrival at the registers, which only
+# exists once the tree is built, so the constraints are read again here and
+# timing repair follows (the flow's own repair after the tree is skipped).
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source $::env(FLOW_DIR)/flow/checks.tcl
+check_supplies "clock tree"
+check_constrained "clock tree"
