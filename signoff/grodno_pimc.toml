@@ -39,3 +39,59 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; scan_in and scan_out stand in the RTL unconnected"
+
+# ----------------------------------------------------------------------------
+# Port budgets that the specification leaves to the implementation
+# ----------------------------------------------------------------------------
+# In shift mode the functional ports keep their functional budgets, because
+# the tester drives them against the same 40 ns clocks.
+[[timing.port]]
+name      = "rx1_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.9]
+driver    = "sg13g2_buf_2"
+load_ff   = 15
+
+[[timing.port]]
+name      = "rx2_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.1]
+driver    = "sg13g2_buf_2"
+load_ff   = 15
+
+[[timing.port]]
+name      = "ref*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.3]
+driver    = "sg13g2_buf_2"
+load_ff   = 15
+
+[[timing.port]]
+name      = "out*"
+modes     = ["shift"]
+output_ns = [0.0, 4.3]
+driver    = "sg13g2_buf_2"
+load_ff   = 15
+
+[[timing.port]]
+name      = "ring_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 15
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 20.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 15
+
+# Scan ports in functional mode, clocks, resets and test controls: the same
+# budget as the references and the same driver and load as every port
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+driver    = "sg13g2_buf_2"
+load_ff   = 15
