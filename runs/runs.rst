@@ -1,0 +1,23 @@
+.. ============================================================================
+.. runs.rst : table of implementation runs
+.. ============================================================================
+
+==================
+Grodno-PIMC runs
+==================
+
+Every run that decided something is listed below, with the stage it reached
+and its figures. WNS and TNS are setup at the slow corner (1.08 V, 125 C) with
+5% OCV and 0.26 ns uncertainty, hold is at the fast corner, and area is the
+standard-cell area without the eight banks (1.201 mm2). Figures before the
+clock tree use ideal clocks and placement parasitics. Each run has a record
+in this folder.
+
+=========  ==========  ==============  ========  =========  ========  ========  =====  ===========  ======================================
+Run        Date        Stage reached   WNS (ns)  TNS (ns)   Hold (ns) Overflow  DRC    Area (mm2)   Record
+=========  ==========  ==============  ========  =========  ========  ========  =====  ===========  ======================================
+place-01   2026-12-20  placement       -0.913    -63.3      -0.227    not run   not    0.39         stand-in netlist of the ports and banks
+                                                                                run                 (flow bring-up only, see place-02)
+place-02   2026-12-20  placement       -3.594    -452.5     -0.268    0         not    1.547        place-02.rst
+                                                                                run
+=========  ==========  ==============  ========  =========  ========  ========  =====  ===========  ======================================

@@ -1,0 +1,80 @@
+# Grodno-PIMC
+
+Grodno-PIMC is the cross-band PIM and isolation canceller of a two-band FDD
+repeater chip. It takes the receive stream and the transmit reference of each
+band's downlink and uplink (eight 32-bit AXI4-Stream inputs at 7.68 Msps),
+delays the references through history memory, builds third- and fifth-order
+intermodulation products of the two downlink references, and subtracts the
+estimates of six FIR cancellers (four isolation, two PIM) from the four
+receive streams. A sliding-window RLS engine adapts one canceller at a time,
+and a register-ring node gives the chip's control ring access to the
+registers. It is one flat block, `grodno_pimc`, on IHP SG13G2 at 115.2 MHz,
+with eight `RM_IHPSG13_1P_512x64_c2_bm_bist` banks.
+
+![Placed block](runs/place_base.png)
+
+The picture shows the first placed run (run `place-02`): the L outline with
+the north-east notch left to the band-2 channelizer, the six banks of the west
+column, the band-2 history pair at the east end of the south arm, and the
+standard cells (green).
+
+## Status
+
+The block is not signed off. The RTL, testbench, constraints and the flow
+through detailed placement exist; clock tree, routing and the hand-off views
+do not yet. The table gives each target of the specification against the
+latest measured figure and the run that made it.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock, slow corner setup | 8.68 ns, WNS >= 0 | WNS -3.594 ns, TNS -452.5 ns (placed, before repair) | `place-02` |
+| Hold, fast corner | >= 0 | WNS -0.268 ns (placed, before repair) | `place-02` |
+| Receive latency | <= 4 cycles | 3 cycles | bench on RTL, every run |
+| Reference latency beyond 15 D | <= 25 cycles | 18 cycles | bench `impulse` on RTL |
+| Output rate per path | >= 7.675 Msps | 7.6805 Msps | bench `workload` on RTL (run fails bit-exactness, see below) |
+| Outputs bit-exact to the model | all runs | 3 of 11 runs pass (`adapt` hangs) | bench on RTL |
+| Utilization over the L | 52% | 50.42% placed, 52.69% with 8% tree allowance | `place-02` |
+| Cells | about 31,000 estimated | 78,700 logic cells after buffer removal, 10,993 flops | `place-02` synthesis |
+| Global-route overflow | 0 | 0 (trial global route of the placed database) | `place-02` |
+| Static IR drop | <= 3% per rail | not run | |
+| DRC, LVS | clean | not run | |
+| Withdrawn macro in netlist or GDS | none | none in the netlist; no GDS yet | `make check-withdrawn` |
+
+## Tools
+
+The project needs the tools that the machine image provides: Yosys (with
+`read_slang`), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator,
+Icarus Verilog, KLayout, the IHP SG13G2 PDK as installed (`$PDK_ROOT`), and
+`signoff`, the sign-off command that judges the block. `.ci/run` installs the
+ordinary Debian packages that the scripts call.
+
+## Use
+
+The test command, which `.ci/run` calls, is
+
+    make ci
+
+It runs `signoff run signoff/grodno_pimc.toml --only lock,design,bench`,
+synthesizes and places the block (four threads), checks the placed design
+against the floorplan and scan targets (`make check-floorplan`), checks that
+the withdrawn macro is absent (`make check-withdrawn`), and runs
+`signoff run --early` on the placed database.
+
+Other targets: `make platform`, `make synth`, `make floorplan`, `make place`,
+`make image`. Build products go to `build/`, which should be a link to a
+folder outside the checkout.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `model/` | bit-exact reference model |
+| `tb/` | self-checking top-level testbench |
+| `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
+| `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl by stage |
+| `scripts/` | memory-list script, SRAM views, generators, own checks |
+| `signoff/` | sign-off configuration and the specification's locked limits |
+| `doc/` | specification, interface, design review |
+| `runs/` | run table and run records |
+| `tests/` | own checks and their bad inputs |
