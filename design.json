@@ -64,9 +64,10 @@
     "inc": [
       "tb"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
+      "+test=workload",
       "+test=registers",
       "+test=framing",
       "+test=delays",
@@ -76,8 +77,7 @@
       "+test=adapt",
       "+test=switch",
       "+test=resets",
-      "+test=fullscale",
-      "+test=workload"
+      "+test=fullscale"
     ]
   },
   "spec": "doc/specification.rst",

@@ -238,8 +238,9 @@ before. Delays and NCO frequencies take effect at a frame boundary, a weight
 at the next window boundary (specification, Weight updates), and the other
 fields at once. A status bit set in the same cycle as its W1C write stays
 set. ``RLS_STATUS`` changes its sub-window count at each close, and its two
-counts in the frame in which an update is issued (``fc(s) + 254``); a turn
-start sets the count of sub-windows to zero.
+counts in the frame in which an update is issued (``fc(s) + 254``). A turn
+start sets the count of sub-windows to zero. While the engine is idle, the
+canceller field reads 7 and the count of sub-windows reads zero.
 
 4.4 Outcomes where requests meet
 --------------------------------

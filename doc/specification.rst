@@ -393,9 +393,12 @@ For a downlink, d equals r. Because d does not depend on the weights, the sums
 stay valid across updates. Snapshot i belongs to sub-window ``s = floor(i / S)``.
 Each sub-window accumulates, for ``0 <= i <= j < N``,
 
-    ``R_ij += rnd(cmul(u_i, conj(u_j)), 12)`` and ``b_i += rnd(cmul(u_i, conj(d)), 12)``
+    ``R_ij += rnd(cmul(conj(u_i), u_j), 12)`` and ``b_i += rnd(cmul(conj(u_i), d), 12)``
 
-per component. ``R_ji`` is ``conj(R_ij)``. Sub-window s closes with its last
+per component. ``R_ji`` is ``conj(R_ij)``. Because the estimate is
+``sum of w_k u_k`` without a conjugate, these are the normal equations whose
+solution is w itself. The conjugate on the other factor would give
+``conj(w)``, which cancels only real leakage. Sub-window s closes with its last
 snapshot, at frame ``fc(s) = f0 + 64 + ((s + 1) S - 1) N_dec``. At the close
 the window sums take the new sub-window, and from s = K on they also lose
 sub-window s - K, so the window holds the last K sub-windows.

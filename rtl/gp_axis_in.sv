@@ -10,8 +10,8 @@ module gp_axis_in (
     input  logic        enabled,
     input  logic        locked,
     input  logic        first_slot,
-    input  logic        first_edge,
     input  logic        last_slot,
+    input  logic        start,
     output logic        seen,
     output logic        accepted,
     output logic [31:0] sample,
@@ -41,8 +41,20 @@ module gp_axis_in (
     // ------------------------------------------------------------------------
     // Acceptance
     // ------------------------------------------------------------------------
+    // The enable comes from the register file across the die, so it is taken
+    // here a cycle late, as the frame counter takes CONTROL.enable
 
-    assign seen     = valid_q && enabled;
+    logic enabled_held;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enabled_held <= 1'b0;
+        end else begin
+            enabled_held <= enabled;
+        end
+    end
+
+    assign seen     = valid_q && enabled_held;
     assign accepted = seen && first_slot;
     assign sample   = accepted ? data_q : 32'd0;
 
@@ -50,17 +62,24 @@ module gp_axis_in (
     // Phase and gap checks
     // ------------------------------------------------------------------------
 
+    // A slot that may be slot 0 but turns out not to be one sees no input,
+    // and delivered is already clear then. The gap event is registered, and
+    // a relock at the last edge abandons the frame without one.
+
     logic delivered;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             delivered <= 1'b0;
-        end else if (first_edge) begin
-            delivered <= accepted;
+            gap_event <= 1'b0;
+        end else begin
+            if (first_slot) begin
+                delivered <= accepted;
+            end
+            gap_event <= last_slot && !start && enabled_held && !delivered;
         end
     end
 
     assign phase_error_event = seen && locked && !first_slot;
-    assign gap_event         = last_slot && enabled && !delivered;
 
 endmodule

@@ -6,8 +6,9 @@ module gp_basis (
     input  logic             clk,
     input  logic             rst_n,
     input  logic             scan_en,
-    input  logic [14:0]      at_edge,
+    input  logic [14:0]      at_edge_next,
     input  logic             start,
+    input  logic             first_edge,
     input  logic [1:0]       pim_select,
     input  logic [31:0]      band1_early,
     input  logic [31:0]      band2_early,
@@ -41,11 +42,26 @@ module gp_basis (
     //
     // Products 0 and 1 form the I result (sum A), products 3 and 2 the Q
     // result (sum B). For the fifth order each product stands alone.
+    //
+    // The one-hot edge register is a copy of the frame counter's, kept here
+    // so that the operand selects start from local flops.
+
+    logic [14:0] at_edge;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            at_edge <= '0;
+        end else begin
+            at_edge <= at_edge_next;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Inputs
     // ------------------------------------------------------------------------
 
+    // PIM_SELECT is copied from across the die, then held for the frame
+    logic [1:0]  select_copy;
     logic [1:0]  select_held;
     logic [31:0] squared4;
     logic [31:0] squared5;
@@ -54,13 +70,17 @@ module gp_basis (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            select_copy <= 2'd0;
             select_held <= 2'd0;
-        end else if (at_edge[1]) begin
-            select_held <= pim_select;
+        end else begin
+            select_copy <= pim_select;
+            if (first_edge) begin
+                select_held <= select_copy;
+            end
         end
     end
 
-    assign squared4 = pim_select[0]  ? band2_early      : band1_early;
+    assign squared4 = select_copy[0] ? band2_early      : band1_early;
     assign squared5 = select_held[1] ? band2_delayed[1] : band1_delayed[1];
     assign other4   = select_held[0] ? band1_delayed[0] : band2_delayed[0];
     assign other5   = select_held[1] ? band1_delayed[1] : band2_delayed[1];
@@ -78,7 +98,7 @@ module gp_basis (
 
     gp_clock_gate u_pipeline_gate (
         .clk         (clk),
-        .enable      (|at_edge[10:1]),
+        .enable      (|at_edge[10:2] || first_edge),
         .test_enable (scan_en),
         .gated_clk   (pipeline_clk)
     );
@@ -216,10 +236,10 @@ module gp_basis (
             next_b[unit] = 16'sd0;
         end
 
-        if (at_edge[1] || at_edge[2]) begin
+        if (at_edge[2]) begin
             // xb I^2, xb Q^2 and twice xb I xb Q
-            next_a[0] = at_edge[1] ? squared4[15:0]  : squared5[15:0];
-            next_a[1] = at_edge[1] ? squared4[31:16] : squared5[31:16];
+            next_a[0] = squared5[15:0];
+            next_a[1] = squared5[31:16];
             next_a[2] = next_a[0];
             next_a[3] = next_a[1];
             next_b[0] = next_a[0];
@@ -267,6 +287,20 @@ module gp_basis (
             next_b[1] = (at_edge[5] || at_edge[8]) ? sine[0]   : sine[1];
             next_b[2] = next_b[1];
             next_b[3] = next_b[0];
+        end
+
+        // Edge 1 comes last, so that the lock decision meets only the final
+        // select in front of the operand registers. In a relock cycle it
+        // replaces the abandoned frame's step.
+        if (first_edge) begin
+            next_a[0] = squared4[15:0];
+            next_a[1] = squared4[31:16];
+            next_a[2] = next_a[0];
+            next_a[3] = next_a[1];
+            next_b[0] = next_a[0];
+            next_b[1] = next_a[1];
+            next_b[2] = next_a[1];
+            next_b[3] = next_a[0];
         end
     end
 

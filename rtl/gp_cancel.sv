@@ -8,7 +8,7 @@ module gp_cancel
     input  logic                     clk,
     input  logic                     rst_n,
     input  logic                     scan_en,
-    input  logic                     first_slot,
+    input  logic                     first_edge,
     input  logic                     start,
     input  logic                     sample_valid,
     input  logic [31:0]              sample,
@@ -44,7 +44,7 @@ module gp_cancel
 
     gp_clock_gate u_subtract_gate (
         .clk         (clk),
-        .enable      (first_slot),
+        .enable      (first_edge),
         .test_enable (scan_en),
         .gated_clk   (subtract_clk)
     );
@@ -67,8 +67,8 @@ module gp_cancel
             subtracted_valid <= 1'b0;
             out_valid        <= 1'b0;
         end else begin
-            subtracted       <= first_slot;
-            subtracted_valid <= first_slot && sample_valid;
+            subtracted       <= first_edge;
+            subtracted_valid <= first_edge && sample_valid;
             out_valid        <= subtracted_valid;
         end
     end

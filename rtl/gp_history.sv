@@ -6,8 +6,9 @@ module gp_history (
     input  logic             clk,
     input  logic             rst_n,
     input  logic             scan_en,
-    input  logic [14:0]      at_edge,
+    input  logic [14:0]      at_edge_next,
     input  logic             start,
+    input  logic             first_edge,
     input  logic [3:0][9:0]  delay,
     input  logic [31:0]      downlink_sample,
     input  logic [31:0]      uplink_sample,
@@ -20,15 +21,34 @@ module gp_history (
     localparam logic [3:0] READ_UPPER = 4'b0010;
 
     // ------------------------------------------------------------------------
+    // Schedule
+    // ------------------------------------------------------------------------
+    // A copy of the frame counter's one-hot edge register, kept here so that
+    // the wide selects below start from local flops
+
+    logic [14:0] at_edge;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            at_edge <= '0;
+        end else begin
+            at_edge <= at_edge_next;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Frame address, fill count and delays
     // ------------------------------------------------------------------------
     // frame_address is n mod 1024 from edge 1 of frame n. fill counts the
     // writes since the lock, saturating, so after the write of frame n it is
     // n + 1 and the read for frame n + 1 at delay D is valid when D <= fill.
+    // The delay registers sit across the die, so they are copied here first
+    // and taken a cycle late.
 
     logic [9:0]      frame_address;
     logic [9:0]      next_address;
     logic [9:0]      fill;
+    logic [3:0][9:0] delay_held;
     logic [3:0][9:0] delay_active;
 
     assign next_address = start ? 10'd0 : frame_address + 10'd1;
@@ -37,9 +57,10 @@ module gp_history (
         if (!rst_n) begin
             frame_address <= 10'd0;
             fill          <= 10'd0;
+            delay_held    <= '0;
             delay_active  <= '0;
         end else begin
-            if (at_edge[1]) begin
+            if (first_edge) begin
                 frame_address <= next_address;
             end
             if (start) begin
@@ -47,8 +68,9 @@ module gp_history (
             end else if (at_edge[2] && fill != 10'd1023) begin
                 fill <= fill + 10'd1;
             end
+            delay_held <= delay;
             if (start || at_edge[0]) begin
-                delay_active <= delay;
+                delay_active <= delay_held;
             end
         end
     end
@@ -62,7 +84,7 @@ module gp_history (
 
     gp_clock_gate u_write_gate (
         .clk         (clk),
-        .enable      (at_edge[1]),
+        .enable      (first_edge),
         .test_enable (scan_en),
         .gated_clk   (write_clk)
     );
@@ -100,7 +122,7 @@ module gp_history (
             memory_write   <= 1'b0;
             memory_address <= 10'd0;
             memory_upper   <= 1'b0;
-        end else if (at_edge[1]) begin
+        end else if (first_edge) begin
             memory_access  <= 1'b1;
             memory_write   <= 1'b1;
             memory_address <= next_address;
@@ -160,7 +182,7 @@ module gp_history (
         end else begin
             for (int read = 0; read < 4; read++) begin
                 if (start) begin
-                    bypass[read] <= delay[read] == 10'd0;
+                    bypass[read] <= delay_held[read] == 10'd0;
                 end else if (at_edge[5 + read]) begin
                     bypass[read] <= delay_active[read] == 10'd0;
                 end
@@ -188,7 +210,7 @@ module gp_history (
     // the sample of the frame, so its bypass comes from the capture instead
     logic early_bypass;
 
-    assign early_bypass  = start ? delay[2] == 10'd0 : bypass[2];
+    assign early_bypass  = start ? delay_held[2] == 10'd0 : bypass[2];
     assign delayed_early = early_bypass ? downlink_sample : (start ? 32'd0 : prefetch[2]);
 
 endmodule

@@ -10,7 +10,7 @@ module gp_mac_lane
     input  logic                         clk,
     input  logic                         rst_n,
     input  logic                         scan_en,
-    input  logic [14:0]                  at_edge,
+    input  logic [14:0]                  at_edge_next,
     input  logic                         start,
     input  logic [31:0]                  iso_sample,
     input  logic [31:0]                  basis_value,
@@ -19,6 +19,7 @@ module gp_mac_lane
     input  logic [31:0]                  basis_next,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic [REGRESSOR-1:0][23:0]   weight_bus,
+    input  logic [23:0]                  ring_value,
     input  logic                         update_load,
     input  logic [2:0]                   update_canceller,
     input  logic                         ring_load_early,
@@ -36,6 +37,22 @@ module gp_mac_lane
     localparam int PIM_EDGE     = basis_edge(LANE);
     localparam int RESTART_ISO  = (issue_edge(0) + 2) % FRAME_SLOTS;
     localparam int RESTART_PIM  = (issue_edge(ISO_TAPS) + 2) % FRAME_SLOTS;
+
+    // ------------------------------------------------------------------------
+    // Schedule
+    // ------------------------------------------------------------------------
+    // A copy of the frame counter's one-hot edge register, kept here so that
+    // the wide selects below start from local flops
+
+    logic [14:0] at_edge;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            at_edge <= '0;
+        end else begin
+            at_edge <= at_edge_next;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Tap lines
@@ -94,7 +111,9 @@ module gp_mac_lane
     // Each slot holds the weight of one tap. An RLS update loads at the
     // weight edge; a ring write loads one edge earlier, or one edge later in
     // the slot issued at the weight edge itself, so every estimate sees one
-    // set of weights.
+    // set of weights. That late slot takes the ring value from its own bus,
+    // because a relock at the weight edge can complete a ring write while
+    // the update of another canceller holds the shared bus.
 
     logic [FRAME_SLOTS-1:0] weight_enable;
     logic [FRAME_SLOTS-1:0] weight_clk;
@@ -104,12 +123,21 @@ module gp_mac_lane
         localparam int TAP       = slot_tap(LANE, slot);
         localparam bit LATE      = issue_edge(slot) == WEIGHT_EDGE;
 
-        logic ring_load;
+        logic        ring_load;
+        logic        update_here;
+        logic [23:0] load_value;
 
-        assign ring_load = LATE ? ring_load_late : ring_load_early;
+        assign ring_load   = LATE ? ring_load_late : ring_load_early;
+        assign update_here = update_load && update_canceller == 3'(CANCELLER);
 
-        assign weight_enable[slot] = (update_load && update_canceller == 3'(CANCELLER))
+        assign weight_enable[slot] = update_here
                                   || (ring_load && ring_canceller == 3'(CANCELLER) && ring_tap == 4'(TAP));
+
+        if (LATE) begin : g_late
+            assign load_value = update_here ? weight_bus[TAP] : ring_value;
+        end else begin : g_early
+            assign load_value = weight_bus[TAP];
+        end
 
         gp_clock_gate u_weight_gate (
             .clk         (clk),
@@ -124,7 +152,7 @@ module gp_mac_lane
             if (!rst_n) begin
                 weight_register <= 24'd0;
             end else begin
-                weight_register <= weight_bus[TAP];
+                weight_register <= load_value;
             end
         end
 
@@ -161,10 +189,6 @@ module gp_mac_lane
                 issue_data   = slot_data[slot];
                 issue_weight = weight[slot];
             end
-        end
-        // The issue of the lock cycle reads lines that are about to restart
-        if (start) begin
-            issue_data = 32'd0;
         end
     end
 
@@ -251,9 +275,11 @@ module gp_mac_lane
     // ------------------------------------------------------------------------
     // The loop stays in carry-save form. It restarts with the first product
     // of the window and with the first PIM product, and once after the lock
-    // to drop products issued before it.
+    // with the product issued at edge 2, which drops the issue of the lock
+    // cycle itself. The lock decision thus reaches the lane only through
+    // registers.
 
-    logic [1:0]          start_delay;
+    logic [2:0]          start_delay;
     logic                restart;
     logic [ACC_BITS-1:0] feedback;
     logic [1:0][ACC_BITS-1:0] acc_sum;
@@ -263,13 +289,13 @@ module gp_mac_lane
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            start_delay <= 2'd0;
+            start_delay <= 3'd0;
         end else begin
-            start_delay <= {start_delay[0], start};
+            start_delay <= {start_delay[1:0], start};
         end
     end
 
-    assign restart  = at_edge[RESTART_ISO] || at_edge[RESTART_PIM] || start_delay[1];
+    assign restart  = at_edge[RESTART_ISO] || at_edge[RESTART_PIM] || start_delay[2];
     assign feedback = {ACC_BITS{!restart}};
 
     assign next_i = compress(acc_sum[0] & feedback, acc_carry[0] & feedback, term_i, ~term_i_subtract, 1'b1);

@@ -12,16 +12,22 @@ module gp_nco (
 );
 
     // The register holds the phase of the next frame: it advances at edge 0,
-    // and the lock loads phi[1] = F because phi[0] is zero
+    // and the lock loads phi[1] = F because phi[0] is zero. The frequency
+    // register sits across the die and is taken a cycle late.
     logic [23:0] phase;
+    logic [23:0] frequency_held;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase <= 24'd0;
-        end else if (start) begin
-            phase <= frequency;
-        end else if (advance) begin
-            phase <= phase + frequency;
+            phase          <= 24'd0;
+            frequency_held <= 24'd0;
+        end else begin
+            frequency_held <= frequency;
+            if (start) begin
+                phase <= frequency_held;
+            end else if (advance) begin
+                phase <= phase + frequency_held;
+            end
         end
     end
 

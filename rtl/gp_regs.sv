@@ -275,17 +275,16 @@ module gp_regs (
     logic        pending_mapped;
     logic        pending_weight;
     logic [4:0]  pending_register;
-    logic [23:0] weight_value;
     logic [31:0] read_value;
     logic [7:0]  status_value;
 
-    // The weight read comes back from the lanes across the block, so it is
-    // registered here before the read mux
+    // The weight read comes back from the lanes across the block. The lanes'
+    // side registers it a cycle after the read address, and it is used here
+    // in the cycle after that.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending          <= 1'b0;
             pending_late     <= 1'b0;
-            weight_value     <= 24'd0;
             pending_write    <= 1'b0;
             pending_writable <= 1'b0;
             pending_mapped   <= 1'b0;
@@ -294,9 +293,6 @@ module gp_regs (
         end else begin
             pending      <= access_valid;
             pending_late <= pending;
-            if (pending && pending_weight) begin
-                weight_value <= weight_read_value;
-            end
             if (access_valid) begin
                 pending_write    <= access_write;
                 pending_writable <= writable;
@@ -310,7 +306,8 @@ module gp_regs (
     always_comb begin
         read_value = 32'd0;
         if (pending_weight) begin
-            read_value = {{4{weight_value[23]}}, weight_value[23:12], {4{weight_value[11]}}, weight_value[11:0]};
+            read_value = {{4{weight_read_value[23]}}, weight_read_value[23:12], {4{weight_read_value[11]}},
+                          weight_read_value[11:0]};
         end else if (pending_mapped) begin
             case (pending_register)
                 ADDRESS_ID[4:0]:           read_value = IDENTITY;

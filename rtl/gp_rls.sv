@@ -110,10 +110,20 @@ module gp_rls (
     logic       turn_start;
     logic       capture;
     logic       pass_start;
+    logic [5:0] adapt_held;
+
+    // ADAPT_ENABLE is taken a cycle late, into a register beside its logic
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            adapt_held <= 6'd0;
+        end else begin
+            adapt_held <= adapt_enable;
+        end
+    end
 
     assign turn_mask     = 6'd1 << canceller;
-    assign own_enabled   = |(adapt_enable & turn_mask);
-    assign other_enabled = |(adapt_enable & ~turn_mask);
+    assign own_enabled   = |(adapt_held & turn_mask);
+    assign other_enabled = |(adapt_held & ~turn_mask);
 
     assign apply_frame     = frame_start && pending && solve_frames == APPLY_COUNT;
     assign update_frame    = frame_start && pending && solve_frames == UPDATE_COUNT;
@@ -122,7 +132,7 @@ module gp_rls (
     assign end_at_snapshot = snapshot_due && !own_enabled;
     assign turn_end        = active && (flush || end_at_apply || end_at_snapshot);
     assign take            = snapshot_due && !turn_end;
-    assign turn_start      = frame_start && (!active || turn_end) && frame_index[3:0] == 4'd0 && adapt_enable != 6'd0;
+    assign turn_start      = frame_start && (!active || turn_end) && frame_index[3:0] == 4'd0 && adapt_held != 6'd0;
 
     // The vectors of snapshot frame f may come before the frame start of f
     // or after it, up to the end of frame f + 1. They are taken once the
@@ -146,7 +156,7 @@ module gp_rls (
             if (candidate > 4'd5) begin
                 candidate = candidate - 4'd6;
             end
-            if (adapt_enable[candidate[2:0]]) begin
+            if (adapt_held[candidate[2:0]]) begin
                 next_canceller = candidate[2:0];
             end
         end

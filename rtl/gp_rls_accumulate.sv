@@ -161,9 +161,9 @@ module gp_rls_accumulate (
     // ------------------------------------------------------------------------
     // Operands
     // ------------------------------------------------------------------------
-    // Phase 0 forms aI cI + aQ cQ, phase 1 aQ cI - aI cQ, for a = u_i and
-    // c = u_j or d. A row starts on its diagonal, where a = c, so a is held
-    // from there for the rest of the row.
+    // Phase 0 forms aI cI + aQ cQ, phase 1 aI cQ - aQ cI, the parts of
+    // conj(a) c for a = u_i and c = u_j or d. A row starts on its diagonal,
+    // where a = c, so a is held from there for the rest of the row.
 
     logic [31:0]        column_word;
     logic [31:0]        row_word;
@@ -199,10 +199,10 @@ module gp_rls_accumulate (
     );
 
     always_ff @(posedge product_clk) begin
-        first_left   <= phase ? row_word[31:16] : row_word[15:0];
-        first_right  <= column_word[15:0];
-        second_left  <= phase ? row_word[15:0] : row_word[31:16];
-        second_right <= phase ? -17'(signed'(column_word[31:16])) : 17'(signed'(column_word[31:16]));
+        first_left   <= row_word[15:0];
+        first_right  <= phase ? column_word[31:16] : column_word[15:0];
+        second_left  <= row_word[31:16];
+        second_right <= phase ? -17'(signed'(column_word[15:0])) : 17'(signed'(column_word[31:16]));
     end
 
     // ------------------------------------------------------------------------

@@ -8,7 +8,6 @@ module gp_snapshot
     input  logic                                        clk,
     input  logic                                        rst_n,
     input  logic [14:0]                                 at_edge,
-    input  logic                                        start,
     input  logic [31:0]                                 frame_index,
     input  logic [2:0]                                  snapshot_canceller,
     input  logic [2:0]                                  weight_read_canceller,
@@ -33,28 +32,39 @@ module gp_snapshot
 );
 
     // ------------------------------------------------------------------------
-    // Desired signal
+    // Canceller of the turn
     // ------------------------------------------------------------------------
-    // d = r - (E - A_c): the path's receive sample less the estimates of the
-    // other canceller on the path, which only an uplink has. The canceller
-    // changes only at a turn start, so the select comes from a register and
-    // keeps the RLS state off the subtract path.
+    // The RLS engine sits across the die. Its canceller is taken into a
+    // register here, one-hot, so that every select below starts from a local
+    // flop. The canceller changes only at a turn start, and the engine loads
+    // its starting weights from the second cycle after it.
 
-    logic [2:0] desired_canceller;
+    logic [2:0] canceller_held;
+    logic [5:0] canceller_select;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            desired_canceller <= 3'd7;
+            canceller_held   <= 3'd7;
+            canceller_select <= 6'd0;
         end else begin
-            desired_canceller <= snapshot_canceller;
+            canceller_held <= snapshot_canceller;
+            for (int canceller = 0; canceller < 6; canceller++) begin
+                canceller_select[canceller] <= snapshot_canceller == 3'(canceller);
+            end
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Desired signal
+    // ------------------------------------------------------------------------
+    // d = r - (E - A_c): the path's receive sample less the estimates of the
+    // other canceller on the path, which only an uplink has.
 
     always_comb begin
         desired_sample = 32'd0;
         desired_iso    = '0;
         desired_pim    = '0;
-        case (desired_canceller)
+        case (canceller_held)
             3'd0:    desired_sample = receive_sample[0];
             3'd1: begin
                 desired_sample = receive_sample[1];
@@ -83,7 +93,7 @@ module gp_snapshot
     // Between edges 2 and 5 of frame f the cancel stage holds d[f] and every
     // tap line still holds the regressor of frame f
 
-    assign snapshot_valid   = at_edge[SNAPSHOT_EDGE] && !start;
+    assign snapshot_valid   = at_edge[SNAPSHOT_EDGE];
     assign snapshot_frame   = frame_index;
     assign snapshot_desired = desired;
 
@@ -115,10 +125,8 @@ module gp_snapshot
         snapshot_regressor = '0;
         current_weights    = '0;
         for (int canceller = 0; canceller < 6; canceller++) begin
-            if (snapshot_canceller == 3'(canceller)) begin
-                snapshot_regressor = canceller_regressor[canceller];
-                current_weights    = canceller_weight[canceller];
-            end
+            snapshot_regressor = snapshot_regressor | (canceller_regressor[canceller] & {REGRESSOR * 32{canceller_select[canceller]}});
+            current_weights    = current_weights | (canceller_weight[canceller] & {REGRESSOR * 24{canceller_select[canceller]}});
         end
     end
 
@@ -132,10 +140,15 @@ module gp_snapshot
     assign weight_table = canceller_weight;
     assign read_index   = 7'(weight_read_canceller) * 7'(REGRESSOR) + 7'(weight_read_tap);
 
-    always_comb begin
-        weight_read_value = 24'd0;
-        if (weight_read_canceller < 3'd6 && weight_read_tap < 4'(REGRESSOR)) begin
-            weight_read_value = weight_table[read_index];
+    // The answer is registered here and crosses back to the register file
+    // in the next cycle
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            weight_read_value <= 24'd0;
+        end else if (weight_read_canceller < 3'd6 && weight_read_tap < 4'(REGRESSOR)) begin
+            weight_read_value <= weight_table[read_index];
+        end else begin
+            weight_read_value <= 24'd0;
         end
     end
 

@@ -18,6 +18,7 @@ module gp_weight_control
     input  logic [2:0]                 update_canceller,
     input  logic [REGRESSOR-1:0][23:0] update_weights,
     output logic [REGRESSOR-1:0][23:0] weight_bus,
+    output logic [23:0]                ring_value,
     output logic                       update_load,
     output logic                       ring_load_early,
     output logic                       ring_load_late,
@@ -36,24 +37,31 @@ module gp_weight_control
     // an update of the same canceller overwrites it; that last slot takes it
     // one edge after, unless such an update came. Unlocked, it applies at
     // once. The ring protocol spaces writes far beyond one frame.
+    //
+    // A relock restarts every estimate, so the relock edge is a window
+    // boundary of its own: a write whose early slots are loaded completes
+    // there, and no write starts there. The RLS update is given with the
+    // frame start and loads even in a relock cycle, as the engine counts it.
 
     logic        pending;
-    logic [23:0] pending_value;
     logic        armed;
     logic        lost;
+    logic        late_edge;
+
+    assign late_edge = at_edge[LATE_EDGE] || start;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending        <= 1'b0;
             ring_canceller <= 3'd0;
             ring_tap       <= 4'd0;
-            pending_value  <= 24'd0;
+            ring_value  <= 24'd0;
         end else if (write_valid) begin
             pending        <= 1'b1;
             ring_canceller <= write_canceller;
             ring_tap       <= write_tap;
-            pending_value  <= write_value;
-        end else if (!locked || (at_edge[LATE_EDGE] && armed && !start)) begin
+            ring_value  <= write_value;
+        end else if (!locked || (late_edge && armed)) begin
             pending        <= 1'b0;
         end
     end
@@ -62,7 +70,7 @@ module gp_weight_control
         if (!rst_n) begin
             armed <= 1'b0;
             lost  <= 1'b0;
-        end else if (start || at_edge[LATE_EDGE]) begin
+        end else if (late_edge) begin
             armed <= 1'b0;
             lost  <= 1'b0;
         end else begin
@@ -75,17 +83,16 @@ module gp_weight_control
         end
     end
 
-    // No load in a relock cycle, whose edges belong to the abandoned frame
-    assign update_load     = at_edge[WEIGHT_EDGE] && update_valid && !start;
+    assign update_load     = at_edge[WEIGHT_EDGE] && update_valid;
     assign ring_load_early = pending && (!locked || (at_edge[EARLY_EDGE] && !start));
-    assign ring_load_late  = pending && (!locked || (at_edge[LATE_EDGE] && armed && !lost && !start));
+    assign ring_load_late  = pending && (!locked || (late_edge && armed && !lost));
 
     // ------------------------------------------------------------------------
     // Weight bus
     // ------------------------------------------------------------------------
 
     for (genvar tap = 0; tap < REGRESSOR; tap++) begin : g_bus
-        assign weight_bus[tap] = at_edge[WEIGHT_EDGE] ? update_weights[tap] : pending_value;
+        assign weight_bus[tap] = at_edge[WEIGHT_EDGE] ? update_weights[tap] : ring_value;
     end
 
 endmodule

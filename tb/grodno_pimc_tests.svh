@@ -1,0 +1,1024 @@
+// ============================================================================
+// grodno_pimc_tests.svh : test sequences of the top-level testbench
+// ============================================================================
+
+  // ==========================================================================
+  // Configuration helpers
+  // ==========================================================================
+
+  task automatic write_delays(int iso0, int iso1, int iso2, int iso3, int pim4_band1, int pim4_band2,
+                              int pim5_band1, int pim5_band2);
+    reg_write(REG_DELAY_ISO0,         32'(iso0));
+    reg_write(REG_DELAY_ISO0 + 8'd1,  32'(iso1));
+    reg_write(REG_DELAY_ISO0 + 8'd2,  32'(iso2));
+    reg_write(REG_DELAY_ISO0 + 8'd3,  32'(iso3));
+    reg_write(REG_DELAY_PIM0,         32'(pim4_band1));
+    reg_write(REG_DELAY_PIM0 + 8'd1,  32'(pim4_band2));
+    reg_write(REG_DELAY_PIM0 + 8'd2,  32'(pim5_band1));
+    reg_write(REG_DELAY_PIM0 + 8'd3,  32'(pim5_band2));
+  endtask
+
+  task automatic write_rls_config(int decimation, int snapshots, int subwindows, int update_limit);
+    reg_write(REG_RLS_CONFIG, {1'b0, 7'(update_limit), 4'd0, 4'(subwindows), 8'(snapshots), 8'(decimation)});
+  endtask
+
+  // stimulus leakage and the matching canceller weights
+  task automatic program_isolation(int path, int delay, bit write_weights);
+    for (int k = 0; k < ISO_TAPS; k++)
+      if (write_weights && stimulus.leak[path][k] != CPLX_ZERO)
+        weight_write(path, k, stimulus.leak[path][k].re, stimulus.leak[path][k].im);
+    stimulus.leak_delay[path] = delay;
+    reg_write(REG_DELAY_ISO0 + 8'(path), 32'(delay));
+  endtask
+
+  function automatic void random_leak(int path, int taps, longint limit, gp_random random);
+    for (int k = 0; k < ISO_TAPS; k++)
+      stimulus.leak[path][k] = (k < taps) ? random.sample(limit >>> (k / 2)) : CPLX_ZERO;
+  endfunction
+
+  // mean output power of each path over a span of frames
+  task automatic measure_power(int frames, output longint mean [NUM_PATHS]);
+    foreach (board.power_sum_span[p]) begin
+      board.power_sum_span[p]   = 0;
+      board.power_count_span[p] = 0;
+    end
+    board.power_span_on = 1'b1;
+    wait_frames(frames);
+    board.power_span_on = 1'b0;
+    foreach (mean[p])
+      mean[p] = (board.power_count_span[p] == 0) ? 0 : board.power_sum_span[p] / board.power_count_span[p];
+  endtask
+
+  // ==========================================================================
+  // Register map, ring protocol and sticky status bits
+  // ==========================================================================
+
+  task automatic ring_forward_check(input bit [7:0] bytes [7], input int count);
+    ring_frame_t echo;
+    bit          received;
+    longint      request_end;
+    ring_received.delete();
+    ring_send(bytes, count, request_end);
+    ring_wait(echo, received, 40);
+    if (!received) begin
+      fail($sformatf("frame to node 0x%02h command 0x%02h not forwarded", bytes[0], bytes[1]));
+      return;
+    end
+    if (echo.count != count)
+      fail($sformatf("forwarded %0d bytes of %0d", echo.count, count));
+    for (int i = 0; i < echo.count && i < count; i++)
+      if (echo.data[i] != bytes[i])
+        fail($sformatf("forwarded byte %0d is 0x%02h, sent 0x%02h", i, echo.data[i], bytes[i]));
+    if (echo.first_ring_cycle - ring_sent_cycle != 2)
+      fail($sformatf("frame forwarded after %0d ring cycles", echo.first_ring_cycle - ring_sent_cycle));
+    wait_ring_cycles(12);
+    if (ring_received.size() != 0)
+      fail("bytes after a forwarded frame");
+  endtask
+
+  task automatic ring_back_to_back_check();
+    bit [7:0]    bytes [$];
+    bit [7:0]    forwarded [7];
+    ring_frame_t echo;
+    bit          received;
+    forwarded = '{8'h51, CMD_WRITE, REG_DELAY_ISO1, 8'h77, 8'h00, 8'h00, 8'h00};
+    bytes.delete();
+    foreach (forwarded[i])
+      bytes.push_back(forwarded[i]);
+    bytes.push_back(NODE_ADDRESS);
+    bytes.push_back(CMD_READ);
+    bytes.push_back(REG_ID);
+    repeat (4)
+      bytes.push_back(8'h00);
+    ring_received.delete();
+    ring_send_bytes(bytes);
+    ring_wait(echo, received, 40);
+    if (!received || echo.count != 7 || echo.data != forwarded)
+      fail("first of two back-to-back frames not forwarded");
+    ring_wait(echo, received, 40);
+    if (!received || echo.count != 7 || echo.data[1] != ST_READ_DONE ||
+        {echo.data[6], echo.data[5], echo.data[4], echo.data[3]} != ID_VALUE)
+      fail("second of two back-to-back frames not answered");
+    wait_ring_cycles(12);
+    if (ring_received.size() != 0)
+      fail("bytes after two back-to-back frames");
+  endtask
+
+  task automatic test_registers();
+    gp_random    random;
+    bit [31:0]   data;
+    bit [7:0]    answer_status;
+    bit [31:0]   answer_data;
+    bit          answered;
+    bit [7:0]    frame_bytes [7];
+    longint      request_end;
+    bit [7:0]    unmapped [$];
+    bit [7:0]    read_only [$];
+    bit [7:0]    commands [$];
+    bit [7:0]    nodes [$];
+    bit [31:0]   limits [$];
+    bit [7:0]    address;
+
+    random = new(32'h0001_2E65);
+    reset_both();
+
+    // reset values
+    for (int a = 0; a < 8'h18; a++)
+      reg_check(8'(a));
+    for (int c = 0; c < NUM_CANCELLERS; c++) begin
+      reg_check(8'(int'(REG_WEIGHT0) + 16 * c));
+      reg_check(8'(int'(REG_WEIGHT0) + 16 * c + canceller_taps(c) - 1));
+      reg_check(8'(int'(REG_WEIGHT0) + 16 * c + canceller_taps(c)));
+      reg_check(8'(int'(REG_WEIGHT0) + 16 * c + 15));
+    end
+    unmapped = '{8'h0F, 8'h18, 8'h2A, 8'h3F, 8'hA0, 8'hC3, 8'hFF};
+    foreach (unmapped[i])
+      reg_check(unmapped[i]);
+
+    // configuration registers with random data; unlisted bits read zero
+    for (int a = 1; a < 8'h11; a++) begin
+      if (register_kind(8'(a)) != REG_KIND_CONFIG)
+        continue;
+      repeat (2) begin
+        data = random.next();
+        if (a == int'(REG_CONTROL))
+          data[0] = 1'b0;
+        reg_write(8'(a), data);
+        reg_check(8'(a));
+      end
+    end
+
+    // RLS_CONFIG limits
+    limits = '{32'h0000_0000, 32'h7F0F_FF0F, 32'h4181_8110, 32'h400C_8010, 32'h0100_0110,
+               32'h410D_8111, 32'h3F0B_7F0F, 32'hFFFF_FFFF, 32'h2004_1010};
+    foreach (limits[i]) begin
+      reg_write(REG_RLS_CONFIG, limits[i]);
+      reg_check(REG_RLS_CONFIG);
+    end
+
+    // weights: both fields sign-extended, unused bits ignored
+    for (int c = 0; c < NUM_CANCELLERS; c++) begin
+      for (int k = c % 3; k < canceller_taps(c); k += 3) begin
+        address = 8'(int'(REG_WEIGHT0) + 16 * c + k);
+        reg_write(address, random.next());
+        reg_check(address);
+      end
+    end
+    weight_write(0, 1, -2048, 2047);
+    reg_check(REG_WEIGHT0 + 8'd1);
+    reg_write(REG_WEIGHT0 + 8'd2, 32'hF7FF_0800);
+    reg_check(REG_WEIGHT0 + 8'd2);
+
+    // read-only and unmapped registers refuse writes and keep their values
+    read_only = '{REG_ID, REG_RLS_STATUS, REG_FRAME_INDEX, REG_POWER0, REG_POWER0 + 8'd3};
+    foreach (read_only[i]) begin
+      reg_write(read_only[i], random.next());
+      reg_check(read_only[i]);
+    end
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], random.next());
+      reg_check(unmapped[i]);
+    end
+    reg_write(8'h4C, 32'h0000_0123);
+    reg_check(8'h4C);
+    reg_write(8'h86, 32'h0000_0123);
+    reg_check(8'h86);
+
+    // STATUS: nothing to clear, and the locked bit cannot be written
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_check(REG_STATUS);
+
+    // unknown commands are refused and change nothing
+    commands = '{8'h00, 8'h03, 8'h7F, 8'h11, 8'h42};
+    foreach (commands[i]) begin
+      ring_access(commands[i], REG_DELAY_ISO0, 32'h0000_0155, answer_status, answer_data, answered);
+      if (!answered || answer_status != ST_UNKNOWN)
+        fail($sformatf("command 0x%02h answered %0d with 0x%02h", commands[i], answered, answer_status));
+      reg_check(REG_DELAY_ISO0);
+    end
+
+    // frames for other nodes, and answers, are forwarded unchanged
+    nodes = '{8'h51, 8'h00, 8'hFF, 8'h4F, 8'hD0};
+    foreach (nodes[i]) begin
+      frame_bytes = '{nodes[i], CMD_WRITE, REG_DELAY_ISO1, 8'h5A, 8'h01, 8'h00, 8'h00};
+      ring_forward_check(frame_bytes, 7);
+    end
+    frame_bytes = '{NODE_ADDRESS, ST_WRITE_DONE, REG_DELAY_ISO1, 8'h5A, 8'h01, 8'h00, 8'h00};
+    ring_forward_check(frame_bytes, 7);
+    frame_bytes = '{NODE_ADDRESS, 8'h82, REG_ID, 8'h43, 8'h4D, 8'h50, 8'h47};
+    ring_forward_check(frame_bytes, 7);
+    frame_bytes = '{8'h33, CMD_READ, REG_ID, 8'h00, 8'h00, 8'h00, 8'h00};
+    ring_forward_check(frame_bytes, 3);
+    reg_check(REG_DELAY_ISO1);
+
+    // a lone first byte cannot start a taken frame and is forwarded
+    frame_bytes = '{NODE_ADDRESS, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    ring_forward_check(frame_bytes, 1);
+    frame_bytes = '{8'h6A, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    ring_forward_check(frame_bytes, 1);
+
+    // frames without an idle cycle between them: one forwarded, then one taken
+    ring_back_to_back_check();
+
+    // partial frames for this node are discarded
+    for (int count = 2; count < 7; count += 2) begin
+      frame_bytes = '{NODE_ADDRESS, CMD_WRITE, REG_DELAY_ISO1, 8'h23, 8'h01, 8'h00, 8'h00};
+      ring_received.delete();
+      ring_send(frame_bytes, count, request_end);
+      wait_ring_cycles(30);
+      if (ring_received.size() != 0)
+        fail($sformatf("partial frame of %0d bytes answered", count));
+      reg_check(REG_DELAY_ISO1);
+    end
+
+    // sticky bits: a gap every frame on ref2_ul and one phase error on rx1_ul
+    board.present_mask = 8'h7F;
+    board.inject_mask[5 * 16 + 7] = 8'h02;
+    set_enable(1'b1);
+    start_traffic();
+    wait_frames(12);
+    reg_check(REG_STATUS);
+    reg_check(REG_FRAME_INDEX);
+    reg_write(REG_STATUS, 32'h0000_0002);
+    reg_check(REG_STATUS);
+    reg_write(REG_STATUS, 32'h0000_8000);
+    wait_frames(2);
+    reg_check(REG_STATUS);
+    reg_check(REG_RLS_STATUS);
+    stop_traffic();
+    set_enable(1'b0);
+    reg_write(REG_STATUS, 32'h0002_FFFF);
+    reg_check(REG_STATUS);
+    reg_check(REG_FRAME_INDEX);
+    board.present_mask = 8'hFF;
+    reg_check(REG_ID);
+  endtask
+
+  // ==========================================================================
+  // Frame lock, relock, phase and gap errors
+  // ==========================================================================
+
+  task automatic configure_random_traffic(gp_random random, bit all_taps);
+    for (int c = 0; c < NUM_CANCELLERS; c++) begin
+      for (int k = 0; k < canceller_taps(c); k++)
+        if (all_taps || k % 4 == c % 4 || k == canceller_taps(c) - 1)
+          weight_write(c, k, random.uniform(2047) - random.below(2), random.uniform(2047));
+    end
+    reg_write(REG_NCO4, 32'h0003_1415);
+    reg_write(REG_NCO5, 32'h0010_0000);
+    reg_write(REG_PIM_SELECT, 32'h2);
+  endtask
+
+  task automatic test_framing();
+    gp_random random;
+    int       frame;
+
+    random = new(32'hF4A3_0001);
+    reset_both();
+    stimulus.mode = STIM_RANDOM;
+    configure_random_traffic(random, 1'b0);
+    write_delays(2, 0, 1, 3, 1, 2, 0, 3);
+
+    // tvalid while disabled: no output, no status
+    start_traffic();
+    wait_frames(8);
+    stop_traffic();
+    reg_check(REG_STATUS);
+
+    // rx1_dl absent: lock on another input, gap every frame, no output on out1_dl
+    board.present_mask = 8'hFE;
+    set_enable(1'b1);
+    start_traffic();
+    wait_frames(30);
+    reg_check(REG_STATUS);
+    reg_check(REG_FRAME_INDEX);
+    reg_write(REG_STATUS, 32'h0002_FFFF);
+    reg_check(REG_STATUS);
+    board.present_mask = 8'hFF;
+    wait_frames(3);
+    reg_write(REG_STATUS, 32'h0002_FFFF);
+    reg_check(REG_STATUS);
+
+    // stray tvalids and missing samples
+    frame = stimulus.frame;
+    board.inject_mask[(frame + 3) * 16 + 5]  = 8'h22;
+    board.inject_mask[(frame + 6) * 16 + 14] = 8'h01;
+    board.inject_mask[(frame + 7) * 16 + 1]  = 8'h80;
+    board.inject_mask[(frame + 15) * 16 + 1] = 8'hFF;
+    board.inject_mask[(frame + 17) * 16 + 2] = 8'hFF;
+    board.drop_mask[frame + 9]               = 8'h40;
+    board.drop_mask[frame + 12]              = 8'h04;
+    board.drop_mask[frame + 13]              = 8'h15;
+    wait_frames(22);
+    reg_check(REG_STATUS);
+    reg_write(REG_STATUS, 32'h0000_00FF);
+    reg_check(REG_STATUS);
+    reg_write(REG_STATUS, 32'h0000_FF00);
+    reg_check(REG_STATUS);
+
+    // one moved frame and back: errors, no relock
+    board.strobe_shift = 4;
+    wait_frames(1);
+    board.strobe_shift = -4;
+    wait_frames(12);
+    reg_check(REG_STATUS);
+    reg_check(REG_FRAME_INDEX);
+    reg_write(REG_STATUS, 32'h0002_FFFF);
+
+    // some inputs late in one frame: not a moved frame
+    frame = stimulus.frame + 2;
+    board.drop_mask[frame]               = 8'h0F;
+    board.inject_mask[frame * 16 + 6]    = 8'h0F;
+    wait_frames(12);
+    reg_check(REG_STATUS);
+    reg_write(REG_STATUS, 32'h0002_FFFF);
+
+    // persistent move: relock at the second moved frame
+    board.strobe_shift = 7;
+    wait_frames(20);
+    reg_check(REG_STATUS);
+    reg_check(REG_FRAME_INDEX);
+    reg_write(REG_STATUS, 32'h0002_FFFF);
+    reg_check(REG_STATUS);
+
+    // moves to two different slots: the second pair relocks
+    board.strobe_shift = 3;
+    wait_frames(1);
+    board.strobe_shift = 2;
+    wait_frames(25);
+    reg_check(REG_STATUS);
+    reg_write(REG_STATUS, 32'h0002_FFFF);
+
+    // disabled inputs: ignored, no status; the disabled reference is zero
+    stop_traffic();
+    set_enable(1'b0);
+    reg_write(REG_INPUT_ENABLE, 32'h0000_00E7);
+    reg_write(REG_STATUS, 32'h0002_FFFF);
+    set_enable(1'b1);
+    start_traffic();
+    wait_frames(40);
+    reg_check(REG_STATUS);
+    reg_check(REG_INPUT_ENABLE);
+    stop_traffic();
+    set_enable(1'b0);
+    reg_write(REG_INPUT_ENABLE, 32'h0000_009A);
+    reg_write(REG_STATUS, 32'h0002_FFFF);
+    set_enable(1'b1);
+    start_traffic();
+    wait_frames(30);
+    reg_check(REG_STATUS);
+
+    // a tvalid on a disabled input does not lock
+    stop_traffic();
+    set_enable(1'b0);
+    reg_write(REG_INPUT_ENABLE, 32'h0000_00E7);
+    set_enable(1'b1);
+    board.present_mask = 8'h08;
+    start_traffic();
+    wait_frames(5);
+    reg_check(REG_STATUS);
+    @(negedge clk);
+    board.present_mask = 8'hFF;
+    wait_frames(30);
+    reg_check(REG_STATUS);
+    reg_check(REG_FRAME_INDEX);
+    for (int p = 0; p < NUM_PATHS; p++)
+      reg_check(8'(int'(REG_POWER0) + p));
+  endtask
+
+  // ==========================================================================
+  // Delays 0, 1, 5 and 1023, and delay changes in traffic
+  // ==========================================================================
+
+  task automatic land_and_report(bit [7:0] address, bit [31:0] data);
+    int first;
+    int last;
+    write_and_land(address, data, first, last);
+    note($sformatf("register 0x%02h = %0d landed at frame %0d to %0d of window %0d to %0d", address, data,
+                   first, last, board.landing_window_first, board.landing_window_last));
+  endtask
+
+  task automatic test_delays();
+    gp_random random;
+
+    random = new(32'hDE1A_0005);
+    reset_both();
+    stimulus.mode                = STIM_RANDOM;
+    stimulus.reference_amplitude = 32767;
+    configure_random_traffic(random, 1'b1);
+    write_delays(0, 1, 5, 1023, 2, 1023, 7, 1);
+    reg_write(REG_PIM_SELECT, 32'h1);
+    set_enable(1'b1);
+    start_traffic();
+
+    // the 1023 delay reads zero until its history is full, then data
+    for (int i = 0; i < 11; i++) begin
+      wait_frames(90);
+      reg_check(REG_FRAME_INDEX);
+    end
+    wait_frames(80);
+
+    // delay changes in traffic take effect at one frame, never mixed
+    land_and_report(REG_DELAY_ISO0, 32'd7);
+    wait_frames(15);
+    land_and_report(REG_DELAY_ISO0 + 8'd3, 32'd3);
+    wait_frames(15);
+    land_and_report(REG_DELAY_ISO0 + 8'd2, 32'd0);
+    wait_frames(15);
+    land_and_report(REG_DELAY_PIM0 + 8'd1, 32'd4);
+    wait_frames(15);
+    land_and_report(REG_DELAY_ISO0 + 8'd1, 32'd1023);
+    wait_frames(15);
+    land_and_report(REG_DELAY_PIM0 + 8'd2, 32'd0);
+    land_and_report(REG_DELAY_PIM0, 32'd0);
+    land_and_report(REG_DELAY_PIM0 + 8'd3, 32'd0);
+    wait_frames(15);
+    land_and_report(REG_DELAY_PIM0 + 8'd2, 32'd2);
+    land_and_report(REG_DELAY_PIM0 + 8'd1, 32'd0);
+    land_and_report(REG_DELAY_ISO0 + 8'd3, 32'd0);
+    wait_frames(15);
+    land_and_report(REG_NCO4, 32'h00FE_0001);
+    wait_frames(15);
+    for (int c = 0; c < NUM_CANCELLERS; c++)
+      reg_check(8'(int'(REG_WEIGHT0) + 16 * c + c));
+  endtask
+
+  // ==========================================================================
+  // Reference latency by impulse
+  // ==========================================================================
+
+  // first non-zero output of a path from 15 D to 15 D + 60 cycles after the impulse
+  function automatic void impulse_latency(int path, int impulse_frame, int delay, string label);
+    longint start;
+    int     beyond;
+    bit     found;
+    if (!board.strobe_cycle.exists(impulse_frame)) begin
+      fail($sformatf("%s: no strobe at frame %0d", label, impulse_frame));
+      return;
+    end
+    start = board.strobe_cycle[impulse_frame];
+    found = 1'b0;
+    foreach (board.nonzero_cycle[path][i]) begin
+      if (!found && board.nonzero_cycle[path][i] >= start + 15 * delay && board.nonzero_cycle[path][i] <= start + 15 * delay + 60) begin
+        beyond = int'(board.nonzero_cycle[path][i] - start) - 15 * delay;
+        found  = 1'b1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("%s: no response to the impulse of frame %0d", label, impulse_frame));
+      return;
+    end
+    if (beyond > ref_latency_worst)
+      ref_latency_worst = beyond;
+    ref_latency_measured = 1'b1;
+    note($sformatf("%s, D = %0d: %0d cycles beyond 15 D", label, delay, beyond));
+  endfunction
+
+  task automatic test_impulse();
+    int iso_delay [NUM_PATHS];
+    int pim_delay [2];
+
+    reset_both();
+    stimulus.mode = STIM_IMPULSE;
+    iso_delay     = '{0, 1, 5, 1023};
+    pim_delay     = '{3, 9};
+    for (int c = 0; c < NUM_CANCELLERS; c++)
+      weight_write(c, 0, 1024, 0);
+    write_delays(iso_delay[0], iso_delay[1], iso_delay[2], iso_delay[3], pim_delay[0], pim_delay[0],
+                 pim_delay[1], pim_delay[1]);
+
+    // uplink references at frames 4, 44, 84; downlink references (and PIM) at 24, 64, 104
+    for (int n = 0; n < 3; n++) begin
+      stimulus.impulse_mask[4 + 40 * n]  = 4'b1010;
+      stimulus.impulse_mask[24 + 40 * n] = 4'b0101;
+    end
+    board.capture_nonzero = 1'b1;
+    set_enable(1'b1);
+    start_traffic();
+    wait_frames(130);
+    reg_check(REG_POWER0);
+    wait_frames(1000);
+
+    for (int n = 0; n < 3; n++) begin
+      impulse_latency(0, 24 + 40 * n, iso_delay[0], "ref1_dl to out1_dl");
+      impulse_latency(1, 4 + 40 * n,  iso_delay[1], "ref1_ul to out1_ul");
+      impulse_latency(2, 24 + 40 * n, iso_delay[2], "ref2_dl to out2_dl");
+      impulse_latency(3, 4 + 40 * n,  iso_delay[3], "ref2_ul to out2_ul");
+      impulse_latency(1, 24 + 40 * n, pim_delay[0], "PIM canceller 4 to out1_ul");
+      impulse_latency(3, 24 + 40 * n, pim_delay[1], "PIM canceller 5 to out2_ul");
+    end
+  endtask
+
+  // ==========================================================================
+  // PIM with unequal band delays and NCO offsets
+  // ==========================================================================
+
+  task automatic test_pim();
+    gp_random random;
+    longint   opening [NUM_PATHS];
+    longint   closing [NUM_PATHS];
+    longint   bound;
+
+    random = new(32'h0019_3DB3);
+    reset_both();
+    stimulus.mode                = STIM_CHANNEL;
+    stimulus.reference_amplitude = 24000;
+    stimulus.noise_amplitude     = 8;
+
+    // isolation leakage, cancelled by programmed weights
+    for (int p = 0; p < NUM_PATHS; p++) begin
+      random_leak(p, 3, 400, random);
+      program_isolation(p, p + 1, 1'b1);
+    end
+
+    // PIM of each uplink from its own pair of downlink delays
+    stimulus.pim_delay[0]        = '{10, 30};
+    stimulus.pim_delay[1]        = '{25, 4};
+    stimulus.pim_square_band2[0] = 1'b0;
+    stimulus.pim_square_band2[1] = 1'b1;
+    stimulus.pim_step[0]         = 24'h01_2345;
+    stimulus.pim_step[1]         = 24'hFE_DCBA;
+    stimulus.pim_leak[0]         = '{cplx(700, -300), cplx(-150, 90), cplx(40, 0),
+                                     cplx(300, 200), cplx(0, 0), cplx(-60, 20)};
+    stimulus.pim_leak[1]         = '{cplx(-500, 450), cplx(120, -80), cplx(0, 35),
+                                     cplx(-250, -100), cplx(70, 0), cplx(0, 0)};
+    reg_write(REG_DELAY_PIM0,        32'd10);
+    reg_write(REG_DELAY_PIM0 + 8'd1, 32'd30);
+    reg_write(REG_DELAY_PIM0 + 8'd2, 32'd25);
+    reg_write(REG_DELAY_PIM0 + 8'd3, 32'd4);
+    reg_write(REG_PIM_SELECT, 32'h2);
+    reg_write(REG_NCO4, 32'h0001_2345);
+    reg_write(REG_NCO5, 32'h00FE_DCBA);
+    for (int k = 0; k < PIM_TAPS; k++)
+      weight_write(5, k, stimulus.pim_leak[1][k].re, stimulus.pim_leak[1][k].im);
+
+    // canceller 4 adapts from zero weights
+    write_rls_config(16, 7, 4, 64);
+    reg_write(REG_ADAPT_ENABLE, 32'h10);
+    set_enable(1'b1);
+    start_traffic();
+    wait_frames(100);
+    measure_power(140, opening);
+    for (int i = 0; i < 9; i++) begin
+      wait_frames(100);
+      reg_check(REG_RLS_STATUS);
+    end
+    measure_power(128, closing);
+    // programmed canceller: noise floor; adapting one: 20 dB down after its first solves
+    bound = 4 * 2 * 8 * 8 / 3 + 64;
+    note($sformatf("PIM residual power: uplink 1 %0d before adaptation, %0d after; uplink 2 %0d (bound %0d)",
+                   opening[1], closing[1], closing[3], bound));
+    if (closing[1] * 100 > opening[1])
+      fail($sformatf("uplink 1 residual %0d after adaptation, not 20 dB below %0d", closing[1], opening[1]));
+    if (closing[3] > bound || opening[3] > bound)
+      fail($sformatf("uplink 2 residual %0d with the PIM weights programmed, bound %0d", closing[3], bound));
+    for (int p = 0; p < NUM_PATHS; p++)
+      reg_check(8'(int'(REG_POWER0) + p));
+    reg_check(REG_POWER0 + 8'd3);
+
+    // NCO, selection and delay changes in traffic
+    land_and_report(REG_NCO5, 32'h0000_4000);
+    wait_frames(10);
+    land_and_report(REG_PIM_SELECT, 32'h1);
+    wait_frames(10);
+    land_and_report(REG_DELAY_PIM0 + 8'd2, 32'd3);
+    wait_frames(10);
+  endtask
+
+  // ==========================================================================
+  // Convergence from zero weights to a known leakage
+  // ==========================================================================
+
+  task automatic test_converge();
+    longint opening [NUM_PATHS];
+    longint closing [NUM_PATHS];
+    longint bound;
+    bit [31:0] power;
+
+    reset_both();
+    stimulus.mode                = STIM_CHANNEL;
+    stimulus.reference_amplitude = 8192;
+    stimulus.noise_amplitude     = 16;
+    stimulus.leak[0][0]          = cplx(512, -256);
+    stimulus.leak[0][1]          = cplx(-128, 64);
+    stimulus.leak[0][2]          = cplx(32, 0);
+    stimulus.leak[0][3]          = cplx(0, -16);
+    program_isolation(0, 3, 1'b0);
+    write_rls_config(16, 7, 4, 64);
+    reg_write(REG_ADAPT_ENABLE, 32'h01);
+    set_enable(1'b1);
+    start_traffic();
+    wait_frames(80);
+    measure_power(200, opening);
+    for (int i = 0; i < 14; i++) begin
+      wait_frames(90);
+      reg_check(REG_RLS_STATUS);
+      reg_check(REG_WEIGHT0 + 8'(i % 4));
+    end
+    measure_power(256, closing);
+    wait_frames(2080 - stimulus.frame);
+    reg_read(REG_POWER0, power);
+
+    // residual: four times the noise power (uniform, 2 x 16^2 / 3), which leaves room for the
+    // least-squares fit of twelve taps to 28 noisy snapshots, plus rounding
+    bound = 4 * 2 * 16 * 16 / 3 + 64;
+    note($sformatf("path 0 residual power: %0d before adaptation, %0d after, POWER0 %0d (bound %0d)",
+                   opening[0], closing[0], power, bound));
+    if (closing[0] > bound || closing[0] * 1000 > opening[0])
+      fail($sformatf("path 0 residual %0d after adaptation, bound %0d", closing[0], bound));
+    if (longint'(power) > bound)
+      fail($sformatf("POWER0 %0d above the bound %0d", power, bound));
+    for (int k = 0; k < 4; k++)
+      reg_check(REG_WEIGHT0 + 8'(k));
+  endtask
+
+  // ==========================================================================
+  // Adaptation across updates, and ring weight writes that meet them
+  // ==========================================================================
+
+  task automatic test_adapt();
+    gp_random random;
+    int       apply_frame;
+    int       lead;
+    int       met [2];
+    int       first;
+    int       last;
+    int       canceller;
+    int       tap;
+
+    random = new(32'hADA9_0004);
+    met    = '{0, 0};
+    reset_both();
+    stimulus.mode                = STIM_CHANNEL;
+    stimulus.reference_amplitude = 12000;
+    stimulus.noise_amplitude     = 16;
+    random_leak(1, 12, 600, random);
+    random_leak(3, 4, 500, random);
+    program_isolation(1, 2, 1'b0);
+    program_isolation(3, 2, 1'b1);
+    write_rls_config(17, 2, 8, 24);
+    reg_write(REG_ADAPT_ENABLE, 32'h02);
+    set_enable(1'b1);
+    start_traffic();
+
+    // weight writes in traffic to cancellers that do not adapt
+    wait_frames(60);
+    land_and_report(REG_WEIGHT0 + 8'd5, weight_word(-700, 333));
+    land_and_report(REG_WEIGHT0 + 8'd59, weight_word(2047, -2048));
+
+    // Writes aimed at the adapting canceller's update frames: one to the same canceller, which
+    // the update overrides, and one to canceller 5, which stands.
+    lead = 5;
+    for (int update = 0; update < 6; update++) begin
+      while (board.rls_apply_step() < 0)
+        @(negedge clk);
+      apply_frame = board.rls_apply_step();
+      while (board.current_step() < apply_frame - 40)
+        @(negedge clk);
+      reg_check(8'(int'(REG_WEIGHT0) + 16 + update));
+      reg_check(REG_RLS_STATUS);
+      while (board.current_step() < apply_frame - lead)
+        @(negedge clk);
+      canceller = (update % 2 == 0) ? 1 : 5;
+      tap       = (3 * update) % canceller_taps(canceller);
+      write_and_land(8'(int'(REG_WEIGHT0) + 16 * canceller + tap),
+                     weight_word(random.uniform(2000), random.uniform(2000)), first, last);
+      note($sformatf("weight %0d.%0d write landed at frame %0d to %0d, RLS update of canceller 1 at %0d",
+                     canceller, tap, first, last, apply_frame));
+      if (first == apply_frame && last == apply_frame)
+        met[canceller == 5]++;
+      if (first <= last)
+        lead = lead + (first - apply_frame);
+      if (lead < 1)
+        lead = 1;
+      reg_check(8'(int'(REG_WEIGHT0) + 16 * canceller + tap));
+      reg_check(REG_RLS_STATUS);
+    end
+    note($sformatf("ring weight writes met an RLS update: %0d on its canceller, %0d on another", met[0], met[1]));
+    if (met[0] == 0 || met[1] == 0)
+      fail("ring weight writes did not meet an RLS update on both cancellers");
+
+    // a write between updates holds until the next update
+    wait_frames(30);
+    land_and_report(REG_WEIGHT0 + 8'd16, weight_word(-1000, 1000));
+    wait_frames(20);
+    reg_check(REG_WEIGHT0 + 8'd16);
+
+    // Adaptation switched off just before an update's issue: with a decimation of 17 the turn
+    // ends at the snapshot frame fc + 255, after the issue, so the update still takes effect.
+    while (board.rls_apply_step() < 0)
+      @(negedge clk);
+    apply_frame = board.rls_apply_step();
+    while (board.current_step() < apply_frame - 12)
+      @(negedge clk);
+    land_and_report(REG_ADAPT_ENABLE, 32'h00);
+    wait_frames(20);
+    reg_check(REG_RLS_STATUS);
+    for (int k = 0; k < ISO_TAPS; k += 4)
+      reg_check(8'(int'(REG_WEIGHT0) + 16 + k));
+  endtask
+
+  // ==========================================================================
+  // Canceller switches in the RLS engine
+  // ==========================================================================
+
+  task automatic test_switch();
+    gp_random random;
+    int       frame;
+
+    random = new(32'h5A17_0006);
+    reset_both();
+    stimulus.mode                = STIM_CHANNEL;
+    stimulus.reference_amplitude = 12000;
+    stimulus.noise_amplitude     = 16;
+    random_leak(0, 6, 600, random);
+    random_leak(2, 6, 600, random);
+    random_leak(3, 3, 300, random);
+    program_isolation(0, 1, 1'b0);
+    program_isolation(2, 4, 1'b0);
+    program_isolation(3, 0, 1'b1);
+    stimulus.pim_delay[1]        = '{3, 5};
+    stimulus.pim_step[1]         = 24'h00_8000;
+    stimulus.pim_leak[1]         = '{cplx(400, -200), cplx(0, 0), cplx(30, 0),
+                                     cplx(200, 100), cplx(0, 0), cplx(0, 0)};
+    reg_write(REG_DELAY_PIM0 + 8'd2, 32'd3);
+    reg_write(REG_DELAY_PIM0 + 8'd3, 32'd5);
+    reg_write(REG_NCO5, 32'h0000_8000);
+    write_rls_config(16, 2, 3, 32);
+    reg_write(REG_ADAPT_ENABLE, 32'h25);
+    set_enable(1'b1);
+    start_traffic();
+
+    // turns of cancellers 0, 2 and 5; a new RLS_CONFIG during the turn of canceller 2
+    wait_frames(500);
+    reg_check(REG_RLS_STATUS);
+    write_rls_config(20, 3, 2, 16);
+    reg_check(REG_RLS_CONFIG);
+    while (board.candidates[0].model.status_canceller() != 3'd5)
+      @(negedge clk);
+    reg_check(REG_RLS_STATUS);
+
+    // clear canceller 5 while its solve is pending: the solve is dropped
+    while (board.rls_apply_step() < 0)
+      @(negedge clk);
+    wait_frames(30);
+    reg_write(REG_ADAPT_ENABLE, 32'h05);
+    wait_frames(40);
+    reg_check(REG_RLS_STATUS);
+    for (int k = 0; k < PIM_TAPS; k++)
+      reg_check(8'(int'(REG_WEIGHT0) + 80 + k));
+
+    // a relock in the turn of canceller 0 ends it; the next turn starts again at canceller 0
+    while (board.candidates[0].model.status_canceller() != 3'd0)
+      @(negedge clk);
+    wait_frames(120);
+    board.strobe_shift = 6;
+    wait_frames(40);
+    reg_check(REG_RLS_STATUS);
+    reg_check(REG_STATUS);
+    wait_frames(300);
+    reg_check(REG_RLS_STATUS);
+    for (int k = 0; k < ISO_TAPS; k += 5)
+      reg_check(8'(int'(REG_WEIGHT0) + k));
+  endtask
+
+  // ==========================================================================
+  // Each reset alone, in traffic and in a transfer
+  // ==========================================================================
+
+  task automatic resets_configure();
+    weight_write(0, 0, 900, -300);
+    weight_write(1, 2, -1200, 40);
+    weight_write(2, 1, 77, 1500);
+    weight_write(3, 0, -2048, 2047);
+    weight_write(4, 0, 600, 600);
+    weight_write(5, 4, -900, 10);
+    write_delays(1, 3, 0, 2, 1, 1, 2, 0);
+    reg_write(REG_NCO4, 32'h0000_7777);
+    reg_write(REG_ADAPT_ENABLE, 32'h02);
+    write_rls_config(16, 2, 2, 16);
+  endtask
+
+  task automatic test_resets();
+    bit [7:0]  answer_status;
+    bit [31:0] answer_data;
+    bit [31:0] value;
+    bit        answered;
+    bit [7:0]  frame_bytes [7];
+
+    reset_both();
+    stimulus.mode = STIM_RANDOM;
+    resets_configure();
+    set_enable(1'b1);
+    start_traffic();
+    wait_frames(30);
+
+    // ring reset in the request: the write is never done, the streams go on
+    fork
+      ring_access(CMD_WRITE, REG_DELAY_ISO1, 32'd9, answer_status, answer_data, answered);
+      begin
+        wait_ring_cycles(3);
+        ring_reset_assert();
+      end
+    join
+    if (answered)
+      fail("answer to a frame cut by the ring reset");
+    wait_ring_cycles(4);
+    ring_reset_release();
+    ring_access(CMD_READ, REG_DELAY_ISO1, 32'd0, answer_status, value, answered, 1'b1);
+    if (!answered || answer_status != ST_READ_DONE)
+      fail($sformatf("read in the first ring cycle after the ring reset answered %0d 0x%02h", answered,
+                     answer_status));
+    board.resolve_cut(REG_DELAY_ISO1, 1'b0);
+
+    // ring reset just after the request: the write may be done, never twice
+    for (int offset = 0; offset < 6; offset++) begin
+      fork
+        ring_access(CMD_WRITE, REG_DELAY_ISO2, 32'(10 + offset), answer_status, answer_data, answered);
+        begin
+          wait_ring_cycles((offset < 4) ? 7 + offset : 9 + 2 * offset);
+          ring_reset_assert();
+        end
+      join
+      wait_ring_cycles(3);
+      ring_reset_release();
+      ring_access(CMD_READ, REG_DELAY_ISO2, 32'd0, answer_status, value, answered, 1'b1, 1'b0);
+      if (answered && answer_status == ST_READ_DONE) begin
+        if (value == 32'(10 + offset)) begin
+          board.shadow[REG_DELAY_ISO2] = value;
+          board.resolve_cut(REG_DELAY_ISO2, 1'b1);
+        end else begin
+          board.resolve_cut(REG_DELAY_ISO2, 1'b0);
+        end
+        note($sformatf("ring reset %0d cycles into the write: done %0d", (offset < 4) ? 7 + offset : 9 + 2 * offset,
+                       value == 32'(10 + offset)));
+      end else begin
+        fail("no read answer in the first ring cycle after the ring reset");
+      end
+      wait_frames(4);
+      reg_check(REG_DELAY_ISO2);
+    end
+
+    // nothing replayed: every register as written
+    for (int a = 1; a < 8'h11; a++)
+      if (register_kind(8'(a)) == REG_KIND_CONFIG)
+        reg_check(8'(a));
+    reg_check(REG_WEIGHT0);
+    reg_check(REG_WEIGHT0 + 8'd66);
+    wait_frames(20);
+    reg_check(REG_DELAY_ISO1);
+    read_status_registers();
+
+    // main reset in the request: answered 0xE0, streams stop, the ring keeps forwarding
+    fork
+      ring_access(CMD_WRITE, REG_DELAY_ISO0, 32'd5, answer_status, answer_data, answered);
+      begin
+        wait_ring_cycles(4);
+        main_reset_assert();
+      end
+    join
+    if (!answered || answer_status != ST_IN_RESET)
+      fail($sformatf("write cut by the main reset answered %0d 0x%02h", answered, answer_status));
+    ring_access(CMD_READ, REG_ID, 32'd0, answer_status, value, answered);
+    if (!answered || answer_status != ST_IN_RESET)
+      fail($sformatf("read during the main reset answered %0d 0x%02h", answered, answer_status));
+    frame_bytes = '{8'h51, CMD_READ, REG_ID, 8'h00, 8'h00, 8'h00, 8'h00};
+    ring_forward_check(frame_bytes, 7);
+
+    // a strobe in the first cycle after the main reset ends is ignored
+    @(negedge clk);
+    #1;
+    rst_n            = 1'b1;
+    board.strobe_countdown = 1;
+    while (main_in_reset)
+      @(negedge clk);
+    wait_frames(10);
+    read_status_registers();
+    for (int a = 1; a < 8'h11; a++)
+      if (register_kind(8'(a)) == REG_KIND_CONFIG)
+        reg_check(8'(a));
+    reg_check(REG_WEIGHT0);
+
+    // main reset ending while a request crosses: answered normally or with 0xE0, never twice
+    for (int offset = 0; offset < 6; offset++) begin
+      main_reset_assert();
+      fork
+        ring_access(CMD_WRITE, REG_DELAY_ISO3, 32'(20 + offset), answer_status, answer_data, answered);
+        begin
+          wait_ring_cycles(4 + offset);
+          main_reset_release();
+        end
+      join
+      if (!answered || (answer_status != ST_WRITE_DONE && answer_status != ST_IN_RESET))
+        fail($sformatf("write across the main reset release answered %0d 0x%02h", answered, answer_status));
+      note($sformatf("main reset released %0d ring cycles into the write: answer 0x%02h", 4 + offset,
+                     answer_status));
+      reg_check(REG_DELAY_ISO3);
+      reg_check(REG_DELAY_ISO0);
+    end
+
+    // back to traffic, through the first RLS update after the resets
+    stop_traffic();
+    resets_configure();
+    set_enable(1'b1);
+    start_traffic();
+    for (int i = 0; i < 4; i++) begin
+      wait_frames(100);
+      read_status_registers();
+    end
+    reg_check(REG_WEIGHT0 + 8'd18);
+  endtask
+
+  // ==========================================================================
+  // Full-scale and most-negative inputs
+  // ==========================================================================
+
+  task automatic test_fullscale();
+    gp_random random;
+    longint   corner [5];
+
+    random = new(32'hF0FF_0009);
+    reset_both();
+    stimulus.mode = STIM_EXTREME;
+    corner        = '{2047, -2048, -2047, 0, 1};
+    for (int c = 0; c < NUM_CANCELLERS; c++)
+      for (int k = 0; k < canceller_taps(c); k++)
+        weight_write(c, k, corner[(k + c) % 5], corner[(k + 2 * c + 1) % 5]);
+    write_delays(0, 2, 1, 3, 0, 0, 1, 1);
+    reg_write(REG_NCO4, 32'h0002_0000);
+    reg_write(REG_NCO5, 32'h0020_0000);
+    reg_write(REG_PIM_SELECT, 32'h2);
+
+    // squares of the most negative value and 45 degree rotations of the largest product
+    for (int n = 40; n < 56; n++) begin
+      stimulus.forced[4 * n + 0] = cplx(-32768, 0);
+      stimulus.forced[4 * n + 2] = cplx(32767, -32767);
+    end
+    for (int n = 56; n < 72; n++) begin
+      stimulus.forced[4 * n + 0] = cplx(-32768, -32768);
+      stimulus.forced[4 * n + 2] = cplx(-32768, -32768);
+    end
+
+    // adaptation on full-scale data checks the correlation sums' range
+    write_rls_config(16, 8, 2, 64);
+    reg_write(REG_ADAPT_ENABLE, 32'h02);
+    set_enable(1'b1);
+    start_traffic();
+    for (int i = 0; i < 6; i++) begin
+      wait_frames(100);
+      read_status_registers();
+    end
+    note($sformatf("largest correlation sum magnitude %0d", board.candidates[0].model.sum_peak));
+  endtask
+
+  // ==========================================================================
+  // Sustained workload: every input at full rate, all cancellers adapting
+  // ==========================================================================
+
+  task automatic test_workload();
+    gp_random random;
+    int       frames;
+
+    random = new(32'h3011_0001);
+    reset_both();
+    stimulus.mode                = STIM_CHANNEL;
+    stimulus.reference_amplitude = 12000;
+    stimulus.noise_amplitude     = 16;
+    for (int p = 0; p < NUM_PATHS; p++)
+      random_leak(p, 8, 500, random);
+    program_isolation(0, 3, 1'b0);
+    program_isolation(1, 5, 1'b0);
+    program_isolation(2, 2, 1'b0);
+    program_isolation(3, 7, 1'b0);
+    stimulus.pim_delay[0]        = '{4, 9};
+    stimulus.pim_delay[1]        = '{6, 2};
+    stimulus.pim_square_band2[1] = 1'b1;
+    stimulus.pim_step[0]         = 24'h02_0345;
+    stimulus.pim_step[1]         = 24'hFD_1000;
+    stimulus.pim_leak[0]         = '{cplx(600, -200), cplx(-100, 50), cplx(20, 0),
+                                     cplx(200, 150), cplx(0, 30), cplx(-40, 0)};
+    stimulus.pim_leak[1]         = '{cplx(-400, 300), cplx(90, -60), cplx(0, 25),
+                                     cplx(-150, -80), cplx(50, 0), cplx(0, 10)};
+    reg_write(REG_DELAY_PIM0,        32'd4);
+    reg_write(REG_DELAY_PIM0 + 8'd1, 32'd9);
+    reg_write(REG_DELAY_PIM0 + 8'd2, 32'd6);
+    reg_write(REG_DELAY_PIM0 + 8'd3, 32'd2);
+    reg_write(REG_PIM_SELECT, 32'h2);
+    reg_write(REG_NCO4, 32'h0002_0345);
+    reg_write(REG_NCO5, 32'h00FD_1000);
+    write_rls_config(16, 3, 2, 32);
+    reg_write(REG_ADAPT_ENABLE, 32'h3F);
+    set_enable(1'b1);
+    throughput_measured = 1'b1;
+    start_traffic();
+
+    frames = 2450;
+    while (stimulus.frame < frames) begin
+      wait_frames(150);
+      read_status_registers();
+      reg_check(8'(int'(REG_WEIGHT0) + 16 * ((stimulus.frame / 150) % 6)));
+    end
+    for (int p = 0; p < NUM_PATHS; p++)
+      if (board.output_count[p] < stimulus.frame - 2)
+        fail($sformatf("path %0d gave %0d outputs for %0d frames", p, board.output_count[p], stimulus.frame));
+  endtask
