@@ -12,6 +12,7 @@ export PLATFORM_DIR := $(WORK_HOME)/platform/ihp-sg13g2
 export SRAM_VIEWS   := $(WORK_HOME)/views
 export FLOW_VARIANT := $(VARIANT)
 export NUM_CORES    ?= 8
+PYTHON_EXE          ?= python3
 
 RTL                 ?= $(sort $(wildcard rtl/*.sv))
 export VERILOG_FILES = $(abspath $(RTL))
@@ -107,13 +108,25 @@ image:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Sign-off's source checks, the flow through placement on four threads, the
-# floorplan and memory checks, and the early sign-off of the placed block
+# Sign-off's source checks (lint of design.json, the testbench on the RTL,
+# coverage and mutants) run beside the flow through placement on eight
+# threads; then the floorplan and memory checks, the memory check on its bad
+# input, and the early sign-off of the placed block
+CI_OUT = build/ci
+
 ci:
-	signoff run signoff/grodno_pimc.toml --only lock,design,bench
-	$(MAKE) place NUM_CORES=4
+	@mkdir -p $(CI_OUT)
+	@signoff run signoff/grodno_pimc.toml --only lock,design,bench,coverage,mutants \
+	    --out $(CI_OUT)/function > $(CI_OUT)/function.log 2>&1 & function=$$!; \
+	$(MAKE) place NUM_CORES=8; placed=$$?; \
+	wait $$function; checked=$$?; \
+	cat $(CI_OUT)/function.log; \
+	test $$placed -eq 0 && test $$checked -eq 0
 	$(MAKE) check-floorplan check-withdrawn
-	signoff run signoff/grodno_pimc.toml --early $(RESULTS)/3_place.odb
+	@if $(PYTHON_EXE) scripts/check_withdrawn.py tests/cases/withdrawn_macro.v > $(CI_OUT)/withdrawn_case.log 2>&1; then \
+	    echo "check_withdrawn.py passed its bad input"; exit 1; \
+	else echo "check_withdrawn.py fails on tests/cases/withdrawn_macro.v, as it should"; fi
+	signoff run signoff/grodno_pimc.toml --early $(RESULTS)/3_place.odb --out $(CI_OUT)/early
 
 clean:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(STAMPS) \

@@ -108,7 +108,8 @@ after the previous one has come back to it. The node takes a frame whose node
 byte is 0x50 and whose command byte has bit 7 clear. It forwards every other
 frame unchanged, two ``ring_clk`` cycles later. A taken frame is executed, and
 its answer is sent as seven consecutive bytes once the access has completed,
-eight ``ring_clk`` cycles after the request's last byte in normal operation.
+in normal operation starting nine ``ring_clk`` cycles after the cycle in
+which the request's last byte was on ``ring_in_data``.
 A frame ends after its seventh byte, so frames may follow each other without
 an idle cycle. A byte that cannot start a taken frame, such as a lone first
 byte, is forwarded.
