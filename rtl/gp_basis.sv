@@ -48,6 +48,8 @@ module gp_basis (
 
     logic [14:0] at_edge;
 
+    // Synthesis would merge the identical copies of the other units
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             at_edge <= '0;
@@ -184,8 +186,9 @@ module gp_basis (
     // Sine and cosine
     // ------------------------------------------------------------------------
     // One table serves both NCOs. The four values of the next frame are read
-    // at edges 9 to 12, after their last use in this frame. The lock loads
-    // phase zero (cosine 32767, sine 0) directly.
+    // at edges 9 to 12, after their last use in this frame, from an index
+    // registered one edge earlier. The lock loads phase zero (cosine 32767,
+    // sine 0) directly.
 
     logic [9:0]         table_index;
     logic signed [15:0] table_value;
@@ -193,8 +196,14 @@ module gp_basis (
     logic signed [15:0] sine [2];
     logic [3:0]         table_clk;
 
-    assign table_index = ((at_edge[9] || at_edge[10]) ? phase_index[0] : phase_index[1])
-                       + ((at_edge[9] || at_edge[11]) ? 10'd256 : 10'd0);
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_index <= 10'd0;
+        end else begin
+            table_index <= ((at_edge[8] || at_edge[9]) ? phase_index[0] : phase_index[1])
+                         + ((at_edge[8] || at_edge[10]) ? 10'd256 : 10'd0);
+        end
+    end
 
     gp_sine_rom u_sine_rom (
         .index (table_index),

@@ -28,6 +28,8 @@ module gp_history (
 
     logic [14:0] at_edge;
 
+    // Synthesis would merge the identical copies of the other units
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             at_edge <= '0;

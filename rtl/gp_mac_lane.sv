@@ -46,6 +46,8 @@ module gp_mac_lane
 
     logic [14:0] at_edge;
 
+    // Synthesis would merge the identical copies of the other units
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             at_edge <= '0;
@@ -139,9 +141,11 @@ module gp_mac_lane
             assign load_value = weight_bus[TAP];
         end
 
+        // The gate is open during reset, so that the reset also reaches these
+        // flops in simulation when rst_n is low from time zero
         gp_clock_gate u_weight_gate (
             .clk         (clk),
-            .enable      (weight_enable[slot]),
+            .enable      (weight_enable[slot] || !rst_n),
             .test_enable (scan_en),
             .gated_clk   (weight_clk[slot])
         );
@@ -196,16 +200,21 @@ module gp_mac_lane
     // Complex multiply
     // ------------------------------------------------------------------------
     // Three products per tap: k1 = wI (uI + uQ), k2 = uI (wQ - wI),
-    // k3 = uQ (wI + wQ); then I = k1 - k3 and Q = k1 + k2. The lane that
-    // issues the basis value of the current cycle uses four products
-    // instead, because the pre-add would follow the basis rounding in one
-    // cycle.
+    // k3 = uQ (wI + wQ); then I = k1 - k3 and Q = k1 + k2. The issue cycle
+    // only selects the operands, and the pre-adds come after their
+    // registers, so a basis value formed in the issue cycle needs nothing
+    // more.
+    //
+    // Each product is registered as two partial products, on the low six
+    // bits and on the upper bits of its weight operand, which the
+    // accumulator adds in carry-save form. A whole product in one cycle
+    // misses the clock at the slow corner once the lanes are placed.
 
-    logic                pipeline_clk;
-    logic [ACC_BITS-1:0] term_i;
-    logic [ACC_BITS-1:0] term_i_subtract;
-    logic [ACC_BITS-1:0] term_q;
-    logic [ACC_BITS-1:0] term_q_add;
+    localparam int SPLIT = 6;
+
+    logic                     pipeline_clk;
+    logic [3:0][ACC_BITS-1:0] rows_i;
+    logic [3:0][ACC_BITS-1:0] rows_q;
 
     gp_clock_gate u_pipeline_gate (
         .clk         (clk),
@@ -214,61 +223,57 @@ module gp_mac_lane
         .gated_clk   (pipeline_clk)
     );
 
-    if (!lane_takes_next(LANE)) begin : g_three
-        logic signed [11:0] weight_i;
-        logic signed [12:0] weight_difference;
-        logic signed [12:0] weight_total;
-        logic signed [15:0] data_i;
-        logic signed [15:0] data_q;
-        logic signed [16:0] data_total;
-        logic signed [28:0] product1;
-        logic signed [28:0] product2;
-        logic signed [28:0] product3;
+    // Partial products of a by the low bits and by the upper bits of a weight
+    function automatic logic signed [23:0] low_part(logic signed [16:0] a, logic [SPLIT-1:0] low);
+        logic signed [SPLIT:0] factor;
+        factor = {1'b0, low};
+        return a * factor;
+    endfunction
 
-        always_ff @(posedge pipeline_clk) begin
-            weight_i          <= issue_weight[11:0];
-            weight_difference <= 13'(signed'(issue_weight[23:12])) - 13'(signed'(issue_weight[11:0]));
-            weight_total      <= 13'(signed'(issue_weight[23:12])) + 13'(signed'(issue_weight[11:0]));
-            data_i            <= issue_data[15:0];
-            data_q            <= issue_data[31:16];
-            data_total        <= 17'(signed'(issue_data[15:0])) + 17'(signed'(issue_data[31:16]));
+    function automatic logic signed [23:0] high_part(logic signed [16:0] a, logic signed [12-SPLIT:0] high);
+        return a * high;
+    endfunction
 
-            product1 <= weight_i * data_total;
-            product2 <= data_i * weight_difference;
-            product3 <= data_q * weight_total;
-        end
+    function automatic logic [ACC_BITS-1:0] row(logic signed [23:0] part, logic high);
+        return high ? ACC_BITS'(part) << SPLIT : ACC_BITS'(part);
+    endfunction
 
-        assign term_i          = ACC_BITS'(product1);
-        assign term_i_subtract = ACC_BITS'(product3);
-        assign term_q          = ACC_BITS'(product1);
-        assign term_q_add      = ACC_BITS'(product2);
-    end else begin : g_four
-        logic signed [11:0] weight_i;
-        logic signed [11:0] weight_q;
-        logic signed [15:0] data_i;
-        logic signed [15:0] data_q;
-        logic signed [27:0] product_ii;
-        logic signed [27:0] product_qq;
-        logic signed [27:0] product_iq;
-        logic signed [27:0] product_qi;
+    logic signed [11:0] weight_i;
+    logic signed [11:0] weight_q;
+    logic signed [15:0] data_i;
+    logic signed [15:0] data_q;
+    logic signed [12:0] weight_difference;
+    logic signed [12:0] weight_total;
+    logic signed [16:0] data_total;
+    logic signed [23:0] product1_low;
+    logic signed [23:0] product1_high;
+    logic signed [23:0] product2_low;
+    logic signed [23:0] product2_high;
+    logic signed [23:0] product3_low;
+    logic signed [23:0] product3_high;
 
-        always_ff @(posedge pipeline_clk) begin
-            weight_i <= issue_weight[11:0];
-            weight_q <= issue_weight[23:12];
-            data_i   <= issue_data[15:0];
-            data_q   <= issue_data[31:16];
+    assign weight_difference = 13'(weight_q) - 13'(weight_i);
+    assign weight_total      = 13'(weight_q) + 13'(weight_i);
+    assign data_total        = 17'(data_i) + 17'(data_q);
 
-            product_ii <= weight_i * data_i;
-            product_qq <= weight_q * data_q;
-            product_iq <= weight_i * data_q;
-            product_qi <= weight_q * data_i;
-        end
+    always_ff @(posedge pipeline_clk) begin
+        weight_i <= issue_weight[11:0];
+        weight_q <= issue_weight[23:12];
+        data_i   <= issue_data[15:0];
+        data_q   <= issue_data[31:16];
 
-        assign term_i          = ACC_BITS'(product_ii);
-        assign term_i_subtract = ACC_BITS'(product_qq);
-        assign term_q          = ACC_BITS'(product_iq);
-        assign term_q_add      = ACC_BITS'(product_qi);
+        product1_low  <= low_part(data_total, weight_i[SPLIT-1:0]);
+        product1_high <= high_part(data_total, {weight_i[11], weight_i[11:SPLIT]});
+        product2_low  <= low_part(17'(data_i), weight_difference[SPLIT-1:0]);
+        product2_high <= high_part(17'(data_i), weight_difference[12:SPLIT]);
+        product3_low  <= low_part(17'(data_q), weight_total[SPLIT-1:0]);
+        product3_high <= high_part(17'(data_q), weight_total[12:SPLIT]);
     end
+
+    assign rows_i = {~row(product3_high, 1'b1), ~row(product3_low, 1'b0),
+                     row(product1_high, 1'b1), row(product1_low, 1'b0)};
+    assign rows_q = {row(product2_high, 1'b1), row(product2_low, 1'b0),
+                     row(product1_high, 1'b1), row(product1_low, 1'b0)};
 
     // ------------------------------------------------------------------------
     // Accumulate
@@ -298,8 +303,9 @@ module gp_mac_lane
     assign restart  = at_edge[RESTART_ISO] || at_edge[RESTART_PIM] || start_delay[2];
     assign feedback = {ACC_BITS{!restart}};
 
-    assign next_i = compress(acc_sum[0] & feedback, acc_carry[0] & feedback, term_i, ~term_i_subtract, 1'b1);
-    assign next_q = compress(acc_sum[1] & feedback, acc_carry[1] & feedback, term_q, term_q_add, 1'b0);
+    // The two negated rows of I take their +1 as carry-ins
+    assign next_i = compress6(acc_sum[0] & feedback, acc_carry[0] & feedback, rows_i, 2'b11);
+    assign next_q = compress6(acc_sum[1] & feedback, acc_carry[1] & feedback, rows_q, 2'b00);
 
     always_ff @(posedge pipeline_clk) begin
         {acc_carry[0], acc_sum[0]} <= next_i;

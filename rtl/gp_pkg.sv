@@ -98,16 +98,6 @@ package gp_pkg;
         return slot_delay(lane, slot);
     endfunction
 
-    // A lane that issues a basis value in the cycle it is formed
-    function automatic bit lane_takes_next(int lane);
-        for (int slot = 0; slot < FRAME_SLOTS; slot++) begin
-            if (slot_position(lane, slot) < 0) begin
-                return 1'b1;
-            end
-        end
-        return 1'b0;
-    endfunction
-
     // Lane and slot holding weight (canceller, tap); -1 when not mapped
     function automatic int weight_lane(int canceller, int tap);
         if (canceller < 4) begin
@@ -208,6 +198,33 @@ package gp_pkg;
         sum2   = sum1 ^ carry1 ^ d;
         carry2 = ACC_BITS'({(sum1 & carry1) | (sum1 & d) | (carry1 & d), carry_in});
         return {carry2, sum2};
+    endfunction
+
+    // Three carry-save levels: two accumulator rows, four product rows and
+    // two carry-ins into sum and carry rows
+    function automatic logic [2*ACC_BITS-1:0] compress6(
+        logic [ACC_BITS-1:0]      a,
+        logic [ACC_BITS-1:0]      b,
+        logic [3:0][ACC_BITS-1:0] rows,
+        logic [1:0]               carry_in
+    );
+        logic [ACC_BITS-1:0] sum1;
+        logic [ACC_BITS-1:0] carry1;
+        logic [ACC_BITS-1:0] sum2;
+        logic [ACC_BITS-1:0] carry2;
+        logic [ACC_BITS-1:0] sum3;
+        logic [ACC_BITS-1:0] carry3;
+        logic [ACC_BITS-1:0] sum4;
+        logic [ACC_BITS-1:0] carry4;
+        sum1   = a ^ b ^ rows[0];
+        carry1 = ACC_BITS'({(a & b) | (a & rows[0]) | (b & rows[0]), carry_in[0]});
+        sum2   = rows[1] ^ rows[2] ^ rows[3];
+        carry2 = ACC_BITS'({(rows[1] & rows[2]) | (rows[1] & rows[3]) | (rows[2] & rows[3]), carry_in[1]});
+        sum3   = sum1 ^ carry1 ^ sum2;
+        carry3 = ACC_BITS'({(sum1 & carry1) | (sum1 & sum2) | (carry1 & sum2), 1'b0});
+        sum4   = sum3 ^ carry3 ^ carry2;
+        carry4 = ACC_BITS'({(sum3 & carry3) | (sum3 & carry2) | (carry3 & carry2), 1'b0});
+        return {carry4, sum4};
     endfunction
 
 endpackage

@@ -101,7 +101,7 @@ module gp_power_meter (
             second   <= 1'b0;
             step_due <= 1'b0;
         end else begin
-            step_due <= |at_edge[12:5] && !start;
+            step_due <= |at_edge[12:5];
             for (int step = 0; step < 8; step++) begin
                 if (at_edge[5 + step]) begin
                     path   <= 2'(step / 2);
@@ -111,8 +111,9 @@ module gp_power_meter (
         end
     end
 
-    // A relock cycle accumulates nothing, so no block of the old lock ends
-    assign accumulate = step_due && frame_valid[path] && !start;
+    // A relock comes after two frames without an output, so frame_valid is
+    // clear around it and no block of the old lock ends there
+    assign accumulate = step_due && frame_valid[path];
 
     assign base      = (!second && count[path] == 10'd0) ? 42'd0 : acc[path];
     assign total     = base + 42'(squared);
@@ -145,9 +146,11 @@ module gp_power_meter (
 
         assign acc[meter] = acc_register;
 
+        // The gate is open during reset, so that the reset also reaches these
+        // flops in simulation when rst_n is low from time zero
         gp_clock_gate u_power_gate (
             .clk         (clk),
-            .enable      (accumulate && block_end && path == 2'(meter)),
+            .enable      ((accumulate && block_end && path == 2'(meter)) || !rst_n),
             .test_enable (scan_en),
             .gated_clk   (power_clk[meter])
         );

@@ -137,9 +137,11 @@ module gp_rls_accumulate (
         end
     end
 
+    // The gate is open during reset, so that the reset also reaches these
+    // flops in simulation when rst_n is low from time zero
     gp_clock_gate u_word_gate (
         .clk         (clk),
-        .enable      (word_end),
+        .enable      (word_end || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (word_clk)
     );

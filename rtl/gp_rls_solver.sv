@@ -68,9 +68,11 @@ module gp_rls_solver (
     assign weight_head = weight_ring[0];
     assign weights     = weight_ring;
 
+    // The gate is open during reset, so that the reset also reaches these
+    // flops in simulation when rst_n is low from time zero
     gp_clock_gate u_weight_gate (
         .clk         (clk),
-        .enable      (weight_turn),
+        .enable      (weight_turn || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (weight_clk)
     );

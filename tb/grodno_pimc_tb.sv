@@ -538,6 +538,17 @@ module grodno_pimc_tb;
     board.main_reset(cycle);
   endtask
 
+  // main reset in a cycle in which an output's tvalid is high
+  task automatic main_reset_on_output();
+    do
+      @(negedge clk);
+    while (out_valid == '0);
+    #1;
+    rst_n = 1'b0;
+    reset_events++;
+    board.main_reset(cycle);
+  endtask
+
   // returns in the first cycle after the reset has ended, at the falling edge of clk
   task automatic main_reset_release();
     @(negedge clk);
@@ -566,6 +577,53 @@ module grodno_pimc_tb;
     ring_received.delete();
     ring_collect.count = 0;
   endtask
+
+  // Both resets are asserted asynchronously, so a domain's outputs must be at their reset values
+  // half a nanosecond after its pin falls, well before the next edge of either clock.
+  int stream_drops_checked;
+  int ring_drops_checked;
+  bit stream_valid_seen;
+  bit ring_valid_seen;
+
+  initial begin
+    stream_drops_checked = 0;
+    ring_drops_checked   = 0;
+    stream_valid_seen    = 1'b0;
+    ring_valid_seen      = 1'b0;
+  end
+
+  // valid as sampled at the last falling edge, before a reset that the bench asserts after it
+  always @(negedge clk)
+    stream_valid_seen = out_valid != '0;
+
+  always @(negedge ring_clk)
+    ring_valid_seen = ring_out_valid;
+
+  always @(negedge rst_n) begin
+    bit was_valid;
+    was_valid = stream_valid_seen;
+    #0.5;
+    if (board.outputs_judged && !rst_n) begin
+      if (was_valid)
+        stream_drops_checked++;
+      if (out_valid != '0 || out_data != '0)
+        fail($sformatf("outputs tvalid 0b%04b, out1_dl 0x%08h half a nanosecond into the main reset",
+                       out_valid, out_data[0]));
+    end
+  end
+
+  always @(negedge ring_rst_n) begin
+    bit was_valid;
+    was_valid = ring_valid_seen;
+    #0.5;
+    if (ring_judged && !ring_rst_n) begin
+      if (was_valid)
+        ring_drops_checked++;
+      if (ring_out_valid || ring_out_data != 8'd0)
+        fail($sformatf("ring_out_valid %0b, ring_out_data 0x%02h half a nanosecond into the ring reset",
+                       ring_out_valid, ring_out_data));
+    end
+  end
 
   task automatic reset_both();
     rst_n      = 1'b0;

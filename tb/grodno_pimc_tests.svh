@@ -270,8 +270,10 @@
   endtask
 
   task automatic test_framing();
-    gp_random random;
-    int       frame;
+    gp_random  random;
+    int        frame;
+    bit [7:0]  address;
+    bit [31:0] held;
 
     random = new(32'hF4A3_0001);
     reset_both();
@@ -384,6 +386,41 @@
     reg_check(REG_FRAME_INDEX);
     for (int p = 0; p < NUM_PATHS; p++)
       reg_check(8'(int'(REG_POWER0) + p));
+
+    // delays changed to and from 0 while disabled: frame 0 of the next lock uses the new value
+    stop_traffic();
+    set_enable(1'b0);
+    reg_write(REG_INPUT_ENABLE, 32'h0000_00FF);
+    for (int r = 0; r < 8; r++) begin
+      address = REG_DELAY_ISO0 + 8'(r);
+      held    = board.shadow[address];
+      for (int direction = 0; direction < 2; direction++) begin
+        reg_write(address, (direction == 1) ? held : (held == 0) ? 32'd2 : 32'd0);
+        set_enable(1'b1);
+        start_traffic();
+        wait_frames(6);
+        stop_traffic();
+        set_enable(1'b0);
+      end
+    end
+    reg_check(REG_STATUS);
+
+    // PIM delay changes to and from 0 landing around a relock
+    set_enable(1'b1);
+    start_traffic();
+    wait_frames(8);
+    for (int offset = 0; offset < 18; offset++) begin
+      fork
+        reg_write(REG_DELAY_PIM0 + 8'(offset % 4), (offset % 8 < 4) ? 32'd0 : 32'd3);
+        begin
+          wait_ring_cycles(offset / 2);
+          @(negedge clk);
+          board.strobe_shift = 5 + offset % 3;
+        end
+      join
+      wait_frames(8);
+    end
+    reg_check(REG_STATUS);
   endtask
 
   // ==========================================================================
@@ -399,7 +436,9 @@
   endtask
 
   task automatic test_delays();
-    gp_random random;
+    gp_random  random;
+    bit [7:0]  address;
+    bit [31:0] held;
 
     random = new(32'hDE1A_0005);
     reset_both();
@@ -437,8 +476,39 @@
     land_and_report(REG_DELAY_PIM0 + 8'd1, 32'd0);
     land_and_report(REG_DELAY_ISO0 + 8'd3, 32'd0);
     wait_frames(15);
+
+    // every history read leaves the bypass once more
+    land_and_report(REG_DELAY_PIM0, 32'd3);
+    land_and_report(REG_DELAY_PIM0 + 8'd1, 32'd6);
+    land_and_report(REG_DELAY_PIM0 + 8'd3, 32'd5);
+    land_and_report(REG_DELAY_ISO0 + 8'd3, 32'd2);
+    land_and_report(REG_DELAY_ISO0 + 8'd2, 32'd4);
+    land_and_report(REG_DELAY_ISO0 + 8'd1, 32'd0);
+    land_and_report(REG_DELAY_ISO0, 32'd0);
+    wait_frames(15);
+    land_and_report(REG_DELAY_ISO0 + 8'd1, 32'd3);
+    land_and_report(REG_DELAY_ISO0, 32'd1);
+    wait_frames(15);
     land_and_report(REG_NCO4, 32'h00FE_0001);
     wait_frames(15);
+
+    // every delay register to and from 0, the request started at each slot of the frame in turn
+    // so that some change lands right at a frame boundary
+    for (int r = 0; r < 8; r++) begin
+      address = REG_DELAY_ISO0 + 8'(r);
+      held    = board.shadow[address];
+      for (int target = 0; target < FRAME_CYCLES; target += (r < 4) ? 3 : 1) begin
+        for (int direction = 0; direction < 2; direction++) begin
+          while (board.timing.slot != target)
+            @(negedge ring_clk);
+          if (direction == 0)
+            reg_write(address, (held == 0) ? 32'(1 + target % 3) : 32'd0);
+          else
+            reg_write(address, held);
+        end
+      end
+    end
+    wait_frames(4);
     for (int c = 0; c < NUM_CANCELLERS; c++)
       reg_check(8'(int'(REG_WEIGHT0) + 16 * c + c));
   endtask
@@ -776,10 +846,48 @@
     wait_frames(40);
     reg_check(REG_RLS_STATUS);
     reg_check(REG_STATUS);
-    wait_frames(300);
+
+    // the turn after the relock runs on the new frame through its first update
+    frame = 0;
+    while (board.rls_apply_step() < 0 && frame < 700) begin
+      wait_frames(1);
+      frame++;
+    end
+    if (board.rls_apply_step() < 0)
+      fail("no RLS update issued after the relock");
+    frame = board.rls_apply_step() + 30;
+    while (board.current_step() < frame)
+      @(negedge clk);
     reg_check(REG_RLS_STATUS);
     for (int k = 0; k < ISO_TAPS; k += 5)
       reg_check(8'(int'(REG_WEIGHT0) + k));
+
+    // a long window ended early, then a short one: the new turn starts from its own first set
+    reg_write(REG_ADAPT_ENABLE, 32'h00);
+    while (board.rls_canceller() != 3'd7)
+      @(negedge clk);
+    write_rls_config(16, 1, 12, 16);
+    reg_write(REG_ADAPT_ENABLE, 32'h04);
+    while (board.candidates[0].model.closed_subwindows < 7)
+      @(negedge clk);
+    reg_write(REG_ADAPT_ENABLE, 32'h00);
+    while (board.rls_canceller() != 3'd7)
+      @(negedge clk);
+    write_rls_config(16, 1, 2, 16);
+    reg_write(REG_ADAPT_ENABLE, 32'h04);
+    frame = 0;
+    while (board.rls_apply_step() < 0 && frame < 400) begin
+      wait_frames(1);
+      frame++;
+    end
+    if (board.rls_apply_step() < 0)
+      fail("no RLS update issued in the short window");
+    frame = board.rls_apply_step() + 30;
+    while (board.current_step() < frame)
+      @(negedge clk);
+    reg_check(REG_RLS_STATUS);
+    for (int k = 0; k < ISO_TAPS; k += 5)
+      reg_check(8'(int'(REG_WEIGHT0) + 32 + k));
   endtask
 
   // ==========================================================================
@@ -805,6 +913,8 @@
     bit [31:0] value;
     bit        answered;
     bit [7:0]  frame_bytes [7];
+    int        solves;
+    longint    request_end;
 
     reset_both();
     stimulus.mode = STIM_RANDOM;
@@ -830,6 +940,20 @@
       fail($sformatf("read in the first ring cycle after the ring reset answered %0d 0x%02h", answered,
                      answer_status));
     board.resolve_cut(REG_DELAY_ISO1, 1'b0);
+
+    // ring reset while a forwarded frame is on ring_out: both ring outputs drop at once
+    frame_bytes = '{8'h51, CMD_WRITE, REG_ID, 8'h11, 8'h22, 8'h33, 8'h44};
+    fork
+      ring_send(frame_bytes, 7, request_end);
+      begin
+        wait_ring_cycles(4);
+        ring_reset_assert();
+      end
+    join
+    wait_ring_cycles(2);
+    ring_reset_release();
+    if (ring_drops_checked == 0)
+      fail("no ring reset met ring_out_valid high");
 
     // ring reset just after the request: the write may be done, never twice
     for (int offset = 0; offset < 6; offset++) begin
@@ -869,14 +993,21 @@
     reg_check(REG_DELAY_ISO1);
     read_status_registers();
 
-    // main reset in the request: answered 0xE0, streams stop, the ring keeps forwarding
+    // main reset in the request and in a running solve: answered 0xE0, streams stop, the ring
+    // keeps forwarding
+    solves = board.candidates[0].model.solves_started;
+    while (board.candidates[0].model.solves_started == solves)
+      @(negedge clk);
+    wait_frames(2);
     fork
       ring_access(CMD_WRITE, REG_DELAY_ISO0, 32'd5, answer_status, answer_data, answered);
       begin
-        wait_ring_cycles(4);
-        main_reset_assert();
+        wait_ring_cycles(3);
+        main_reset_on_output();
       end
     join
+    if (stream_drops_checked == 0)
+      fail("no main reset met an output tvalid high");
     if (!answered || answer_status != ST_IN_RESET)
       fail($sformatf("write cut by the main reset answered %0d 0x%02h", answered, answer_status));
     ring_access(CMD_READ, REG_ID, 32'd0, answer_status, value, answered);
