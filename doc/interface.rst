@@ -42,7 +42,9 @@ Port                                       Dir    Bits   Clock       Function
 =========================================  =====  =====  ==========  =================================================
 
 An output's ``tdata`` is zero in every cycle in which its ``tvalid`` is low,
-and ``ring_out_data`` is zero whenever ``ring_out_valid`` is low. In
+and ``ring_out_data`` is zero whenever ``ring_out_valid`` is low. Each reset
+is asserted asynchronously, so the outputs of a domain take these values as
+soon as its reset pin falls, without a clock edge. In
 functional mode ``test_mode`` and ``scan_en`` are held low.
 
 2. Streams

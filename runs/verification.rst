@@ -1,0 +1,75 @@
+.. ============================================================================
+.. verification.rst : testbench, coverage and mutant results
+.. ============================================================================
+
+=============================
+Grodno-PIMC verification runs
+=============================
+
+1. Testbench on the RTL
+=======================
+
+The testbench has eleven runs, written from the specification against a
+bit-exact sample-level model. The table gives the result of sign-off's bench,
+coverage and mutant checks on commit 13d3ec3
+(``signoff run signoff/grodno_pimc.toml --only design,bench,coverage,mutants``).
+
+===========  ==============================================================
+Check        Result
+===========  ==============================================================
+design       PASS, 14 of 14 items
+bench        PASS, 15 of 15 items; 11 runs, about 23 s of simulation
+coverage     PASS, 3 of 3 items (lines and branches at least 90%)
+mutants      PASS, 27 of 30 over all modules, 19 of 20 in control logic
+===========  ==============================================================
+
+The figures printed by the runs are given in the following table.
+
+==========================  =======  ============
+Figure                      Value    Bound
+==========================  =======  ============
+``rx_latency_cycles``       3        at most 4
+``ref_latency_cycles``      18       at most 25
+``output_msps``             7.6805   at least 7.675
+==========================  =======  ============
+
+2. Findings
+===========
+
+The bench found one defect in the specification: the RLS sums were written
+as ``cmul(u_i, conj(u_j))`` and ``cmul(u_i, conj(d))``, which are the normal
+equations of ``conj(w)``. With them the ``converge`` run ended at a residual
+power of 3,218,012 against its bound of 746, and the weights settled at
+(511, +256) for a leakage of (512, -256). With the conjugate on ``u_i`` the
+same run goes from 3,938,631 to 270. The specification, RTL and model were
+changed together.
+
+It also found that the weight and ``POWER`` registers kept their power-up
+values through reset when the reset was low from time zero, which failed nine
+runs from a random start. The clock gates of those registers are now open
+during reset.
+
+3. Surviving mutants
+====================
+
+Four mutants survive. None changes an outcome that the specification fixes,
+as far as the bench can reach, and each is listed here as a known weakness of
+the bench.
+
+====  ===================================================================  =====================================================
+No.   Mutant                                                               Why no run sees it
+====  ===================================================================  =====================================================
+15    ``u_rls.u_solver.u_real_lane.first_used`` never reset                 the flag appears to be set before it is read
+21    clock of the lane 2, tap 8 weight gate inverted                      the weight loads half a cycle early, inside the same
+                                                                           window
+27    ``u_rls.slot`` not restarted at a turn start                          turns start on frame boundaries, where the counter
+                                                                           already restarts
+110   second stage of the ring-reset synchronizer in the main domain       a request that meets a main reset may be answered
+      never reset                                                          normally or with 0xE0
+====  ===================================================================  =====================================================
+
+4. Not run
+==========
+
+Gate-level simulation, the scan shift simulation and the four-state
+simulation of the whole block were not run in this step.
