@@ -20,4 +20,6 @@ place-01   2026-12-20  placement       -0.913    -63.3      -0.227    not run   
                                                                                 run                 (flow bring-up only, see place-02)
 place-02   2026-12-20  placement       -3.594    -452.5     -0.268    0         not    1.547        place-02.rst
                                                                                 run
+place-03   2026-12-20  placement       -2.572    -171.5     -0.278    not run   not    1.539        place-03.rst
+                                                                                run
 =========  ==========  ==============  ========  =========  ========  ========  =====  ===========  ======================================
