@@ -22,4 +22,6 @@ place-02   2026-12-20  placement       -3.594    -452.5     -0.268    0         
                                                                                 run
 place-03   2026-12-20  placement       -2.572    -171.5     -0.278    not run   not    1.539        place-03.rst
                                                                                 run
+place-04   2026-12-20  placement       -1.490    -92.2      -0.274    not run   not    1.545        place-04.rst
+                                                                                run
 =========  ==========  ==============  ========  =========  ========  ========  =====  ===========  ======================================

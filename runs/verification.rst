@@ -68,7 +68,25 @@ No.   Mutant                                                               Why n
       never reset                                                          normally or with 0xE0
 ====  ===================================================================  =====================================================
 
-4. Not run
+4. Own checks
+=============
+
+Each check that the project writes was seen to fail on a bad input, as the
+following table shows.
+
+=======================================  ========================================  =========================================
+Check                                    Bad input                                 Failure seen
+=======================================  ========================================  =========================================
+``make check-floorplan``                 ``tests/cases/floorplan_bank_in_notch``   ``FAIL instance u_history2.u_mem_pair.
+                                         (a bank moved into the notch)             u_bank1.u_sram in the notch``, 4 faults
+``scripts/check_withdrawn.py``           ``tests/cases/withdrawn_macro.v``         ``FAIL ... withdrawn macro``, exit 1 (run
+                                                                                   again by every ``make ci``)
+flow gates (floorplan and placement)     scratch SDC and databases                 unmatched SDC name, unconstrained
+                                                                                   output, bank in the notch and rotated,
+                                                                                   a bank supply pin on no net
+=======================================  ========================================  =========================================
+
+5. Not run
 ==========
 
 Gate-level simulation, the scan shift simulation and the four-state

@@ -13,7 +13,7 @@ with eight `RM_IHPSG13_1P_512x64_c2_bm_bist` banks.
 
 ![Placed block](runs/place_base.png)
 
-The picture shows the first placed run (run `place-02`): the L outline with
+The picture shows the first placed run of the full RTL (run `place-02`): the L outline with
 the north-east notch left to the band-2 channelizer, the six banks of the west
 column, the band-2 history pair at the east end of the south arm, and the
 standard cells (green).
@@ -27,18 +27,23 @@ latest measured figure and the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner setup | 8.68 ns, WNS >= 0 | WNS -3.594 ns, TNS -452.5 ns (placed, before repair) | `place-02` |
-| Hold, fast corner | >= 0 | WNS -0.268 ns (placed, before repair) | `place-02` |
+| Clock, slow-corner setup | 8.68 ns, WNS >= 0 | WNS -1.490 ns, TNS -92.2 ns (placed, ideal clocks, before repair) | `place-04` |
+| Hold, fast corner | >= 0 | WNS -0.274 ns (placed, before repair) | `place-04` |
 | Receive latency | <= 4 cycles | 3 cycles | bench on RTL, every run |
 | Reference latency beyond 15 D | <= 25 cycles | 18 cycles | bench `impulse` on RTL |
-| Output rate per path | >= 7.675 Msps | 7.6805 Msps | bench `workload` on RTL (run fails bit-exactness, see below) |
-| Outputs bit-exact to the model | all runs | 3 of 11 runs pass (`adapt` hangs) | bench on RTL |
-| Utilization over the L | 52% | 50.42% placed, 52.69% with 8% tree allowance | `place-02` |
+| Output rate per path | >= 7.675 Msps | 7.6805 Msps | bench `workload` on RTL |
+| Outputs bit-exact to the model | every run | 11 of 11 runs pass | bench on RTL, commit 13d3ec3 |
+| Coverage | 90% of lines and branches | passes | signoff coverage, commit 13d3ec3 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | signoff mutants, commit 13d3ec3 |
+| Utilization over the L | 52% | 50.38% placed, 52.64% with 8% tree allowance | `place-04` |
 | Cells | about 31,000 estimated | 78,700 logic cells after buffer removal, 10,993 flops | `place-02` synthesis |
 | Global-route overflow | 0 | 0 (trial global route of the placed database) | `place-02` |
 | Static IR drop | <= 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 | Withdrawn macro in netlist or GDS | none | none in the netlist; no GDS yet | `make check-withdrawn` |
+
+The slow-corner setup target is missed by the widest margin. The cause of
+each run's worst paths is in its record in `runs/`.
 
 ## Tools
 
