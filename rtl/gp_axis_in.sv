@@ -11,7 +11,7 @@ module gp_axis_in (
     input  logic        locked,
     input  logic        first_slot,
     input  logic        last_slot,
-    input  logic        start,
+    input  logic        relock_event,
     output logic        seen,
     output logic        accepted,
     output logic [31:0] sample,
@@ -63,22 +63,26 @@ module gp_axis_in (
     // ------------------------------------------------------------------------
 
     // A slot that may be slot 0 but turns out not to be one sees no input,
-    // and delivered is already clear then. The gap event is registered, and
-    // a relock at the last edge abandons the frame without one.
+    // and delivered is already clear then. The gap check is registered, and
+    // a relock at the last edge abandons the frame without a gap event: the
+    // relock event of the next cycle masks it.
 
     logic delivered;
+    logic gap_found;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             delivered <= 1'b0;
-            gap_event <= 1'b0;
+            gap_found <= 1'b0;
         end else begin
             if (first_slot) begin
                 delivered <= accepted;
             end
-            gap_event <= last_slot && !start && enabled_held && !delivered;
+            gap_found <= last_slot && enabled_held && !delivered;
         end
     end
+
+    assign gap_event = gap_found && !relock_event;
 
     assign phase_error_event = seen && locked && !first_slot;
 

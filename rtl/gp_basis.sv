@@ -117,23 +117,40 @@ module gp_basis (
     // Rounded results
     // ------------------------------------------------------------------------
 
-    logic               add_a;
+    // The selects of the rounding adders have registers of their own, loaded
+    // for the next edge, so that no fanout tree lies between them and the
+    // product-to-operand path. Synthesis would merge the equal ones.
+
     logic               pass_a;
-    logic               subtract_b;
+    logic               negate_a;
     logic               pass_b;
+    logic               subtract_b;
+    logic               pass_c;
     logic signed [15:0] sum_a;
     logic signed [15:0] sum_b;
     logic signed [15:0] sum_c;
     logic signed [15:0] sum_d;
 
-    assign add_a      = at_edge[5] || at_edge[6];
-    assign pass_a     = at_edge[8];
-    assign subtract_b = at_edge[5] || at_edge[6];
-    assign pass_b     = at_edge[8];
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_a     <= 1'b0;
+            negate_a   <= 1'b0;
+            pass_b     <= 1'b0;
+            subtract_b <= 1'b0;
+            pass_c     <= 1'b0;
+        end else begin
+            pass_a     <= at_edge_next[8];
+            negate_a   <= !at_edge_next[8] && !at_edge_next[5] && !at_edge_next[6];
+            pass_b     <= at_edge_next[8];
+            subtract_b <= at_edge_next[5] || at_edge_next[6];
+            pass_c     <= at_edge_next[8];
+        end
+    end
 
-    assign sum_a = round15(product[0], pass_a ? 32'sd0 : product[1], !pass_a && !add_a);
+    assign sum_a = round15(product[0], pass_a ? 32'sd0 : product[1], negate_a);
     assign sum_b = round15(product[3], pass_b ? 32'sd0 : product[2], subtract_b);
-    assign sum_c = round15(product[1], pass_a ? 32'sd0 : product[0], 1'b0);
+    assign sum_c = round15(product[1], pass_c ? 32'sd0 : product[0], 1'b0);
     assign sum_d = round15(product[2], 32'sd0, 1'b0);
 
     // ------------------------------------------------------------------------

@@ -24,11 +24,15 @@ module gp_cancel
     // ------------------------------------------------------------------------
     // (r << 11) + 2^10 - E at the capture of slot 0, so that the next stage
     // only shifts and saturates. The estimate registers hold values of the
-    // previous lock at the lock itself, so the lock cycle subtracts nothing.
+    // previous lock at the lock itself, so the output of the lock cycle is the
+    // receive sample itself. That choice is made in the next stage, from a
+    // register, so that the lock decision reaches no wide select here.
 
     logic                            subtract_clk;
     logic [1:0][DIFF_BITS-1:0]       difference;
     logic [1:0][DIFF_BITS-1:0]       next_difference;
+    logic [31:0]                     sample_held;
+    logic                            start_held;
 
     for (genvar part = 0; part < 2; part++) begin : g_part
         logic signed [DIFF_BITS-1:0] scaled;
@@ -39,7 +43,7 @@ module gp_cancel
         assign iso_term = DIFF_BITS'(signed'(iso_estimate[part]));
         assign pim_term = DIFF_BITS'(signed'(pim_estimate[part]));
 
-        assign next_difference[part] = start ? scaled : subtract2(scaled, iso_term, pim_term);
+        assign next_difference[part] = subtract2(scaled, iso_term, pim_term);
     end
 
     gp_clock_gate u_subtract_gate (
@@ -50,7 +54,9 @@ module gp_cancel
     );
 
     always_ff @(posedge subtract_clk) begin
-        difference <= next_difference;
+        difference  <= next_difference;
+        sample_held <= sample;
+        start_held  <= start;
     end
 
     // ------------------------------------------------------------------------
@@ -81,7 +87,11 @@ module gp_cancel
     );
 
     always_ff @(posedge result_clk) begin
-        result <= {saturate11(signed'(difference[1])), saturate11(signed'(difference[0]))};
+        if (start_held) begin
+            result <= sample_held;
+        end else begin
+            result <= {saturate11(signed'(difference[1])), saturate11(signed'(difference[0]))};
+        end
     end
 
     assign out_data = out_valid ? result : 32'd0;

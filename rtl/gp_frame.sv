@@ -41,7 +41,6 @@ module gp_frame (
     logic       any_seen;
     logic       lock;
     logic       relock;
-    logic       running;
 
     logic       armed;
     logic [3:0] armed_slot;
@@ -61,10 +60,14 @@ module gp_frame (
 
     assign any_seen     = |seen;
     assign capture_slot = slot_before(edge_count);
-    assign running      = enable_held && locked;
 
-    assign lock       = enable_held && !locked && any_seen;
-    assign relock     = running && armed && any_seen && capture_slot == armed_slot;
+    // Whether this cycle may lock or relock is known a cycle ahead, so the
+    // inputs of the cycle pass only an OR and an AND on their way to start
+    logic lock_ready;
+    logic relock_ready;
+
+    assign lock       = lock_ready && any_seen;
+    assign relock     = relock_ready && any_seen;
     assign start      = lock || relock;
     assign first_edge = at_edge[1] || start;
 
@@ -155,9 +158,12 @@ module gp_frame (
     // cycle is the armed slot of a relock.
 
     logic first_slot_next;
+    logic lock_ready_next;
+    logic relock_ready_next;
 
-    assign first_slot_next = (running_next && edge_next == 4'd1) || (enable && !locked_next)
-                          || (running_next && armed_next && slot_before(edge_next) == armed_slot_next);
+    assign lock_ready_next   = enable && !locked_next;
+    assign relock_ready_next = running_next && armed_next && slot_before(edge_next) == armed_slot_next;
+    assign first_slot_next   = (running_next && edge_next == 4'd1) || lock_ready_next || relock_ready_next;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -165,6 +171,8 @@ module gp_frame (
             edge_count     <= 4'd0;
             at_edge        <= '0;
             first_slot     <= 1'b0;
+            lock_ready     <= 1'b0;
+            relock_ready   <= 1'b0;
             slot0_seen     <= 1'b0;
             moved_seen     <= 1'b0;
             moved_slot     <= 4'd0;
@@ -176,6 +184,8 @@ module gp_frame (
             edge_count     <= edge_next;
             at_edge        <= at_edge_next;
             first_slot     <= first_slot_next;
+            lock_ready     <= lock_ready_next;
+            relock_ready   <= relock_ready_next;
             slot0_seen     <= slot0_seen_next;
             moved_seen     <= moved_seen_next;
             moved_slot     <= moved_slot_next;

@@ -200,10 +200,10 @@ module gp_mac_lane
     // Complex multiply
     // ------------------------------------------------------------------------
     // Three products per tap: k1 = wI (uI + uQ), k2 = uI (wQ - wI),
-    // k3 = uQ (wI + wQ); then I = k1 - k3 and Q = k1 + k2. The issue cycle
-    // only selects the operands, and the pre-adds come after their
-    // registers, so a basis value formed in the issue cycle needs nothing
-    // more.
+    // k3 = uQ (wI + wQ); then I = k1 - k3 and Q = k1 + k2. The pre-adds share
+    // the issue cycle with the select. The lane that issues the basis value
+    // of the current cycle uses four products instead, because the pre-add
+    // would follow the basis rounding in one cycle.
     //
     // Each product is registered as two partial products, on the low six
     // bits and on the upper bits of its weight operand, which the
@@ -212,9 +212,9 @@ module gp_mac_lane
 
     localparam int SPLIT = 6;
 
-    logic                     pipeline_clk;
-    logic [3:0][ACC_BITS-1:0] rows_i;
-    logic [3:0][ACC_BITS-1:0] rows_q;
+    logic                               pipeline_clk;
+    logic [3:0][ACC_BITS-1:0]           rows_i;
+    logic [3:0][ACC_BITS-1:0]           rows_q;
 
     gp_clock_gate u_pipeline_gate (
         .clk         (clk),
@@ -238,42 +238,75 @@ module gp_mac_lane
         return high ? ACC_BITS'(part) << SPLIT : ACC_BITS'(part);
     endfunction
 
-    logic signed [11:0] weight_i;
-    logic signed [11:0] weight_q;
-    logic signed [15:0] data_i;
-    logic signed [15:0] data_q;
-    logic signed [12:0] weight_difference;
-    logic signed [12:0] weight_total;
-    logic signed [16:0] data_total;
-    logic signed [23:0] product1_low;
-    logic signed [23:0] product1_high;
-    logic signed [23:0] product2_low;
-    logic signed [23:0] product2_high;
-    logic signed [23:0] product3_low;
-    logic signed [23:0] product3_high;
+    if (!lane_takes_next(LANE)) begin : g_three
+        logic signed [11:0] weight_i;
+        logic signed [12:0] weight_difference;
+        logic signed [12:0] weight_total;
+        logic signed [15:0] data_i;
+        logic signed [15:0] data_q;
+        logic signed [16:0] data_total;
+        logic signed [23:0] product1_low;
+        logic signed [23:0] product1_high;
+        logic signed [23:0] product2_low;
+        logic signed [23:0] product2_high;
+        logic signed [23:0] product3_low;
+        logic signed [23:0] product3_high;
 
-    assign weight_difference = 13'(weight_q) - 13'(weight_i);
-    assign weight_total      = 13'(weight_q) + 13'(weight_i);
-    assign data_total        = 17'(data_i) + 17'(data_q);
+        always_ff @(posedge pipeline_clk) begin
+            weight_i          <= issue_weight[11:0];
+            weight_difference <= 13'(signed'(issue_weight[23:12])) - 13'(signed'(issue_weight[11:0]));
+            weight_total      <= 13'(signed'(issue_weight[23:12])) + 13'(signed'(issue_weight[11:0]));
+            data_i            <= issue_data[15:0];
+            data_q            <= issue_data[31:16];
+            data_total        <= 17'(signed'(issue_data[15:0])) + 17'(signed'(issue_data[31:16]));
 
-    always_ff @(posedge pipeline_clk) begin
-        weight_i <= issue_weight[11:0];
-        weight_q <= issue_weight[23:12];
-        data_i   <= issue_data[15:0];
-        data_q   <= issue_data[31:16];
+            product1_low  <= low_part(data_total, weight_i[SPLIT-1:0]);
+            product1_high <= high_part(data_total, {weight_i[11], weight_i[11:SPLIT]});
+            product2_low  <= low_part(17'(data_i), weight_difference[SPLIT-1:0]);
+            product2_high <= high_part(17'(data_i), weight_difference[12:SPLIT]);
+            product3_low  <= low_part(17'(data_q), weight_total[SPLIT-1:0]);
+            product3_high <= high_part(17'(data_q), weight_total[12:SPLIT]);
+        end
 
-        product1_low  <= low_part(data_total, weight_i[SPLIT-1:0]);
-        product1_high <= high_part(data_total, {weight_i[11], weight_i[11:SPLIT]});
-        product2_low  <= low_part(17'(data_i), weight_difference[SPLIT-1:0]);
-        product2_high <= high_part(17'(data_i), weight_difference[12:SPLIT]);
-        product3_low  <= low_part(17'(data_q), weight_total[SPLIT-1:0]);
-        product3_high <= high_part(17'(data_q), weight_total[12:SPLIT]);
+        assign rows_i = {~row(product3_high, 1'b1), ~row(product3_low, 1'b0),
+                         row(product1_high, 1'b1), row(product1_low, 1'b0)};
+        assign rows_q = {row(product2_high, 1'b1), row(product2_low, 1'b0),
+                         row(product1_high, 1'b1), row(product1_low, 1'b0)};
+    end else begin : g_four
+        logic signed [11:0] weight_i;
+        logic signed [11:0] weight_q;
+        logic signed [15:0] data_i;
+        logic signed [15:0] data_q;
+        logic signed [23:0] product_ii_low;
+        logic signed [23:0] product_ii_high;
+        logic signed [23:0] product_qq_low;
+        logic signed [23:0] product_qq_high;
+        logic signed [23:0] product_iq_low;
+        logic signed [23:0] product_iq_high;
+        logic signed [23:0] product_qi_low;
+        logic signed [23:0] product_qi_high;
+
+        always_ff @(posedge pipeline_clk) begin
+            weight_i <= issue_weight[11:0];
+            weight_q <= issue_weight[23:12];
+            data_i   <= issue_data[15:0];
+            data_q   <= issue_data[31:16];
+
+            product_ii_low  <= low_part(17'(data_i), weight_i[SPLIT-1:0]);
+            product_ii_high <= high_part(17'(data_i), {weight_i[11], weight_i[11:SPLIT]});
+            product_qq_low  <= low_part(17'(data_q), weight_q[SPLIT-1:0]);
+            product_qq_high <= high_part(17'(data_q), {weight_q[11], weight_q[11:SPLIT]});
+            product_iq_low  <= low_part(17'(data_q), weight_i[SPLIT-1:0]);
+            product_iq_high <= high_part(17'(data_q), {weight_i[11], weight_i[11:SPLIT]});
+            product_qi_low  <= low_part(17'(data_i), weight_q[SPLIT-1:0]);
+            product_qi_high <= high_part(17'(data_i), {weight_q[11], weight_q[11:SPLIT]});
+        end
+
+        assign rows_i = {~row(product_qq_high, 1'b1), ~row(product_qq_low, 1'b0),
+                         row(product_ii_high, 1'b1), row(product_ii_low, 1'b0)};
+        assign rows_q = {row(product_qi_high, 1'b1), row(product_qi_low, 1'b0),
+                         row(product_iq_high, 1'b1), row(product_iq_low, 1'b0)};
     end
-
-    assign rows_i = {~row(product3_high, 1'b1), ~row(product3_low, 1'b0),
-                     row(product1_high, 1'b1), row(product1_low, 1'b0)};
-    assign rows_q = {row(product2_high, 1'b1), row(product2_low, 1'b0),
-                     row(product1_high, 1'b1), row(product1_low, 1'b0)};
 
     // ------------------------------------------------------------------------
     // Accumulate

@@ -98,6 +98,16 @@ package gp_pkg;
         return slot_delay(lane, slot);
     endfunction
 
+    // A lane that issues a basis value in the cycle it is formed
+    function automatic bit lane_takes_next(int lane);
+        for (int slot = 0; slot < FRAME_SLOTS; slot++) begin
+            if (slot_position(lane, slot) < 0) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
     // Lane and slot holding weight (canceller, tap); -1 when not mapped
     function automatic int weight_lane(int canceller, int tap);
         if (canceller < 4) begin

@@ -103,37 +103,59 @@ module gp_rls_solver (
     // The I and Q parts of a tap are tested in one cycle. An I update changes
     // Im r_n by -delta Im R_nn, which is zero, so the Q test sees the residual
     // that the specification's order gives it. 2|r| > R_nn << e is evaluated
-    // as the sign of R_nn << e - 2|r|, with 2|r| = 2v + 2n for v = r xor n and
-    // n the sign of r, so that no incrementer is needed.
+    // as the sign of R_nn << e - 2|r|, with -2|r| = {~v, ~n} + !n for
+    // v = r xor n and n the sign of r, the !n entering as a carry.
+    //
+    // The test closes a loop through the step register within one cycle, so
+    // {~v, ~n}, n and the direction of the next ring head are registered a
+    // cycle ahead, and the threshold shifter has a copy of the step of its
+    // own.
 
     logic signed [49:0] threshold;
     logic signed [47:0] residual_real;
     logic signed [47:0] residual_imag;
     logic signed [12:0] delta_magnitude;
+    logic [3:0]         shift_step;
+    logic [95:0]        next_head;
+    logic [48:0]        folded_real;
+    logic [48:0]        folded_imag;
+    logic               negative_real;
+    logic               negative_imag;
+    logic               real_up;
+    logic               imag_up;
 
-    assign threshold       = 50'(signed'(memory_data[31:0])) <<< step;
+    assign threshold       = 50'(signed'(memory_data[31:0])) <<< shift_step;
     assign residual_real   = residual_ring[0][47:0];
     assign residual_imag   = residual_ring[0][95:48];
     assign delta_magnitude = 13'sd1 <<< step;
+    assign next_head       = residual_turn ? residual_ring[1] : residual_ring[0];
 
-    function automatic logic exceeds(input logic signed [47:0] residual, input logic signed [49:0] limit);
-        logic        negative;
-        logic [47:0] folded;
-        negative = residual[47];
-        folded   = residual ^ {48{negative}};
-        return limit + 50'(signed'({~folded, ~negative})) + signed'(50'(!negative)) < 50'sd0;
+    function automatic logic [48:0] fold(input logic [47:0] residual);
+        return ~{residual ^ {48{residual[47]}}, residual[47]};
     endfunction
 
-    function automatic logic positive(input logic signed [47:0] residual);
-        return !residual[47] && residual != 48'sd0;
+    function automatic logic positive(input logic [47:0] residual);
+        return !residual[47] && residual != 48'd0;
     endfunction
+
+    always_ff @(posedge clk) begin
+        folded_real   <= fold(next_head[47:0]);
+        folded_imag   <= fold(next_head[95:48]);
+        negative_real <= next_head[47];
+        negative_imag <= next_head[95];
+        real_up       <= positive(next_head[47:0]);
+        imag_up       <= positive(next_head[95:48]);
+    end
+
+    function automatic logic exceeds(input logic [48:0] folded, input logic negative, input logic signed [49:0] limit);
+        return limit + 50'(signed'(folded)) + signed'(50'(!negative)) < 50'sd0;
+    endfunction
+
 
     function automatic logic signed [12:0] stepped(input logic signed [11:0] weight, input logic up, input logic signed [12:0] magnitude);
         return up ? 13'(weight) + magnitude : 13'(weight) - magnitude;
     endfunction
 
-    logic               real_up;
-    logic               imag_up;
     logic signed [12:0] real_next;
     logic signed [12:0] imag_next;
     logic               real_update;
@@ -147,8 +169,6 @@ module gp_rls_solver (
     logic               pass_end;
     logic               pass_active;
 
-    assign real_up   = positive(residual_real);
-    assign imag_up   = positive(residual_imag);
     assign real_next = stepped(signed'(weight_head[11:0]), real_up, delta_magnitude);
     assign imag_next = stepped(signed'(weight_head[23:12]), imag_up, delta_magnitude);
 
@@ -157,14 +177,28 @@ module gp_rls_solver (
     // remaining count is decoded from registers, beside the comparators.
     assign one_left      = update_count + 7'd1 == update_limit;
     assign two_left      = update_count + 7'd2 == update_limit;
-    assign real_update   = state == TEST && exceeds(residual_real, threshold) && real_next[12] == real_next[11];
+    assign real_update   = state == TEST && exceeds(folded_real, negative_real, threshold) && real_next[12] == real_next[11];
     assign real_last     = real_update && one_left;
-    assign imag_update   = state == TEST && !real_last && exceeds(residual_imag, threshold) && imag_next[12] == imag_next[11];
+    assign imag_update   = state == TEST && !real_last && exceeds(folded_imag, negative_imag, threshold) && imag_next[12] == imag_next[11];
     assign any_update    = real_update || imag_update;
     assign count_next    = update_count + 7'(real_update) + 7'(imag_update);
     assign limit_reached = (real_update && imag_update) ? two_left : any_update && one_left;
     assign pass_end      = state == TEST && tap == LAST_TAP;
     assign pass_active   = pass_updated || any_update;
+
+    // Follows step exactly; synthesis would otherwise merge the two
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shift_step <= LAST_STEP;
+        end else if (!abort) begin
+            if (state == IDLE && !load && start) begin
+                shift_step <= LAST_STEP;
+            end else if (state == TEST && pass_end && !pass_active && step != 4'd0) begin
+                shift_step <= step - 4'd1;
+            end
+        end
+    end
 
     always_comb begin
         weight_tail = state == LOAD ? load_weights[tap] : weight_head;

@@ -39,15 +39,12 @@ module gp_snapshot
     // flop. The canceller changes only at a turn start, and the engine loads
     // its starting weights from the second cycle after it.
 
-    logic [2:0] canceller_held;
     logic [5:0] canceller_select;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            canceller_held   <= 3'd7;
             canceller_select <= 6'd0;
         end else begin
-            canceller_held <= snapshot_canceller;
             for (int canceller = 0; canceller < 6; canceller++) begin
                 canceller_select[canceller] <= snapshot_canceller == 3'(canceller);
             end
@@ -58,33 +55,39 @@ module gp_snapshot
     // Desired signal
     // ------------------------------------------------------------------------
     // d = r - (E - A_c): the path's receive sample less the estimates of the
-    // other canceller on the path, which only an uplink has.
+    // other canceller on the path, which only an uplink has. The selects are
+    // one-hot registers of their own, apart from the wide ones above, because
+    // the subtract of the desired signal follows them in the same cycle.
+
+    logic [3:0] sample_select;
+    logic [1:0] pim_select;
+    logic [1:0] iso_select;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_select <= 4'd0;
+            pim_select    <= 2'd0;
+            iso_select    <= 2'd0;
+        end else begin
+            sample_select <= {snapshot_canceller == 3'd3 || snapshot_canceller == 3'd5, snapshot_canceller == 3'd2,
+                              snapshot_canceller == 3'd1 || snapshot_canceller == 3'd4, snapshot_canceller == 3'd0};
+            pim_select    <= {snapshot_canceller == 3'd3, snapshot_canceller == 3'd1};
+            iso_select    <= {snapshot_canceller == 3'd5, snapshot_canceller == 3'd4};
+        end
+    end
 
     always_comb begin
         desired_sample = 32'd0;
         desired_iso    = '0;
         desired_pim    = '0;
-        case (canceller_held)
-            3'd0:    desired_sample = receive_sample[0];
-            3'd1: begin
-                desired_sample = receive_sample[1];
-                desired_pim    = pim_estimate[0];
-            end
-            3'd2:    desired_sample = receive_sample[2];
-            3'd3: begin
-                desired_sample = receive_sample[3];
-                desired_pim    = pim_estimate[1];
-            end
-            3'd4: begin
-                desired_sample = receive_sample[1];
-                desired_iso    = uplink_iso_estimate[0];
-            end
-            3'd5: begin
-                desired_sample = receive_sample[3];
-                desired_iso    = uplink_iso_estimate[1];
-            end
-            default: ;
-        endcase
+        for (int path = 0; path < 4; path++) begin
+            desired_sample = desired_sample | (receive_sample[path] & {32{sample_select[path]}});
+        end
+        for (int uplink = 0; uplink < 2; uplink++) begin
+            desired_pim = desired_pim | (pim_estimate[uplink] & {2 * PIM_BITS{pim_select[uplink]}});
+            desired_iso = desired_iso | (uplink_iso_estimate[uplink] & {2 * ACC_BITS{iso_select[uplink]}});
+        end
     end
 
     // ------------------------------------------------------------------------
