@@ -54,3 +54,39 @@ DR12   minor     A delay change between prefetch and bypass select     Delays ta
 DR13   minor     The lane budget was below its own flops and           Lanes 14,000, total about 34,000; the first        first synthesis cell count by unit
                  multipliers, and the unit sum was wrong.              synthesis sets ``NUM_LANES``.
 =====  ========  ===================================================  =================================================  ==========================================
+
+2. Second review
+================
+
+A second reading of the plan raised two cases on the register ring. Both held
+for the plan as written, and both are settled in the specification and the
+RTL. The following table gives each case, its outcome and the testbench run
+that shows it.
+
+=====  ===================================================  =================================================  ==========================================
+Id     Case                                                 Outcome                                            Covered by
+=====  ===================================================  =================================================  ==========================================
+SR1    The ring has no backpressure, so an answer could     The ring holds one frame at a time, and the node   ``registers``: six frames for other nodes
+       meet the bytes of a frame sent directly after the    drops every byte from the cycle after a taken      back to back are forwarded intact two ring
+       request, and a second request during the crossing    request's last byte to the answer's last byte.     cycles later; a read followed at once by
+       had nowhere to wait.                                 The answer is never corrupted and a second         frames for node 0x51 is answered
+                                                            request is not executed.                           bit-exact; a second request during the
+                                                                                                               crossing is not executed
+SR2    A ring-only reset during a write's crossing could    The node's request bundle (command, address,       ``resets``: ``ring_rst_n`` swept in 1 ns
+       clear the held address and data while the main       data) has no reset, so it holds its value through  steps over the 405 ns from the last request
+       domain samples them, and store a torn value or       a ring reset. Only the handshake flops are reset.  byte to the answer; every write is done
+       write another register.                              A write is done whole exactly when the main        whole or not at all, no other register
+                                                            domain's synchronizer registered its request.      changes, the first frame after the reset
+                                                                                                               is taken
+=====  ===================================================  =================================================  ==========================================
+
+Both runs were seen to fail on a scratch copy of the RTL with the matching
+fault: a request bundle reset by ``ring_rst_n`` (``resets``) and a node that
+takes bytes while busy (``registers``).
+
+One weakness remains open. A master that breaks the one-frame rule, so that a
+frame's tail arrives after the answer has ended, leaves the node counting frame
+positions from the middle of that frame. The tail is then forwarded as a
+fragment or, for suitable bytes, taken as a request. The rule in section 3.1 of
+the interface document excludes this, and no run covers it.
+

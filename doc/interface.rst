@@ -155,7 +155,10 @@ first ring cycle after the ring reset ends          a frame that starts in that 
 first clock cycle after the main reset ends         registers hold their reset values; a request that arrives at once is
                                                     answered normally or, while the ring side still sees the reset,
                                                     with 0xE0; never executed twice
-bytes arriving while a taken frame is executing     dropped (the ring protocol never sends them)
+bytes arriving while a taken frame executes or its  dropped, from the cycle after the request's last byte to the
+answer goes out                                     cycle before the answer's last byte (the ring protocol never
+                                                    sends them); the tail of a frame that runs past that window is
+                                                    treated as new bytes
 ==================================================  ==================================================================
 
 A reset ends when its synchronizer releases the domain, on the second clock

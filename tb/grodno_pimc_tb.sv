@@ -97,8 +97,16 @@ module grodno_pimc_tb;
     ring_edge_cycle = 0;
   end
 
-  always @(posedge clk)
-    cycle = cycle + 1;
+  // time of the last rising edge of clk, for crossing windows
+  realtime clk_rise_ns;
+
+  initial
+    clk_rise_ns = 0.0;
+
+  always @(posedge clk) begin
+    cycle       = cycle + 1;
+    clk_rise_ns = $realtime;
+  end
 
   always @(posedge ring_clk) begin
     ring_cycle      = ring_cycle + 1;
@@ -218,7 +226,7 @@ module grodno_pimc_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "registers";
-    watchdog_ns = 1_000_000;
+    watchdog_ns = (test_name == "resets") ? 2_500_000 : 1_000_000;
     #1;
     while ($time < watchdog_ns && !board.given_up())
       #(1000.0);
@@ -238,15 +246,23 @@ module grodno_pimc_tb;
     longint   first_ring_cycle;
   } ring_frame_t;
 
+  typedef struct {
+    longint   ring_cycle;
+    bit [7:0] data;
+  } ring_byte_t;
+
   ring_frame_t ring_received [$];
   ring_frame_t ring_collect;
+  ring_byte_t  ring_log [$];
   bit          ring_judged;
   bit          ring_abort;
   longint      ring_sent_cycle;
+  longint      ring_bytes_out;
 
   initial begin
     ring_judged        = 1'b0;
     ring_abort         = 1'b0;
+    ring_bytes_out     = 0;
     ring_collect.count = 0;
     ring_in_valid      = 1'b0;
     ring_in_data       = '0;
@@ -262,6 +278,9 @@ module grodno_pimc_tb;
         fail("ring_out_valid high during the ring reset");
     end
     if (ring_judged && ring_out_valid) begin
+      ring_bytes_out++;
+      if (ring_log.size() < 4096)
+        ring_log.push_back('{ring_cycle, ring_out_data});
       if (ring_collect.count == 0) begin
         ring_collect.first_cycle      = ring_edge_cycle;
         ring_collect.first_ring_cycle = ring_cycle;
@@ -304,6 +323,20 @@ module grodno_pimc_tb;
         ring_sent_cycle = ring_cycle;
       ring_in_valid = 1'b1;
       ring_in_data  = bytes[i];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
+  endtask
+
+  // one entry per ring cycle from the next falling edge: bit 8 is ring_in_valid
+  task automatic ring_send_slots(input bit [8:0] slots [$]);
+    foreach (slots[i]) begin
+      @(negedge ring_clk);
+      if (i == 0)
+        ring_sent_cycle = ring_cycle;
+      ring_in_valid = slots[i][8];
+      ring_in_data  = slots[i][8] ? slots[i][7:0] : 8'h00;
     end
     @(negedge ring_clk);
     ring_in_valid = 1'b0;

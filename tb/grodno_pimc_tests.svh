@@ -50,6 +50,206 @@
   endtask
 
   // ==========================================================================
+  // Ring frames that meet a busy node
+  // ==========================================================================
+
+  function automatic void push_frame(ref bit [8:0] slots [$], input bit [7:0] bytes [7]);
+    foreach (bytes[i])
+      slots.push_back({1'b1, bytes[i]});
+  endfunction
+
+  function automatic void push_idle(ref bit [8:0] slots [$], input int count);
+    repeat (count)
+      slots.push_back(9'h000);
+  endfunction
+
+  function automatic void push_expected(ref ring_byte_t expected [$], input bit [7:0] bytes [7], input longint first);
+    foreach (bytes[i])
+      expected.push_back('{first + i, bytes[i]});
+  endfunction
+
+  function automatic void answer_bytes(output bit [7:0] bytes [7], input bit [7:0] status, input bit [7:0] address,
+                                       input bit [31:0] data);
+    bytes = '{NODE_ADDRESS, status, address, data[7:0], data[15:8], data[23:16], data[31:24]};
+  endfunction
+
+  // value of a register that only ring writes change
+  function automatic bit [31:0] held_value(bit [7:0] address);
+    return (address == REG_ID) ? ID_VALUE : board.shadow[address];
+  endfunction
+
+  // ring_out since the log was cleared, byte for byte and cycle for cycle
+  function automatic void ring_log_expect(ring_byte_t expected [$], longint start, int count, string label);
+    int limit;
+    limit = (count < ring_log.size()) ? count : ring_log.size();
+    for (int i = 0; i < limit; i++) begin
+      if (i >= expected.size()) begin
+        fail($sformatf("%s: extra byte 0x%02h on ring_out in cycle %0d", label, ring_log[i].data,
+                       ring_log[i].ring_cycle - start));
+        return;
+      end
+      if (ring_log[i].ring_cycle != expected[i].ring_cycle || ring_log[i].data != expected[i].data) begin
+        fail($sformatf("%s: ring_out byte %0d is 0x%02h in cycle %0d, expected 0x%02h in cycle %0d", label, i,
+                       ring_log[i].data, ring_log[i].ring_cycle - start, expected[i].data,
+                       expected[i].ring_cycle - start));
+        return;
+      end
+    end
+    if (limit < expected.size())
+      fail($sformatf("%s: %0d bytes on ring_out, expected %0d", label, limit, expected.size()));
+  endfunction
+
+  // frames for other nodes without an idle cycle: every byte two cycles later, none lost or taken
+  task automatic ring_train_check();
+    bit [7:0]   frames [6][7];
+    bit [8:0]   slots [$];
+    ring_byte_t expected [$];
+    longint     start;
+
+    // data bytes that would start a taken frame if the node lost the frame boundaries
+    frames = '{'{8'h51, CMD_WRITE, REG_NCO4, NODE_ADDRESS, CMD_WRITE, REG_NCO4, NODE_ADDRESS},
+               '{8'h00, CMD_READ, REG_ID, NODE_ADDRESS, CMD_READ, 8'h00, 8'h00},
+               '{NODE_ADDRESS, ST_WRITE_DONE, REG_NCO4, NODE_ADDRESS, CMD_WRITE, NODE_ADDRESS, CMD_READ},
+               '{8'hFF, CMD_WRITE, NODE_ADDRESS, NODE_ADDRESS, NODE_ADDRESS, NODE_ADDRESS, NODE_ADDRESS},
+               '{NODE_ADDRESS, ST_IN_RESET, REG_DELAY_ISO1, 8'h00, 8'h00, 8'h00, 8'h00},
+               '{8'h4F, CMD_WRITE, REG_DELAY_ISO1, 8'h3C, 8'h00, 8'h00, NODE_ADDRESS}};
+    foreach (frames[f])
+      push_frame(slots, frames[f]);
+    ring_log.delete();
+    ring_send_slots(slots);
+    start = ring_sent_cycle;
+    foreach (frames[f])
+      push_expected(expected, frames[f], start + 2 + 7 * f);
+    wait_ring_cycles(30);
+    ring_log_expect(expected, start, ring_log.size(), "six frames without an idle cycle");
+    ring_received.delete();
+    reg_check(REG_NCO4);
+    reg_check(REG_DELAY_ISO1);
+  endtask
+
+  // A read for this node, then frames for node 0x51 after some idle cycles. The answer must come
+  // back whole in its cycles and alone on ring_out until it ends. Bytes that arrive after the
+  // answer has ended are not covered by the interface document, so they are only reported, and
+  // each must be a byte as sent, two cycles late.
+  task automatic ring_answer_meets_frame(bit [7:0] address, int idle, int following, bit strict);
+    bit [7:0]   request [7];
+    bit [7:0]   answer [7];
+    bit [7:0]   other [7];
+    bit [8:0]   slots [$];
+    ring_byte_t expected [$];
+    longint     start;
+    int         tail;
+    int         later;
+    int         first_input;
+    string      label;
+
+    label   = $sformatf("read of 0x%02h, %0d idle, %0d frames for node 0x51", address, idle, following);
+    request = '{NODE_ADDRESS, CMD_READ, address, 8'h00, 8'h00, 8'h00, 8'h00};
+    other   = '{8'h51, CMD_WRITE, address, 8'h11, 8'h22, 8'h33, 8'h44};
+    push_frame(slots, request);
+    push_idle(slots, idle);
+    repeat (following)
+      push_frame(slots, other);
+    answer_bytes(answer, ST_READ_DONE, address, held_value(address));
+    ring_log.delete();
+    ring_send_slots(slots);
+    start = ring_sent_cycle;
+    push_expected(expected, answer, start + 6 + 9);
+    wait_ring_cycles(40);
+
+    if (strict) begin
+      ring_log_expect(expected, start, ring_log.size(), label);
+    end else begin
+      tail = 0;
+      while (tail < ring_log.size() && ring_log[tail].ring_cycle <= start + 6 + 9 + 6)
+        tail++;
+      ring_log_expect(expected, start, tail, label);
+      first_input = -1;
+      later       = 0;
+      for (int i = tail; i < ring_log.size(); i++) begin
+        int slot;
+        slot = int'(ring_log[i].ring_cycle - start) - 2;
+        if (slot < 0 || slot >= slots.size() || !slots[slot][8] || slots[slot][7:0] != ring_log[i].data) begin
+          fail($sformatf("%s: byte 0x%02h on ring_out in cycle %0d was not sent two cycles earlier", label,
+                         ring_log[i].data, ring_log[i].ring_cycle - start));
+          break;
+        end
+        if (first_input < 0)
+          first_input = slot;
+        later++;
+      end
+      if (later == 0)
+        note($sformatf("%s: answer in cycles 15 to 21, nothing forwarded after it", label));
+      else
+        note($sformatf("%s: answer in cycles 15 to 21, then %0d bytes forwarded from cycle %0d, byte %0d of a frame for node 0x51",
+                       label, later, first_input + 2, (first_input - 7 - idle) % 7));
+    end
+    ring_received.delete();
+    reg_check(address);
+  endtask
+
+  // Two requests for this node without waiting for the answer: only the first is executed, and its
+  // answer is the only frame on ring_out.
+  task automatic ring_second_request(bit [7:0] first_command, bit [7:0] first_address, bit [31:0] first_data,
+                                     bit [7:0] second_command, bit [7:0] second_address,
+                                     bit [31:0] second_data, int idle);
+    bit [7:0]   first [7];
+    bit [7:0]   second [7];
+    bit [7:0]   answer [7];
+    bit [8:0]   slots [$];
+    ring_byte_t expected [$];
+    longint     start;
+    string      label;
+
+    label  = $sformatf("command 0x%02h at 0x%02h, then 0x%02h at 0x%02h after %0d idle cycles", first_command,
+                       first_address, second_command, second_address, idle);
+    first  = '{NODE_ADDRESS, first_command, first_address, first_data[7:0], first_data[15:8], first_data[23:16],
+               first_data[31:24]};
+    second = '{NODE_ADDRESS, second_command, second_address, second_data[7:0], second_data[15:8],
+               second_data[23:16], second_data[31:24]};
+    push_frame(slots, first);
+    push_idle(slots, idle);
+    push_frame(slots, second);
+    if (first_command == CMD_WRITE)
+      answer_bytes(answer, ST_WRITE_DONE, first_address, first_data);
+    else
+      answer_bytes(answer, ST_READ_DONE, first_address, held_value(first_address));
+    ring_log.delete();
+    ring_send_slots(slots);
+    start = ring_sent_cycle;
+    push_expected(expected, answer, start + 6 + 9);
+    wait_ring_cycles(40);
+    ring_log_expect(expected, start, ring_log.size(), label);
+    if (first_command == CMD_WRITE)
+      board.write_done(first_address, first_data, cycle, cycle, 1'b0, 0);
+    ring_received.delete();
+    reg_check(first_address);
+    reg_check(second_address);
+  endtask
+
+  task automatic ring_busy_node_checks();
+    ring_train_check();
+
+    // a frame right after a read is dropped whole, and so is one that arrives in the answer
+    reg_write(REG_NCO4, 32'h00C3_A55A);
+    ring_answer_meets_frame(REG_NCO4, 0, 1, 1'b1);
+    ring_answer_meets_frame(REG_ID, 0, 1, 1'b1);
+    ring_answer_meets_frame(REG_RLS_CONFIG, 0, 2, 1'b1);
+    for (int idle = 0; idle < 7; idle++)
+      ring_answer_meets_frame(REG_NCO4, idle, 3, 1'b0);
+
+    // a second request while the first crosses is not executed
+    reg_write(REG_NCO5, 32'h0012_3456);
+    ring_second_request(CMD_WRITE, REG_NCO5, 32'h5AA5_C33C, CMD_WRITE, REG_NCO4, 32'h0000_0001, 0);
+    ring_second_request(CMD_WRITE, REG_NCO5, 32'h00A5_5AC3, CMD_WRITE, REG_NCO5, 32'h00FF_FFFF, 3);
+    ring_second_request(CMD_READ, REG_NCO4, 32'h0000_0000, CMD_WRITE, REG_NCO4, 32'h0000_0000, 7);
+    ring_second_request(CMD_WRITE, REG_DELAY_ISO1, 32'h0000_02AA, CMD_READ, REG_ID, 32'h0000_0000, 5);
+    ring_second_request(CMD_WRITE, REG_NCO4, 32'h003C_C3A5, CMD_WRITE, REG_WEIGHT0, 32'h0ABC_0DEF, 1);
+    reg_check(REG_NCO5);
+    reg_check(REG_DELAY_ISO1);
+  endtask
+
+  // ==========================================================================
   // Register map, ring protocol and sticky status bits
   // ==========================================================================
 
@@ -230,6 +430,9 @@
         fail($sformatf("partial frame of %0d bytes answered", count));
       reg_check(REG_DELAY_ISO1);
     end
+
+    // frames that meet a busy node: trains, a frame behind a read, a second request
+    ring_busy_node_checks();
 
     // sticky bits: a gap every frame on ref2_ul and one phase error on rx1_ul
     board.present_mask = 8'h7F;
@@ -891,6 +1094,140 @@
   endtask
 
   // ==========================================================================
+  // Ring reset swept across the crossing of a write
+  // ==========================================================================
+
+  // first rising edge of clk after a time
+  function automatic realtime clk_rise_after(realtime at_ns);
+    return clk_rise_ns + clk_period_ns * $floor((at_ns - clk_rise_ns) / clk_period_ns + 1.0);
+  endfunction
+
+  // Writes of NCO_FREQUENCY4 alternate between two complementary values, and ring_rst_n falls once
+  // in each, 1 ns later every time, from the cycle of the last request byte to the answer. The
+  // crossing raises its request line on the second ring edge after the one that takes the last byte,
+  // and the main domain's synchronizer registers it on the next edge of clk. A reset after that edge
+  // must leave the write done, and one before it must leave it undone.
+  task automatic ring_reset_sweep();
+    localparam real SWEEP_FIRST_NS = -4.63;
+    localparam int  SWEEP_POINTS   = 405;
+    localparam real GUARD_NS       = 0.25;
+    bit [7:0]  others [$];
+    bit [7:0]  answer_status;
+    bit [31:0] answer_data;
+    bit        answered;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] value;
+    realtime   last_byte_ns;
+    realtime   registered_ns;
+    realtime   reset_ns;
+    real       margin_ns;
+    real       latest_undone_ns;
+    real       earliest_done_ns;
+    longint    bytes_before;
+    longint    bytes_quiet;
+    bit        done;
+    int        done_count;
+    int        judged;
+
+    for (int a = 1; a < 8'h11; a++)
+      if (register_kind(8'(a)) == REG_KIND_CONFIG && 8'(a) != REG_NCO4)
+        others.push_back(8'(a));
+    others.push_back(REG_STATUS);
+    for (int c = 0; c < NUM_CANCELLERS; c++)
+      for (int k = 0; k < canceller_taps(c); k++)
+        others.push_back(8'(int'(REG_WEIGHT0) + 16 * c + k));
+
+    reg_write(REG_NCO4, 32'h005A_C396);
+    done_count       = 0;
+    judged           = 0;
+    latest_undone_ns = -1.0e9;
+    earliest_done_ns = 1.0e9;
+    bytes_quiet      = ring_bytes_out;
+
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      old_value    = board.shadow[REG_NCO4];
+      new_value    = ~old_value & 32'h00FF_FFFF;
+      bytes_before = ring_bytes_out;
+      if (bytes_before != bytes_quiet)
+        fail($sformatf("ring reset sweep: %0d bytes on ring_out after the last answer", bytes_before - bytes_quiet));
+
+      // the request's first byte goes out at a falling edge and the last is taken six edges later
+      fork
+        ring_access(CMD_WRITE, REG_NCO4, {8'hA5 ^ 8'(point), new_value[23:0]}, answer_status, answer_data,
+                    answered);
+        begin
+          @(posedge ring_in_valid);
+          repeat (6)
+            @(posedge ring_clk);
+          last_byte_ns  = $realtime + RING_PERIOD_NS;
+          registered_ns = clk_rise_after(last_byte_ns + 2.0 * RING_PERIOD_NS);
+          #(RING_PERIOD_NS + SWEEP_FIRST_NS + real'(point));
+          reset_ns   = $realtime;
+          ring_rst_n = 1'b0;
+          ring_abort = 1'b1;
+          reset_events++;
+        end
+      join
+      if (answered || ring_bytes_out != bytes_before)
+        fail($sformatf("ring reset %.2f ns after the last request byte: answer bytes on ring_out",
+                       reset_ns - last_byte_ns));
+      @(posedge ring_clk);
+      ring_reset_release();
+
+      // the first frame after the reset is taken normally and tells the outcome
+      bytes_before = ring_bytes_out;
+      ring_access(CMD_READ, REG_NCO4, 32'd0, answer_status, value, answered, 1'b1, 1'b0);
+      bytes_quiet = ring_bytes_out;
+      if (bytes_quiet - bytes_before != 7)
+        fail($sformatf("ring reset sweep: %0d bytes on ring_out for one read", bytes_quiet - bytes_before));
+      if (!answered || answer_status != ST_READ_DONE) begin
+        fail($sformatf("read in the first ring cycle after the ring reset answered %0d 0x%02h", answered,
+                       answer_status));
+        board.resolve_cut(REG_NCO4, 1'b0);
+        continue;
+      end
+      done = value == new_value;
+      if (!done && value != old_value)
+        fail($sformatf("ring reset %.2f ns after the last request byte: NCO_FREQUENCY4 reads 0x%08h, old 0x%08h, new 0x%08h",
+                       reset_ns - last_byte_ns, value, old_value, new_value));
+      if (done) begin
+        board.shadow[REG_NCO4] = value;
+        done_count++;
+      end
+      board.resolve_cut(REG_NCO4, done);
+
+      // judged only where neither edge is within the guard band
+      margin_ns = reset_ns - registered_ns;
+      if (registered_ns - (last_byte_ns + 2.0 * RING_PERIOD_NS) > GUARD_NS &&
+          registered_ns - (last_byte_ns + 2.0 * RING_PERIOD_NS) < clk_period_ns - GUARD_NS &&
+          (margin_ns > GUARD_NS || margin_ns < -GUARD_NS)) begin
+        judged++;
+        if (margin_ns > 0.0 && !done)
+          fail($sformatf("ring reset %.2f ns after the main synchronizer registered the write (%.2f ns after the last byte): not done",
+                         margin_ns, reset_ns - last_byte_ns));
+        if (margin_ns < 0.0 && done)
+          fail($sformatf("ring reset %.2f ns before the main synchronizer registered the write (%.2f ns after the last byte): done",
+                         -margin_ns, reset_ns - last_byte_ns));
+      end
+      if (done && margin_ns < earliest_done_ns)
+        earliest_done_ns = margin_ns;
+      if (!done && margin_ns > latest_undone_ns)
+        latest_undone_ns = margin_ns;
+    end
+    note($sformatf("ring reset sweep: %0d points, %0d writes done, %0d judged; latest undone %.2f ns, earliest done %.2f ns from the main synchronizer's edge",
+                   SWEEP_POINTS, done_count, judged, latest_undone_ns, earliest_done_ns));
+    if (done_count == 0 || done_count == SWEEP_POINTS)
+      fail("ring reset sweep: the writes were all done or all undone");
+
+    // nothing else changed, and nothing was done twice
+    wait_frames(4);
+    reg_check(REG_NCO4);
+    foreach (others[i])
+      reg_check(others[i]);
+  endtask
+
+  // ==========================================================================
   // Each reset alone, in traffic and in a transfer
   // ==========================================================================
 
@@ -992,6 +1329,9 @@
     wait_frames(20);
     reg_check(REG_DELAY_ISO1);
     read_status_registers();
+
+    // ring reset at every nanosecond of a write's crossing
+    ring_reset_sweep();
 
     // main reset in the request and in a running solve: answered 0xE0, streams stop, the ring
     // keeps forwarding
