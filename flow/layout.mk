@@ -72,3 +72,9 @@ export HOLD_SLACK_MARGIN   = 0.03
 export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/flow/global_route.tcl
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+# Fill only: the kit's decap cells are left out of the fill
+export FILL_CELLS          = sg13g2_fill_1 sg13g2_fill_2

@@ -24,4 +24,6 @@ place-03   2026-12-20  placement       -2.572    -171.5     -0.278    not run   
                                                                                 run
 place-04   2026-12-20  placement       -1.490    -92.2      -0.274    not run   not    1.545        place-04.rst
                                                                                 run
+place-05   2026-12-20  placement       -0.031    -0.031     -0.267    not run   not    1.569        place-05.rst (after setup repair;
+                                                                                run                 -0.870 and -27.0 before it)
 =========  ==========  ==============  ========  =========  ========  ========  =====  ===========  ======================================
