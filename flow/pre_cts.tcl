@@ -1,0 +1,32 @@
+# ============================================================================
+# pre_cts.tcl : notch margin and scan chains before the tree
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Notch margin
+# ----------------------------------------------------------------------------
+# The kit's cells draw NWell 0.24 um and pSD 0.07 um past their outline, so a
+# cell that abuts the notch's west edge draws into the notch. A one-site
+# placement blockage along that edge moves such cells out when the tree's
+# legalizer runs. The south edge already has a row's gap.
+set block      [ord::get_db_block]
+set die        [$block getDieArea]
+set notch_x    [expr {[$die xMax] / 2}]
+set notch_y    [expr {[$die yMax] / 2}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+odb::dbBlockage_create $block [expr {$notch_x - $site_width}] $notch_y $notch_x [$die yMax]
+
+set touching 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > $notch_x - $site_width && [$box xMin] < $notch_x && [$box yMax] > $notch_y} {
+        incr touching
+    }
+}
+puts "Cells within one site of the notch's west edge, to be moved: $touching"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/flow/scan_stitch.tcl
