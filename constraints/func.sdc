@@ -27,7 +27,9 @@ set_case_analysis 0 [get_ports test_mode]
 # Port drivers and loads
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
-set_load 0.015 [get_ports *]
+# Signal ports only: once the grid is built the supply pins are ports too,
+# and OpenSTA crashes on set_load over a supply port
+set_load 0.015 [concat [all_inputs] [all_outputs]]
 
 # ----------------------------------------------------------------------------
 # On-chip variation
@@ -64,7 +66,37 @@ set_output_delay {*}$main -max 4.3 $outs
 set_output_delay {*}$main -min 0.0 $outs
 
 # scan ports, idle in this mode
-set scan_inputs [get_ports {scan_in[*]}]
+# The chain that holds the ring-domain flops starts at them, so its scan
+# input is timed against ring_clk; which chain that is follows from the
+# stitching by placement
+set ring_registers [dict create]
+foreach cell [all_registers -clock ring_clk -cells] {
+    dict set ring_registers [get_full_name $cell] 1
+}
+set scan_inputs {}
+set ring_scan_inputs {}
+proc ring_loads {net registers depth} {
+    set count 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[dict exists $registers [get_full_name $cell]]} {
+            incr count
+        } elseif {$depth > 0 && [regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
+            foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+                incr count [ring_loads [get_nets -of_objects $output] $registers [expr {$depth - 1}]]
+            }
+        }
+    }
+    return $count
+}
+foreach port [get_ports {scan_in[*]}] {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {[llength $net] && [ring_loads $net $ring_registers 8]} {
+        lappend ring_scan_inputs $port
+    } else {
+        lappend scan_inputs $port
+    }
+}
 set_input_delay {*}$main -max 4.3 $scan_inputs
 set_input_delay {*}$main -min 0.0 $scan_inputs
 set scan_outputs [get_ports {scan_out[*]}]
@@ -83,6 +115,11 @@ set_input_delay {*}$ring -min  0.0 $ring_inputs
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring -max 20.0 $ring_outputs
 set_output_delay {*}$ring -min  0.0 $ring_outputs
+
+if {[llength $ring_scan_inputs]} {
+    set_input_delay {*}$ring -max 4.3 $ring_scan_inputs
+    set_input_delay {*}$ring -min 0.0 $ring_scan_inputs
+}
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

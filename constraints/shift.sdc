@@ -30,7 +30,9 @@ set_case_analysis 1 [get_ports test_mode]
 # Port drivers and loads
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
-set_load 0.015 [get_ports *]
+# Signal ports only: once the grid is built the supply pins are ports too,
+# and OpenSTA crashes on set_load over a supply port
+set_load 0.015 [concat [all_inputs] [all_outputs]]
 
 # ----------------------------------------------------------------------------
 # On-chip variation

@@ -209,3 +209,8 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
     utl::error FLW 953 "Ports without a pin: $unplaced"
 }
+
+# ----------------------------------------------------------------------------
+# Pins on their tracks
+# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/flow/snap_pins.tcl

@@ -2,7 +2,9 @@
 # grodno_pimc.toml : sign-off configuration of the block
 # ============================================================================
 
-include = "signoff/grodno_pimc.limits.toml"
+# The IR check is fed only where the chip's TopMetal2 straps cross the
+# block's TopMetal1 straps; scripts/power_sources.tcl writes those points
+include = ["signoff/grodno_pimc.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 4
 
@@ -39,6 +41,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; scan_in and scan_out stand in the RTL unconnected"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "the lockup latch where the chain with the ring-domain flops passes to main-domain flops"
 
 # ----------------------------------------------------------------------------
 # Port budgets that the specification leaves to the implementation
