@@ -18,6 +18,7 @@ RTL                 ?= $(sort $(wildcard rtl/*.sv))
 export VERILOG_FILES = $(abspath $(RTL))
 
 include flow/config.mk
+include flow/route.mk
 
 ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/flow/config.mk
 RESULTS  = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(VARIANT)
@@ -30,8 +31,9 @@ OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 # Settings that reach a stage other than through its files
 export STAGE_KEY = $(BLOCK_WIDTH) $(RTL)
 
-.PHONY: all platform synth floorplan place cts route final views signoff \
-        check-floorplan check-withdrawn image ci clean
+.PHONY: all platform synth floorplan place cts grt route final views signoff \
+        check-floorplan check-withdrawn check-fourstate check-layout check-scan \
+        clock-report power-sources image ci clean
 
 all: place
 
@@ -58,7 +60,7 @@ synth: platform
 # ----------------------------------------------------------------------------
 # Floorplan: outline, notch, scan flops, banks, pins, rows and power grid
 # ----------------------------------------------------------------------------
-FLOORPLAN_TCL = flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl \
+FLOORPLAN_TCL = flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/snap_pins.tcl \
                 flow/rows.tcl flow/pdn.tcl flow/post_pdn.tcl flow/tracks.tcl \
                 flow/fastroute.tcl flow/checks.tcl
 
@@ -70,17 +72,68 @@ floorplan: synth
 # ----------------------------------------------------------------------------
 # Placement through global and detailed placement
 # ----------------------------------------------------------------------------
+# PLACE_STEPS restarts placement from a later step of the same inputs, for
+# example "do-3_5_place_dp do-3_place do-3_place.sdc" after a change to the
+# detailed placement hook
+PLACE_STEPS ?= do-place
+
 place: floorplan
 	@$(STAGE) place $(STAMPS)/place.stamp $(RESULTS)/3_place.odb \
 	    $(STAMPS)/floorplan.stamp flow/layout.mk flow/global_place.tcl flow/detail_place.tcl flow/checks.tcl -- \
-	    $(ORFS) do-place
+	    $(ORFS) $(PLACE_STEPS)
 
 # ----------------------------------------------------------------------------
-# Later stages
+# Clock tree: chains restitched by placement, tree, port budgets, repair
 # ----------------------------------------------------------------------------
-cts route final views signoff:
-	@echo "make $@: this stage is not in the flow yet" >&2
-	@exit 1
+CTS_TCL = flow/pre_cts.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/checks.tcl
+
+cts: place
+	@$(STAGE) cts $(STAMPS)/cts.stamp $(RESULTS)/4_cts.odb \
+	    $(STAMPS)/place.stamp flow/layout.mk flow/route.mk $(CTS_TCL) -- \
+	    $(ORFS) do-cts
+
+# ----------------------------------------------------------------------------
+# Global routing with repair and antenna diodes, then detailed routing
+# ----------------------------------------------------------------------------
+grt: cts
+	@$(STAGE) grt $(STAMPS)/grt.stamp $(RESULTS)/5_1_grt.odb \
+	    $(STAMPS)/cts.stamp flow/layout.mk flow/route.mk flow/global_route.tcl flow/fastroute.tcl -- \
+	    $(ORFS) do-5_1_grt
+
+route: grt
+	@$(STAGE) route $(STAMPS)/route.stamp $(RESULTS)/5_route.odb \
+	    $(STAMPS)/grt.stamp flow/layout.mk flow/route.mk -- \
+	    $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ----------------------------------------------------------------------------
+# Final database, extraction report and GDS
+# ----------------------------------------------------------------------------
+final: route
+	@$(STAGE) final $(STAMPS)/final.stamp $(RESULTS)/6_final.gds \
+	    $(STAMPS)/route.stamp flow/layout.mk flow/route.mk flow/final.tcl -- \
+	    $(ORFS) do-finish do-gds
+
+# ----------------------------------------------------------------------------
+# Sign-off: the command on the final block, then the project's own checks
+# ----------------------------------------------------------------------------
+# Every check runs, whatever the one before it gave, and the target fails if
+# any failed. The sign-off command's verdict is the last line of its log.
+SIGNOFF_OUT = build/signoff
+OWN_CHECKS  = check-withdrawn check-fourstate check-layout check-scan clock-report
+
+signoff: final views
+	@mkdir -p $(SIGNOFF_OUT)
+	@failed=""; \
+	signoff run signoff/grodno_pimc.toml --out $(SIGNOFF_OUT)/grodno_pimc > $(SIGNOFF_OUT)/signoff.log 2>&1 \
+	    || failed="$$failed signoff"; \
+	tail -n 1 $(SIGNOFF_OUT)/signoff.log; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	    echo "$$check: $$(tail -n 1 $(SIGNOFF_OUT)/$$check.log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -91,6 +144,46 @@ check-floorplan:
 check-withdrawn:
 	@$(PYTHON_EXE) scripts/check_withdrawn.py $(RESULTS)/1_2_yosys.v \
 	    $(wildcard $(RESULTS)/6_final.gds)
+
+# Scan chains against their rules and the shift simulation through every
+# chain, on the final database, each also on its bad cases
+SCAN_DB ?= $(RESULTS)/6_final.odb
+
+check-scan:
+	@bash tests/scan/run_scan_tests.sh $(SCAN_DB) $(REPORTS)/4_scan_chains.rpt build/checks/scan_tests
+
+# Four-state simulation of the reset, and its bad input
+check-fourstate:
+	@bash tests/fourstate/run.sh
+	@FOURSTATE_OUT=build/checks/fourstate_case bash tests/fourstate/run.sh \
+	    tests/cases/fourstate_no_reset.patch > build/checks/fourstate_case.log 2>&1; \
+	test $$? -eq 1 || { cat build/checks/fourstate_case.log; echo "four-state check passed its bad input"; exit 1; }
+
+# Final layout: the floorplan check on the final database, utilization and
+# the notch in the GDS, and the GDS check on its bad input
+LAYOUT_DB  ?= $(RESULTS)/6_final.odb
+LAYOUT_GDS ?= $(RESULTS)/6_final.gds
+
+check-layout:
+	@PLACED_DB=$(LAYOUT_DB) $(OPENROAD) tests/floorplan/check_floorplan.tcl
+	@$(PYTHON_EXE) scripts/check_layout.py $(LAYOUT_DB) $(LAYOUT_GDS)
+	@$(PYTHON_EXE) scripts/check_layout.py --case tests/cases/layout_shape_in_notch.py \
+	    --work build/checks/layout_case $(LAYOUT_DB) $(LAYOUT_GDS) > build/checks/layout_case.log 2>&1; \
+	test $$? -eq 1 || { cat build/checks/layout_case.log; echo "check_layout.py passed its bad input"; exit 1; }
+
+# Clock tree insertion delay and skew (6_final.odb if present, else
+# 4_cts.odb), and the report on its bad input
+clock-report:
+	@mkdir -p build/checks
+	@$(OPENROAD) scripts/clock_report.tcl | tee build/checks/clock_report.log; test $${PIPESTATUS[0]} -eq 0
+	@if CLOCK_SDC=tests/cases/clock_ring_clk_missing.sdc $(OPENROAD) scripts/clock_report.tcl > build/checks/clock_case.log 2>&1; then \
+	    echo "clock_report.tcl passed its bad input"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# IR feed points for sign-off, from the floorplan's TopMetal1 straps
+# ----------------------------------------------------------------------------
+power-sources: floorplan
+	@ODB=$(RESULTS)/2_floorplan.odb OUT=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
 
 # ----------------------------------------------------------------------------
 # Picture of the placed block
