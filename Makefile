@@ -215,7 +215,7 @@ ci:
 	wait $$function; checked=$$?; \
 	cat $(CI_OUT)/function.log; \
 	test $$placed -eq 0 && test $$checked -eq 0
-	$(MAKE) check-floorplan check-withdrawn
+	$(MAKE) check-floorplan check-withdrawn check-fourstate
 	@if $(PYTHON_EXE) scripts/check_withdrawn.py tests/cases/withdrawn_macro.v > $(CI_OUT)/withdrawn_case.log 2>&1; then \
 	    echo "check_withdrawn.py passed its bad input"; exit 1; \
 	else echo "check_withdrawn.py fails on tests/cases/withdrawn_macro.v, as it should"; fi

@@ -503,6 +503,9 @@ prefetch registers, basis pipeline and RLS engine. Their test enable is
 Every flop is a scan flop. There are eight chains, balanced within a few
 flops. A chain that passes from ring-domain flops to main-domain flops does so
 once, through a lockup latch. No chain ends on a synchronizer's first stage.
+The chains are stitched by placement before the clock tree. The ring-domain
+flops head one chain, so that chain's scan input is timed against
+``ring_clk`` in functional mode.
 
 11. Units
 =========
@@ -536,7 +539,11 @@ The total is about 34,000 cells before scan, against the estimate of 31,000.
 
 The outline is a 3:2 rectangle with its north-east quarter removed for the
 band-2 channelizer. The notch is covered by placement and routing blockages
-on every layer, and nothing of the block is drawn there. At a utilization of
+on every layer, and nothing of the block is drawn there. The kit's cells draw
+their wells up to 0.24 um past their outline, so cells keep one site
+(0.48 um) from the notch's west-facing edge, and the row under its
+south-facing edge is left out. In the final database the die area is the L
+itself. At a utilization of
 52% over the L, with 8 x 0.150 = 1.20 mm2 of macros and 0.85 to 0.9 mm2 of
 cells after scan and the clock tree, the L is about 4.0 mm2 and the rectangle
 about 2.82 mm by 1.88 mm. The first placed area sets the exact size, and RTL
