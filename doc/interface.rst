@@ -166,6 +166,11 @@ edge of that domain after the reset pin rises. Either reset alone leaves the
 other domain running: the ring keeps forwarding frames during a main reset,
 and the streams keep flowing during a ring reset.
 
+Register access needs ``clk`` running. A ring reset followed by a request
+while ``clk`` is stopped leaves the crossing waiting for an acknowledge that
+the main domain never gives, and the node then drops every frame until the
+next ring reset.
+
 4. Registers
 ============
 

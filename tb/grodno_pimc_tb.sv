@@ -485,7 +485,11 @@ module grodno_pimc_tb;
     ring_issued++;
     ticket = ring_issued;
     -> ring_kick;
-    wait (ring_done >= ticket);
+
+    // A wait on this expression gets a Verilator trigger of its own at every call site, and
+    // every one is evaluated in every time step. A change of ring_done is one trigger for all.
+    while (ring_done < ticket)
+      @(ring_done);
     answer_status = ring_result_status;
     answer_data   = ring_result_data;
     answered      = ring_result_answered;

@@ -1065,30 +1065,40 @@
     for (int k = 0; k < ISO_TAPS; k += 5)
       reg_check(8'(int'(REG_WEIGHT0) + k));
 
-    // a long window ended early, then a short one: the new turn starts from its own first set
+    // A long window ended early, then a short one, through its second update. The short turn
+    // counts its sets from its own start: its second solve, at sub-window 12, subtracts P(10) of
+    // this turn, which a set count carried over from the long turn would miss while that turn
+    // closed 3 to 5 sub-windows.
     reg_write(REG_ADAPT_ENABLE, 32'h00);
     while (board.rls_canceller() != 3'd7)
       @(negedge clk);
     write_rls_config(16, 1, 12, 16);
     reg_write(REG_ADAPT_ENABLE, 32'h04);
-    while (board.candidates[0].model.closed_subwindows < 7)
+    while (board.candidates[0].model.closed_subwindows < 3)
       @(negedge clk);
     reg_write(REG_ADAPT_ENABLE, 32'h00);
     while (board.rls_canceller() != 3'd7)
       @(negedge clk);
-    write_rls_config(16, 1, 2, 16);
+    if (board.candidates[0].model.closed_subwindows > 5)
+      fail($sformatf("bench: the long window closed %0d sub-windows, more than this check allows",
+                     board.candidates[0].model.closed_subwindows));
+    write_rls_config(24, 1, 2, 16);
     reg_write(REG_ADAPT_ENABLE, 32'h04);
-    frame = 0;
-    while (board.rls_apply_step() < 0 && frame < 400) begin
-      wait_frames(1);
-      frame++;
+    for (int update = 0; update < 2; update++) begin
+      frame = 0;
+      while (board.rls_apply_step() < 0 && frame < 400) begin
+        wait_frames(1);
+        frame++;
+      end
+      if (board.rls_apply_step() < 0) begin
+        fail($sformatf("no RLS update %0d issued in the short window", update + 1));
+        break;
+      end
+      frame = board.rls_apply_step() + ((update == 0) ? 1 : 30);
+      while (board.current_step() < frame)
+        @(negedge clk);
+      reg_check(REG_RLS_STATUS);
     end
-    if (board.rls_apply_step() < 0)
-      fail("no RLS update issued in the short window");
-    frame = board.rls_apply_step() + 30;
-    while (board.current_step() < frame)
-      @(negedge clk);
-    reg_check(REG_RLS_STATUS);
     for (int k = 0; k < ISO_TAPS; k += 5)
       reg_check(8'(int'(REG_WEIGHT0) + 32 + k));
   endtask
