@@ -31,7 +31,7 @@ OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 # Settings that reach a stage other than through its files
 export STAGE_KEY = $(BLOCK_WIDTH) $(RTL)
 
-.PHONY: all platform synth floorplan place cts grt route final views signoff \
+.PHONY: all platform synth floorplan place cts grt route final eco views signoff \
         check-floorplan check-withdrawn check-fourstate check-layout check-scan \
         clock-report power-sources image ci clean
 
@@ -114,17 +114,39 @@ final: route
 	    $(ORFS) do-finish do-gds
 
 # ----------------------------------------------------------------------------
+# Timing ECO on the routed block, as the variant "eco"
+# ----------------------------------------------------------------------------
+# Reads the base variant's final database with the parasitics that the last
+# sign-off run extracted, and makes the ECO variant's final database and GDS.
+ECO_PARASITICS ?= $(SIGNOFF_OUT)/grodno_pimc/parasitics
+ECO_RESULTS     = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
+ECO_REPORTS     = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
+
+eco:
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
+	@STAGE_KEY="$(STAGE_KEY) $$(sha256sum $(ECO_PARASITICS)/*.spef | cut -c1-64)" \
+	    $(STAGE) eco $(WORK_HOME)/stamps/eco/eco.stamp $(ECO_RESULTS)/6_1_fill.odb \
+	    $(STAMPS)/final.stamp flow/eco.tcl constraints -- \
+	    env ECO_SOURCE=$(RESULTS) ECO_SPEF_SLOW=$(ECO_PARASITICS)/slow_1p08V_125C.spef \
+	        ECO_SPEF_FAST=$(ECO_PARASITICS)/fast_1p32V_m40C.spef \
+	        RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) $(OPENROAD) flow/eco.tcl
+	@$(STAGE) eco-final $(WORK_HOME)/stamps/eco/final.stamp $(ECO_RESULTS)/6_final.gds \
+	    $(WORK_HOME)/stamps/eco/eco.stamp flow/final.tcl -- \
+	    $(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# ----------------------------------------------------------------------------
 # Sign-off: the command on the final block, then the project's own checks
 # ----------------------------------------------------------------------------
 # Every check runs, whatever the one before it gave, and the target fails if
 # any failed. The sign-off command's verdict is the last line of its log.
-SIGNOFF_OUT = build/signoff
+SIGNOFF_OUT     = build/signoff
+SIGNOFF_VARIANT ?= base
 OWN_CHECKS  = check-withdrawn check-fourstate check-layout check-scan clock-report
 
 signoff: final views
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
-	signoff run signoff/grodno_pimc.toml --out $(SIGNOFF_OUT)/grodno_pimc > $(SIGNOFF_OUT)/signoff.log 2>&1 \
+	signoff run signoff/grodno_pimc.toml -j $(NUM_CORES) -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT)/grodno_pimc > $(SIGNOFF_OUT)/signoff.log 2>&1 \
 	    || failed="$$failed signoff"; \
 	tail -n 1 $(SIGNOFF_OUT)/signoff.log; \
 	for check in $(OWN_CHECKS); do \

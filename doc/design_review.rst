@@ -41,8 +41,10 @@ DR6    serious   Nothing cleared the memories: unwritten history and   Fill coun
                                                                                                                           gatesim, not yet run)
 DR7    serious   The frame locked once, to ``rx1_dl_tvalid``.          Lock on the first ``tvalid`` of any enabled        ``framing`` (``rx1_dl`` absent, strobe
                                                                        input; relock after two moved frames.              move, phase and gap errors)
-DR8    serious   Shifting a zero through a reset synchronizer's        In ``test_mode`` a mux after each synchronizer     scan shift simulation (not yet written;
-                 second stage cleared the domain.                      passes the reset pin.                              scan chains are stitched in the next step)
+DR8    serious   Shifting a zero through a reset synchronizer's        In ``test_mode`` a mux after each synchronizer     ``make check-scan``: a marker shifts
+                 second stage cleared the domain.                      passes the reset pin.                              through all eight chains in the stitched
+                                                                                                                          netlist, and never arrives with
+                                                                                                                          ``test_mode`` low
 DR9    serious   The correlation store had no word width, and 16 sets  Products rounded to 21 bits, sub-windows of at     ``fullscale`` and model range checks; the
                  of 135 words exceeded 2,048.                          most 128 snapshots, K at most 12: 32-bit sums.     15-tap build is not made (section 6)
 DR10   serious   Two face-to-face pairs in one arm left 60 um          Banks as strips flush with the die edges, pairs    first placed run, global-route overflow

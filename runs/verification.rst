@@ -11,14 +11,15 @@ Grodno-PIMC verification runs
 
 The testbench has eleven runs, written from the specification against a
 bit-exact sample-level model. The table gives the result of sign-off's bench,
-coverage and mutant checks on commit 13d3ec3
+coverage and mutant checks. The bench and mutant figures are from commit
+d19996c, the coverage figure from commit 9ecf7e5 with the bench of 405b9c8
 (``signoff run signoff/grodno_pimc.toml --only design,bench,coverage,mutants``).
 
 ===========  ==============================================================
 Check        Result
 ===========  ==============================================================
 design       PASS, 14 of 14 items
-bench        PASS, 15 of 15 items; 11 runs, about 23 s of simulation
+bench        PASS, 15 of 15 items; 11 runs, about 7 s of simulation time
 coverage     PASS, 3 of 3 items (lines and branches at least 90%)
 mutants      PASS, 27 of 30 over all modules, 19 of 20 in control logic
 ===========  ==============================================================
@@ -49,23 +50,30 @@ values through reset when the reset was low from time zero, which failed nine
 runs from a random start. The clock gates of those registers are now open
 during reset.
 
+A probe for mutant 112 found that a ring reset and a request while ``clk`` is
+stopped leave the crossing waiting for an acknowledge, so that the node drops
+every frame until the next ring reset. The interface document now requires
+``clk`` to run for register access. No run covers a stopped ``clk``.
+
 3. Surviving mutants
 ====================
 
 Four mutants survive. None changes an outcome that the specification fixes,
 as far as the bench can reach, and each is listed here as a known weakness of
-the bench.
+the bench. The reasons for 14, 18 and 112 come from reading the RTL; the
+sign-off command's proofs for them ran out of time, so they are not proved.
 
 ====  ===================================================================  =====================================================
 No.   Mutant                                                               Why no run sees it
 ====  ===================================================================  =====================================================
-15    ``u_rls.u_solver.u_real_lane.first_used`` never reset                 the flag appears to be set before it is read
-21    clock of the lane 2, tap 8 weight gate inverted                      the weight loads half a cycle early, inside the same
-                                                                           window
-27    ``u_rls.slot`` not restarted at a turn start                          turns start on frame boundaries, where the counter
-                                                                           already restarts
-110   second stage of the ring-reset synchronizer in the main domain       a request that meets a main reset may be answered
-      never reset                                                          normally or with 0xE0
+14    ``u_frame.lock_ready`` never reset                                   the first clock edge inside a reset writes its reset
+                                                                           value, and before that edge it reaches no port
+18    ``u_rls.u_solver.u_real_lane.first_used`` never reset                 as for 14
+21    clock of the lane 2, tap 8 weight gate inverted                      changes only a ring read that samples on the edge
+                                                                           where an update loads the weight, where the
+                                                                           interface allows the old or the new weight
+112   second stage of the ring-reset synchronizer in the main domain       differs only while ``clk`` is stopped, which the
+      never reset                                                          interface now excludes for register access
 ====  ===================================================================  =====================================================
 
 4. Own checks
@@ -89,5 +97,4 @@ flow gates (floorplan and placement)     scratch SDC and databases              
 5. Not run
 ==========
 
-Gate-level simulation, the scan shift simulation and the four-state
-simulation of the whole block were not run in this step.
+Gate-level simulation of the final netlist was not run in this step.

@@ -11,10 +11,13 @@ patience = 4
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/grodno_pimc/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/grodno_pimc/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/grodno_pimc/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/grodno_pimc/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/grodno_pimc/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Memories

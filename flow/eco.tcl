@@ -1,0 +1,99 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed block
+# ============================================================================
+# Reads the routed database with the sign-off command's extracted parasitics,
+# repairs setup and hold, and routes again only what changed. Writes
+# 6_1_fill.odb and its SDC for the ECO variant; the flow's final step then
+# makes 6_final.odb and the GDS from it.
+
+# ----------------------------------------------------------------------------
+# Design and parasitics
+# ----------------------------------------------------------------------------
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+read_lef $::env(TECH_LEF)
+read_db $::env(ECO_SOURCE)/6_final.odb
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+proc eco_figures {} {
+    return [format "setup WNS %.3f ns, TNS %.3f ns (slow); hold WNS %.3f ns (fast)" \
+        [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}] \
+        [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene slow] max] * 1e9}] \
+        [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]]
+}
+puts "Before the ECO: [eco_figures]"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.03 -verbose
+
+# Unchanged cells stay where they are; only new and resized cells move
+set locked {}
+set unchanged [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        dict set unchanged $name 1
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The nets of every new, resized or moved cell are routed afresh
+set rerouted 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $unchanged [$inst getName]] || [[$inst getMaster] isFiller]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
+puts "Nets routed afresh: $rerouted"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routing, fill and supplies
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
