@@ -35,6 +35,16 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.015 [concat [all_inputs] [all_outputs]]
 
 # ----------------------------------------------------------------------------
+# Memory outputs
+# ----------------------------------------------------------------------------
+# The kit's 512x64 Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a
+# file whose unit is 1 pF, a limit that no load meets. The outputs are held
+# to 0.064 pF instead, the last load of the pin's own delay tables.
+set bank_outputs [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] \
+    -filter "direction == output"]
+set_max_capacitance 0.064 $bank_outputs
+
+# ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------
 set_timing_derate -early 0.95 -cell_delay

@@ -25,6 +25,12 @@ gds   = "build/flow/results/ihp-sg13g2/grodno_pimc/$variant/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The kit's Liberty gives the outputs a capacitance limit of 64 aF (a unit
+# slip), which no load meets; the SDC holds them to 0.064 pF
+[[timing.macro_pin]]
+name   = ["*/A_DOUT*"]
+reason = "the Liberty limit of 6.4e-14 pF on A_DOUT is below any load; the SDC sets 0.064 pF, the last load of the pin's delay tables"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
