@@ -208,17 +208,19 @@ power-sources: floorplan
 	@ODB=$(RESULTS)/2_floorplan.odb OUT=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
 
 # ----------------------------------------------------------------------------
-# Picture of the placed block
+# Picture of the block at a stage (IMAGE_STAGE, the placed block by default)
 # ----------------------------------------------------------------------------
 IMAGES = $(WORK_HOME)/images
 IMAGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
+IMAGE_STAGE ?= 3_place
+
 image:
 	@mkdir -p $(IMAGES)
-	@echo 'read_db $(RESULTS)/3_place.odb; write_def $(IMAGES)/$(VARIANT)_place.def' > $(IMAGES)/write_def.tcl
+	@echo 'read_db $(RESULTS)/$(IMAGE_STAGE).odb; write_def $(IMAGES)/$(VARIANT)_$(IMAGE_STAGE).def' > $(IMAGES)/write_def.tcl
 	@$(OPENROAD) $(IMAGES)/write_def.tcl > /dev/null
-	@klayout -zz -rd def=$(IMAGES)/$(VARIANT)_place.def -rd platform=$(PLATFORM_DIR) \
-	    -rd lefs="$(IMAGE_LEFS)" -rd out=$(IMAGES)/$(VARIANT)_place.png -r flow/image.py 2>&1 | grep -v '^Warning'
+	@klayout -zz -rd def=$(IMAGES)/$(VARIANT)_$(IMAGE_STAGE).def -rd platform=$(PLATFORM_DIR) \
+	    -rd lefs="$(IMAGE_LEFS)" -rd out=$(IMAGES)/$(VARIANT)_$(IMAGE_STAGE).png -r flow/image.py 2>&1 | grep -v '^Warning'
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -59,15 +59,33 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs `signoff run signoff/grodno_pimc.toml --only lock,design,bench`,
-synthesizes and places the block (four threads), checks the placed design
+It runs `signoff run signoff/grodno_pimc.toml --only lock,design,bench,coverage,mutants`
+beside synthesis and placement on eight threads, then checks the placed design
 against the floorplan and scan targets (`make check-floorplan`), checks that
-the withdrawn macro is absent (`make check-withdrawn`), and runs
+the withdrawn macro is absent (`make check-withdrawn`, also on its bad input),
+runs the four-state simulation (`make check-fourstate`), and runs
 `signoff run --early` on the placed database.
 
-Other targets: `make platform`, `make synth`, `make floorplan`, `make place`,
-`make image`. Build products go to `build/`, which should be a link to a
-folder outside the checkout.
+The flow runs by stage, each stage again only when the content of its inputs
+changed: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route` and
+`final` (database and GDS), then `make views` for the hand-off views
+(abstract, Liberty and SPEF by corner, SDC by mode, netlists and pin order).
+`make eco` repairs timing on the routed database with the parasitics of the
+last sign-off run, as the variant `eco`. `make signoff` builds the block to
+GDS and its views, runs the sign-off command on it (`-j` at the pinned thread
+count) and then the project's own checks:
+
+| Target | What it checks |
+|---|---|
+| `check-withdrawn` | no withdrawn 1024x64 macro in the netlist or the GDS |
+| `check-fourstate` | Icarus four-state simulation: no output unknown after reset |
+| `check-layout` | floorplan rules on the final database, utilization over the L, nothing in the notch in the GDS |
+| `check-scan` | eight chains by their rules, and a shift simulation through every chain of the stitched netlist |
+| `clock-report` | insertion delay and skew of each clock at the registers and the banks |
+
+Each own check is also run on a bad input and must fail on it. The thread
+count is `NUM_CORES` (8), so that runs repeat exactly. Build products go to
+`build/`, which should be a link to a folder outside the checkout.
 
 ## Layout of the repository
 
