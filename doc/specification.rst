@@ -479,12 +479,12 @@ outcomes are in the interface document.
 
 The following table lists the clocks.
 
-=========  ============  ==============================  ========
-Clock      Port          Functional                      Shift
-=========  ============  ==============================  ========
-main       ``clk``       8.68 ns, uncertainty 0.26 setup  40 ns
-ring       ``ring_clk``  50 ns, uncertainty 1.5 setup     40 ns
-=========  ============  ==============================  ========
+=========  ============  ================================  ========
+Clock      Port          Functional                        Shift
+=========  ============  ================================  ========
+main       ``clk``       8.68 ns, uncertainty 0.26 setup    40 ns
+ring       ``ring_clk``  50 ns, uncertainty 1.5 setup       40 ns
+=========  ============  ================================  ========
 
 Hold uncertainty is 0.05 ns on both. The two clocks are asynchronous in
 functional mode. Crossing paths are bounded by set_max_delay of 8 ns, with no
@@ -513,21 +513,21 @@ flops head one chain, so that chain's scan input is timed against
 The following table lists each unit with its planned size at four lanes.
 The count at the first synthesis is recorded in the run records.
 
-=====================  ============================================  =============================================  ===========
-Unit                   Modules                                       Function                                       Cells (plan)
-=====================  ============================================  =============================================  ===========
-input capture          ``gp_axis_in`` (x8)                           port registers, phase and gap checks           600
-frame timing           ``gp_frame``                                  slot and frame counters, lock and relock       200
-history                ``gp_history`` (x2)                           write, prefetch reads, fill counts, delays     900
-memory pair            ``gp_mem_pair`` (x2)                          two banks, read registers, bank select         900
-basis generator        ``gp_basis``, ``gp_nco`` (x2)                 third and fifth order products, NCO rotation   6,500
-MAC lane               ``gp_mac_lane`` (x4)                          tap lines, weights, complex MAC, schedule      14,000
-cancel stage           ``gp_cancel`` (x4), ``gp_power_meter``        subtract, round, saturate, residual power      2,500
-RLS engine             ``gp_rls``, ``gp_corr_store``                 snapshots, clears, sums, solver, update        6,000
-ring node              ``gp_ring_node``, ``gp_ring_cdc``, ``gp_regs``  ring protocol, crossing, register file       2,500
-wrappers               ``gp_sram_512x64``, ``gp_clock_gate``,        kit cells behind wrappers                      100
+=====================  ==============================================  =============================================  ===========
+Unit                   Modules                                         Function                                       Cells (plan)
+=====================  ==============================================  =============================================  ===========
+input capture          ``gp_axis_in`` (x8)                             port registers, phase and gap checks           600
+frame timing           ``gp_frame``                                    slot and frame counters, lock and relock       200
+history                ``gp_history`` (x2)                             write, prefetch reads, fill counts, delays     900
+memory pair            ``gp_mem_pair`` (x2)                            two banks, read registers, bank select         900
+basis generator        ``gp_basis``, ``gp_nco`` (x2)                   third and fifth order products, NCO rotation   6,500
+MAC lane               ``gp_mac_lane`` (x4)                            tap lines, weights, complex MAC, schedule      14,000
+cancel stage           ``gp_cancel`` (x4), ``gp_power_meter``          subtract, round, saturate, residual power      2,500
+RLS engine             ``gp_rls``, ``gp_corr_store``                   snapshots, clears, sums, solver, update        6,000
+ring node              ``gp_ring_node``, ``gp_ring_cdc``, ``gp_regs``    ring protocol, crossing, register file       2,500
+wrappers               ``gp_sram_512x64``, ``gp_clock_gate``,          kit cells behind wrappers                      100
                        ``gp_sync``, ``gp_reset_sync``
-=====================  ============================================  =============================================  ===========
+=====================  ==============================================  =============================================  ===========
 
 The total is about 34,000 cells before scan, against the estimate of 31,000.
 
@@ -559,21 +559,21 @@ and opens sideways into the core, so no pin edge faces a narrow channel. The
 west column holds three pairs of 2 x 191.34 um banks and three regions, so a
 height of 1.88 mm leaves regions of (1,880 - 6 x 191.34) / 3 = 244 um.
 
-==========================  ======================================================  ==========================================
-Object                      Place                                                   Reason
-==========================  ======================================================  ==========================================
-west column, x 0 to 784 um  six banks from south to north: history band 1, then     the west edge keeps frontage in each
-                            correlation-store banks 0 and 1, then banks 2 and 3,    region for band-1 receive and test pins
-                            each pair face to face across a region
-history band 2 pair         east end of the south arm: one bank at the south-east   reference writes from the south edge,
-                            corner (pins up), one under the notch (pins down),       reads toward the lanes
-                            a region of about 550 um between
-read, write registers       in each region, along the pin edges                     reads are registered at the pins
-MAC lanes, cancel stage     middle of the south arm, lanes north of the cancel      outputs and references on the south edge
-                            stage
-basis generator             middle of the south arm, south of the inner corner      takes both downlink references
-RLS engine, ring, registers north arm, east of the correlation store               low-rate links to the lanes are pipelined
-==========================  ======================================================  ==========================================
+============================  ======================================================  ==========================================
+Object                        Place                                                   Reason
+============================  ======================================================  ==========================================
+west column, x 0 to 784 um    six banks from south to north: history band 1, then     the west edge keeps frontage in each
+                              correlation-store banks 0 and 1, then banks 2 and 3,    region for band-1 receive and test pins
+                              each pair face to face across a region
+history band 2 pair           east end of the south arm: one bank at the south-east   reference writes from the south edge,
+                              corner (pins up), one under the notch (pins down),       reads toward the lanes
+                              a region of about 550 um between
+read, write registers         in each region, along the pin edges                     reads are registered at the pins
+MAC lanes, cancel stage       middle of the south arm, lanes north of the cancel      outputs and references on the south edge
+                              stage
+basis generator               middle of the south arm, south of the inner corner      takes both downlink references
+RLS engine, ring, registers   north arm, east of the correlation store                low-rate links to the lanes are pipelined
+============================  ======================================================  ==========================================
 
 12.3 Pins
 ---------

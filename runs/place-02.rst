@@ -24,18 +24,18 @@ ABC buffer removal the netlist holds 78,700 logic cells, of which 10,993 are
 flops and 138 are clock gates. The unit synthesis of the RTL owners gives the
 split in the following table (Yosys with hierarchy kept, before scan).
 
-=====================  =======  ======
-Unit                   Cells    Plan
-=====================  =======  ======
-MAC lanes (4)          25,144   14,000
-basis generator, NCOs  6,952    6,500
-history, memory pairs  1,942    1,800
-cancel stage, meters   7,874    2,500
-capture, frame         875      800
-snapshot, weight muxes 4,431
-RLS engine, store      11,589   6,000
-ring, registers        2,021    2,500
-=====================  =======  ======
+======================  =======  ======
+Unit                    Cells    Plan
+======================  =======  ======
+MAC lanes (4)           25,144   14,000
+basis generator, NCOs   6,952    6,500
+history, memory pairs   1,942    1,800
+cancel stage, meters    7,874    2,500
+capture, frame          875      800
+snapshot, weight muxes  4,431
+RLS engine, store       11,589   6,000
+ring, registers         2,021    2,500
+======================  =======  ======
 
 The lanes need twelve 16 by 12 multipliers (about 810 cells each in this
 library) and 4,700 flops, and the RLS engine two 16 by 16 multipliers and a

@@ -2,9 +2,9 @@
 .. place-04.rst : placement with per-unit slot decode and split products
 .. ============================================================================
 
-=================================================
+==================================================
 Run place-04: per-unit slot decode, split products
-=================================================
+==================================================
 
 1. Change
 =========

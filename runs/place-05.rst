@@ -2,9 +2,9 @@
 .. place-05.rst : placement with the pipelined RLS store and setup repair
 .. ============================================================================
 
-=====================================================
+======================================================
 Run place-05: pipelined RLS store, repair at placement
-=====================================================
+======================================================
 
 1. Change
 =========

@@ -82,17 +82,35 @@ No.   Mutant                                                               Why n
 Each check that the project writes was seen to fail on a bad input, as the
 following table shows.
 
-=======================================  ========================================  =========================================
-Check                                    Bad input                                 Failure seen
-=======================================  ========================================  =========================================
-``make check-floorplan``                 ``tests/cases/floorplan_bank_in_notch``   ``FAIL instance u_history2.u_mem_pair.
-                                         (a bank moved into the notch)             u_bank1.u_sram in the notch``, 4 faults
-``scripts/check_withdrawn.py``           ``tests/cases/withdrawn_macro.v``         ``FAIL ... withdrawn macro``, exit 1 (run
-                                                                                   again by every ``make ci``)
-flow gates (floorplan and placement)     scratch SDC and databases                 unmatched SDC name, unconstrained
-                                                                                   output, bank in the notch and rotated,
-                                                                                   a bank supply pin on no net
-=======================================  ========================================  =========================================
+=======================================  ============================================  =========================================
+Check                                    Bad input                                     Failure seen
+=======================================  ============================================  =========================================
+``make check-floorplan``                 ``tests/cases/floorplan_bank_in_notch``       ``FAIL instance u_history2.u_mem_pair.
+                                         (a bank moved into the notch)                 u_bank1.u_sram in the notch``, 4 faults
+``scripts/check_withdrawn.py``           ``tests/cases/withdrawn_macro.v``             ``FAIL ... withdrawn macro``, exit 1 (run
+                                                                                       again by every ``make ci``)
+flow gates (floorplan and placement)     scratch SDC and databases                     unmatched SDC name, unconstrained
+                                                                                       output, bank in the notch and rotated,
+                                                                                       a bank supply pin on no net
+``make check-fourstate``                 ``tests/cases/fourstate_no_reset.patch``      ``ring_out_valid = 1'bx`` after reset,
+                                         (the node's ``answering`` loses its           exit 1
+                                         reset)
+``tests/scan/check_chains.tcl``          ``tests/cases/scan_skipped_flop.tcl``,        a flop on no chain; a domain change
+                                         ``scan_no_lockup.tcl``,                       without a latch; a chain ending on a
+                                         ``scan_ends_on_sync.tcl``                     synchronizer's first stage
+scan shift simulation                    a skipped flop, no lockup latch,              marker one cycle short (twice); marker
+                                         ``test_mode`` held low                        never arrives
+``scripts/check_layout.py``              ``tests/cases/layout_shape_in_notch.py``      ``FAIL in the notch, layer 30/0``, exit 1
+                                         (a Metal3 wire 10 um into the notch)
+``scripts/clock_report.tcl``             ``tests/cases/clock_ring_clk_missing.sdc``      ``clock ring_clk is not defined``, exit 1
+``scripts/check_lef.py``                 ``tests/cases/notch_abstract.lef``            obstruction in the notch, exit 1
+=======================================  ============================================  =========================================
+
+The scan checks ran on the tree's database of ``route-01``: eight chains of
+1471 or 1472 flops, one lockup latch, and a marker through every chain after
+exactly its length at ring-clock offsets of +5 and -5 ns. The four-state
+simulation passes on the RTL of d19996c: no output unknown in 2,409 samples
+after reset.
 
 5. Not run
 ==========

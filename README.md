@@ -13,37 +13,40 @@ with eight `RM_IHPSG13_1P_512x64_c2_bm_bist` banks.
 
 ![Placed block](runs/place_base.png)
 
-The picture shows the first placed run of the full RTL (run `place-02`): the L outline with
-the north-east notch left to the band-2 channelizer, the six banks of the west
+The picture shows the placed block of run `place-05`: the L outline with the
+north-east notch left to the band-2 channelizer, the six banks of the west
 column, the band-2 history pair at the east end of the south arm, and the
 standard cells (green).
 
 ## Status
 
-The block is not signed off. The RTL, testbench, constraints and the flow
-through detailed placement exist; clock tree, routing and the hand-off views
-do not yet. The table gives each target of the specification against the
-latest measured figure and the run that made it.
+The block is not signed off. RTL, testbench, constraints and the flow from
+synthesis to GDS exist. The first pass, run `route-01`, went through the
+clock tree, global routing and 64 iterations of detailed routing, but its
+routed database was not written before this step ended: the antenna repair
+after detailed routing was routing again. No GDS, hand-off views or whole
+sign-off run exist yet. The table gives each target of the specification
+against the latest measured figure and the run that made it. Known misses
+stand in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow-corner setup | 8.68 ns, WNS >= 0 | WNS -1.490 ns, TNS -92.2 ns (placed, ideal clocks, before repair) | `place-04` |
-| Hold, fast corner | >= 0 | WNS -0.274 ns (placed, before repair) | `place-04` |
+| Clock, slow-corner setup, placed | WNS >= -0.43 ns (5% of 8.68 ns) | WNS -0.031 ns after setup repair, -0.870 ns before | `place-05` |
+| Clock, slow-corner setup | WNS >= 0 | WNS -0.752 ns, 16 endpoints (flow timing at global route, before extraction) | `route-01` |
+| Hold, fast corner | >= 0 | WNS +0.030 ns (flow timing at global route) | `route-01` |
 | Receive latency | <= 4 cycles | 3 cycles | bench on RTL, every run |
 | Reference latency beyond 15 D | <= 25 cycles | 18 cycles | bench `impulse` on RTL |
 | Output rate per path | >= 7.675 Msps | 7.6805 Msps | bench `workload` on RTL |
-| Outputs bit-exact to the model | every run | 11 of 11 runs pass | bench on RTL, commit 13d3ec3 |
-| Coverage | 90% of lines and branches | passes | signoff coverage, commit 13d3ec3 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | signoff mutants, commit 13d3ec3 |
-| Utilization over the L | 52% | 50.38% placed, 52.64% with 8% tree allowance | `place-04` |
-| Cells | about 31,000 estimated | 78,700 logic cells after buffer removal, 10,993 flops | `place-02` synthesis |
-| Global-route overflow | 0 | 0 (trial global route of the placed database) | `place-02` |
+| Outputs bit-exact to the model | every run | 11 of 11 runs pass | bench on RTL, commit d19996c |
+| Coverage | 90% of lines and branches | passes | signoff coverage, commit 9ecf7e5 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff mutants, commit d19996c |
+| Utilization over the L | 52% | 50.81% placed (53.11% with the 8% tree allowance); 54.17% after the tree | `place-05`, `route-01` |
+| Cells | about 31,000 estimated | about 104,000 placed instances, 11,770 flops | `place-05` |
+| Global-route overflow | 0 | 0 | `route-01` |
+| Scan | 8 chains, lockup latch, no chain ending on a first stage | 1471 or 1472 flops a chain, one latch; shift simulation passes | `route-01` tree database |
 | Static IR drop | <= 3% per rail | not run | |
-| DRC, LVS | clean | not run | |
+| DRC, LVS | clean | not run; the router left 1 Metal2 short at a south-edge pin | `route-01` |
 | Withdrawn macro in netlist or GDS | none | none in the netlist; no GDS yet | `make check-withdrawn` |
-
-The slow-corner setup target is missed by the widest margin. The cause of
-each run's worst paths is in its record in `runs/`.
 
 ## Tools
 
