@@ -79,10 +79,12 @@ the cause; neither is in the flow yet. The router's antenna check then found
 3. End of the run
 =================
 
-After the diodes, detailed routing started again from the first iterations
-and was at its 53rd iteration, with 2 markers, when this record was written.
-ORFS writes the routed database only when the step ends, so no 5_route.odb,
-final database or GDS exists from this run.
+After the 56 diodes, detailed routing ran again through its 61st iteration,
+again ending with 2 markers, and the router's antenna check then found 1
+more violation. The flow added 1 diode and started a third detailed routing,
+which was stopped at the end of this step. ORFS writes the routed database
+only when the step ends, so no 5_route.odb, final database or GDS exists
+from this run.
 
 4. Not run or open
 ==================
@@ -99,4 +101,6 @@ final database or GDS exists from this run.
   the tree's database), above the 52 +/- 2% band.
 - The pin short (section 2) needs the pin edges kept clear of the first row.
 - Detailed routing took 2 h 7 min, most of it in iterations with one or two
-  markers. A lower end iteration would have saved an hour.
+  markers, and each antenna round after it routed again through the same
+  iterations. With the pin short removed, the markers would reach zero and
+  the router would stop early; a lower end iteration bounds the rest.
