@@ -5,11 +5,12 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# One number sizes the block: the 3:2 rectangle's width, from the first
-# synthesis at 52% utilization over the L. The width is rounded to an even
+# One number sizes the block: the 3:2 rectangle's width that gives 52%
+# utilization over the L with the frozen netlist's cells after scan, the
+# clock tree and the hold repair (run record freeze). The width is rounded to an even
 # number of sites and the height to an even number of rows, so that the rows
 # fill the die and the notch's corner falls on the site and row grid.
-export BLOCK_WIDTH         ?= 3303
+export BLOCK_WIDTH         ?= 3370
 export DIE_WIDTH           := $(shell awk 'BEGIN { printf "%.2f", int($(BLOCK_WIDTH) / 0.96 + 0.5) * 0.96 }')
 export DIE_HEIGHT          := $(shell awk 'BEGIN { printf "%.2f", 2 * int($(DIE_WIDTH) / 3 / 3.78 + 0.5) * 3.78 }')
 export DIE_AREA            = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
@@ -20,7 +21,7 @@ export CORE_AREA           = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 # repairs made during placement are already in it.
 export UTILIZATION_TARGET  = 52
 export UTILIZATION_MARGIN  = 2
-export TREE_ALLOWANCE      = 8
+export TREE_ALLOWANCE      = 12
 
 export REGION_MIN_HEIGHT   = 220
 export MACRO_HALO          = 20
