@@ -543,11 +543,21 @@ on every layer, and nothing of the block is drawn there. The kit's cells draw
 their wells up to 0.24 um past their outline, so cells keep one site
 (0.48 um) from the notch's west-facing edge, and the row under its
 south-facing edge is left out. In the final database the die area is the L
-itself. At a utilization of
-52% over the L, with 8 x 0.150 = 1.20 mm2 of macros and 0.85 to 0.9 mm2 of
-cells after scan and the clock tree, the L is about 4.0 mm2 and the rectangle
-about 2.82 mm by 1.88 mm. The first placed area sets the exact size, and RTL
-freeze fixes it.
+itself.
+
+The utilization of 52% over the L counts the macros and the cells after scan,
+the clock tree and hold repair. RTL freeze fixed the outline from the frozen
+netlist's figures in run ``route-01`` (1.752 mm2 of cells and 1.201 mm2 of
+banks), which the following table gives.
+
+============================  ======================
+Figure                        Value
+============================  ======================
+Rectangle                     3369.60 x 2245.32 um
+Notch                         1684.80 x 1122.66 um
+L                             5.674 mm2
+Utilization over the L        52.0%
+============================  ======================
 
 12.2 Macros
 -----------
@@ -557,7 +567,7 @@ the die edges. The two banks that face each other across a logic region have
 their pins on the edges that face it. Every region is at least 220 um tall
 and opens sideways into the core, so no pin edge faces a narrow channel. The
 west column holds three pairs of 2 x 191.34 um banks and three regions, so a
-height of 1.88 mm leaves regions of (1,880 - 6 x 191.34) / 3 = 244 um.
+height of 2.245 mm leaves regions of (2,245 - 6 x 191.34) / 3 = 366 um.
 
 ============================  ======================================================  ==========================================
 Object                        Place                                                   Reason
@@ -583,7 +593,9 @@ blocks: band-1 receive and test pins on the west edge in the regions between
 west-column banks, references, outputs, ``clk`` and ``rst_n`` on the south
 edge between the corner banks, ``rx2_dl`` on the notch's south-facing edge,
 ``rx2_ul`` on its west-facing edge, and the ring on the north edge east of the
-west column.
+west column. The core fills the die, so every pin gets a placement blockage
+one row deep under it, and no cell is placed where the pin reaches into the
+row.
 
 12.4 Power grid and routing
 ---------------------------
