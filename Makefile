@@ -109,9 +109,12 @@ route: grt
 # Final database, extraction report and GDS
 # ----------------------------------------------------------------------------
 final: route
-	@$(STAGE) final $(STAMPS)/final.stamp $(RESULTS)/6_final.gds \
-	    $(STAMPS)/route.stamp flow/layout.mk flow/route.mk flow/final.tcl -- \
-	    $(ORFS) do-finish do-gds
+	@$(STAGE) final $(STAMPS)/final.stamp $(RESULTS)/6_final.def \
+	    $(STAMPS)/route.stamp flow/layout.mk flow/route.mk flow/final.tcl flow/outline.tcl -- \
+	    sh -c '$(ORFS) do-finish && OUTLINE_RESULTS=$(RESULTS) $(OPENROAD) flow/outline.tcl'
+	@$(STAGE) gds $(STAMPS)/gds.stamp $(RESULTS)/6_final.gds \
+	    $(STAMPS)/final.stamp -- \
+	    $(ORFS) do-gds
 
 # ----------------------------------------------------------------------------
 # Timing ECO on the routed block, as the variant "eco"
@@ -131,8 +134,8 @@ eco:
 	        ECO_SPEF_FAST=$(ECO_PARASITICS)/fast_1p32V_m40C.spef \
 	        RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) $(OPENROAD) flow/eco.tcl
 	@$(STAGE) eco-final $(WORK_HOME)/stamps/eco/final.stamp $(ECO_RESULTS)/6_final.gds \
-	    $(WORK_HOME)/stamps/eco/eco.stamp flow/final.tcl -- \
-	    $(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	    $(WORK_HOME)/stamps/eco/eco.stamp flow/final.tcl flow/outline.tcl -- \
+	    sh -c '$(ORFS) FLOW_VARIANT=eco do-6_report && OUTLINE_RESULTS=$(ECO_RESULTS) $(OPENROAD) flow/outline.tcl && $(ORFS) FLOW_VARIANT=eco do-gds'
 
 # ----------------------------------------------------------------------------
 # Sign-off: the command on the final block, then the project's own checks

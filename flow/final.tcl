@@ -1,5 +1,5 @@
 # ============================================================================
-# final.tcl : supply wires clipped to the die, L-shaped die area
+# final.tcl : supply wires clipped to the die
 # ============================================================================
 # The core fills the die, so the Metal1 rails on the outer rows and the
 # TopMetal1 and Metal5 straps reach up to 0.63 um past the die's edges. Each
@@ -65,22 +65,3 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "Supply shapes clipped to the die: $count"
-
-# ----------------------------------------------------------------------------
-# L-shaped die
-# ----------------------------------------------------------------------------
-# The die stays a rectangle through the flow, with the notch blocked. Here it
-# becomes the L itself, so that the DEF and the GDS boundary leave the notch
-# to the chip.
-set width  [$die xMax]
-set height [$die yMax]
-set points [odb::new_Points]
-foreach {x y} [list 0 0 $width 0 $width [expr {$height / 2}] [expr {$width / 2}] [expr {$height / 2}] \
-                   [expr {$width / 2}] $height 0 $height] {
-    odb::Points_push $points [odb::new_Point $x $y]
-}
-$block setDieArea [odb::new_Polygon $points]
-if {[[$block getDieAreaPolygon] isRect]} {
-    utl::error FLW 920 "The die area is still a rectangle"
-}
-puts "Die area set to the L"
