@@ -27,10 +27,15 @@ proc microns {dbu} {
 # ----------------------------------------------------------------------------
 # The floorplan's keep-out obstructs every layer of the notch. The chip owns
 # that area, so the keep-out is dropped before the abstract is written (the
-# database on disk keeps it).
+# database on disk keeps it). The final database has the L as its die, whose
+# own obstructions over the notch can't be deleted (ODB-1111) and are not
+# written to the abstract.
 set keepouts 0
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
+    if {[$obstruction isSystemReserved]} {
+        continue
+    }
     if {[$box xMin] >= $notch_x && [$box yMin] >= $notch_y} {
         odb::dbObstruction_destroy $obstruction
         incr keepouts
