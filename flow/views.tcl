@@ -71,7 +71,26 @@ foreach line [lrange $lines $obs_start $obs_end] {
         lappend occupied $layer
     }
 }
-set occupied [lsort -unique $occupied]
+
+# The L-shaped die's own obstructions reach every layer, so only layers up
+# to the highest that the block draws on (its supply straps) are covered
+set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                set top_level [expr {max($top_level, [[$box getTechLayer] getRoutingLevel])}]
+            }
+        }
+    }
+}
+set drawn {}
+foreach layer [lsort -unique $occupied] {
+    if {[[$tech findLayer $layer] getRoutingLevel] <= $top_level} {
+        lappend drawn $layer
+    }
+}
+set occupied $drawn
 puts "Layers covered over the L: $occupied"
 
 # The L on the kit's OVERLAP layer gives the block's true outline, so that a
