@@ -111,3 +111,44 @@ input_ns  = [0.0, 4.3]
 output_ns = [0.0, 4.3]
 driver    = "sg13g2_buf_2"
 load_ff   = 15
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+# The register ring's access crosses by a four-phase handshake: the request
+# and acknowledge levels pass through two-flop synchronizers, and the data
+# bundles stay constant while the level that qualifies them is in flight.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_cdc.acknowledge", "u_ring_cdc.request_level"]
+reason = "handshake levels of the ring access, two flops in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_cdc.u_ring_reset_main.stage1", "u_ring_cdc.u_ring_reset_main.stage2", "u_ring_reset.stage1", "u_ring_reset.stage2"]
+reason = "ring reset, asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_main_reset.stage1", "u_main_reset.stage2", "u_ring_cdc.u_main_reset_ring.stage1", "u_ring_cdc.u_main_reset_ring.stage2"]
+reason = "main reset, asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_cdc.held_status", "u_ring_cdc.held_read_data"]
+to     = ["u_ring_cdc.response_status", "u_ring_cdc.response_read_data"]
+reason = "answer held in the main domain until the acknowledge is seen; the ring domain loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.request_write_data", "u_ring_node.request_write", "u_ring_node.request_address"]
+to     = ["u_ring_cdc.access_write_data", "u_ring_cdc.access_write", "u_ring_cdc.access_address"]
+reason = "request bundle held in the ring domain while the request level is high; the main domain loads it on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ring_cdc.response_read_data[14]"]
+to     = ["scan_out"]
+reason = "chain 6 ends on a ring-domain flop; scan_out is used only in shift mode, where both clocks come from the tester's one shift clock"
