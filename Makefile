@@ -130,7 +130,7 @@ eco:
 	@STAGE_KEY="$(STAGE_KEY) $$(sha256sum $(ECO_PARASITICS)/*.spef | cut -c1-64)" \
 	    $(STAGE) eco $(WORK_HOME)/stamps/eco/eco.stamp $(ECO_RESULTS)/6_1_fill.odb \
 	    $(STAMPS)/final.stamp flow/eco.tcl constraints -- \
-	    env ECO_SOURCE=$(RESULTS) ECO_SPEF_SLOW=$(ECO_PARASITICS)/slow_1p08V_125C.spef \
+	    env ECO_SOURCE=$(RESULTS) ECO_SOURCE_DRC=$(REPORTS)/5_route_drc.rpt ECO_SPEF_SLOW=$(ECO_PARASITICS)/slow_1p08V_125C.spef \
 	        ECO_SPEF_FAST=$(ECO_PARASITICS)/fast_1p32V_m40C.spef \
 	        RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) $(OPENROAD) flow/eco.tcl
 	@$(STAGE) eco-final $(WORK_HOME)/stamps/eco/final.stamp $(ECO_RESULTS)/6_final.gds \

@@ -46,7 +46,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Slew, capacitance and fanout first: the extracted loads are heavier than
+# the global router's estimate, which the flow repaired against
 global_route -start_incremental
+repair_design -verbose
 repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.03 -verbose
 
 # Unchanged cells stay where they are; only new and resized cells move
@@ -85,7 +88,26 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
-puts "Nets routed afresh: $rerouted"
+
+# Nets that the detailed router left with a marker are routed afresh too
+set marked {}
+if {[file exists $::env(ECO_SOURCE_DRC)]} {
+    set handle [open $::env(ECO_SOURCE_DRC)]
+    foreach line [split [read $handle] "\n"] {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            lappend marked [string map {\\ ""} $name]
+        }
+    }
+    close $handle
+}
+foreach name [lsort -unique $marked] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "Nets routed afresh: $rerouted ([llength [lsort -unique $marked]] named by the router's DRC report)"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
