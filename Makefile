@@ -132,7 +132,7 @@ eco:
 	    $(STAMPS)/final.stamp flow/eco.tcl constraints -- \
 	    env ECO_SOURCE=$(RESULTS) ECO_SOURCE_DRC=$(REPORTS)/5_route_drc.rpt ECO_SPEF_SLOW=$(ECO_PARASITICS)/slow_1p08V_125C.spef \
 	        ECO_SPEF_FAST=$(ECO_PARASITICS)/fast_1p32V_m40C.spef \
-	        RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) $(OPENROAD) flow/eco.tcl
+	        $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	@$(STAGE) eco-final $(WORK_HOME)/stamps/eco/final.stamp $(ECO_RESULTS)/6_final.gds \
 	    $(WORK_HOME)/stamps/eco/eco.stamp flow/final.tcl flow/outline.tcl -- \
 	    sh -c '$(ORFS) FLOW_VARIANT=eco do-6_report && OUTLINE_RESULTS=$(ECO_RESULTS) $(OPENROAD) flow/outline.tcl && $(ORFS) FLOW_VARIANT=eco do-gds'

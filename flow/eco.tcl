@@ -16,7 +16,6 @@ foreach lib $::env(SLOW_LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $lib
 }
-read_lef $::env(TECH_LEF)
 read_db $::env(ECO_SOURCE)/6_final.odb
 
 set ::clock_tree_built 1
