@@ -85,23 +85,15 @@ foreach cell [all_registers -clock ring_clk -cells] {
 }
 set scan_inputs {}
 set ring_scan_inputs {}
-proc ring_loads {net registers depth} {
-    set count 0
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
-        set cell [get_cells -of_objects $pin]
-        if {[dict exists $registers [get_full_name $cell]]} {
-            incr count
-        } elseif {$depth > 0 && [regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
-            foreach output [get_pins -of_objects $cell -filter "direction==output"] {
-                incr count [ring_loads [get_nets -of_objects $output] $registers [expr {$depth - 1}]]
-            }
+foreach port [get_ports {scan_in[*]}] {
+    set ring_load 0
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] && [dict exists $ring_registers [get_full_name $cell]]} {
+            set ring_load 1
         }
     }
-    return $count
-}
-foreach port [get_ports {scan_in[*]}] {
-    set net [get_nets -quiet [get_full_name $port]]
-    if {[llength $net] && [ring_loads $net $ring_registers 8]} {
+    if {$ring_load} {
         lappend ring_scan_inputs $port
     } else {
         lappend scan_inputs $port

@@ -58,13 +58,57 @@ set_timing_derate -late  1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set main [at_mean_arrival clk]
 
-set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$main -max 16.0 $scan_inputs
-set_input_delay {*}$main -min  0.0 $scan_inputs
+set ring [at_mean_arrival ring_clk]
 
-set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}$main -max 16.0 $scan_outputs
-set_output_delay {*}$main -min  0.0 $scan_outputs
+# The chain that holds the ring-domain flops is timed against ring_clk at
+# the end that touches them; which chain and which end follow from the
+# stitching by placement
+set ring_registers [dict create]
+foreach cell [all_registers -clock ring_clk -cells] {
+    dict set ring_registers [get_full_name $cell] 1
+}
+
+proc ring_end {port registers direction} {
+    if {$direction eq "input"} {
+        set pins [get_fanout -from $port -endpoints_only -flat]
+    } else {
+        set pins [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] && [dict exists $registers [get_full_name $cell]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+foreach {ports direction} {{scan_in[*]} input {scan_out[*]} output} {
+    set main_ports {}
+    set ring_ports {}
+    foreach port [get_ports $ports] {
+        if {[ring_end $port $ring_registers $direction]} {
+            lappend ring_ports $port
+        } else {
+            lappend main_ports $port
+        }
+    }
+    if {$direction eq "input"} {
+        set_input_delay {*}$main -max 16.0 $main_ports
+        set_input_delay {*}$main -min  0.0 $main_ports
+        if {[llength $ring_ports]} {
+            set_input_delay {*}$ring -max 16.0 $ring_ports
+            set_input_delay {*}$ring -min  0.0 $ring_ports
+        }
+    } else {
+        set_output_delay {*}$main -max 16.0 $main_ports
+        set_output_delay {*}$main -min  0.0 $main_ports
+        if {[llength $ring_ports]} {
+            set_output_delay {*}$ring -max 16.0 $ring_ports
+            set_output_delay {*}$ring -min  0.0 $ring_ports
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Functional ports at their functional budgets
@@ -90,8 +134,6 @@ set_output_delay {*}$main -max 4.3 $outs
 set_output_delay {*}$main -min 0.0 $outs
 
 # ring
-set ring [at_mean_arrival ring_clk]
-
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set_input_delay {*}$ring -max 20.0 $ring_inputs
 set_input_delay {*}$ring -min  0.0 $ring_inputs
@@ -117,3 +159,23 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports ring_rst_n]
 # No hold check on ring_rst_n: it does not toggle while the chains shift.
 set_false_path -hold -from [get_ports ring_rst_n]
+
+# ----------------------------------------------------------------------------
+# Ring to main domain
+# ----------------------------------------------------------------------------
+# A scan flop does not capture its D pin while scan_en is high, so the
+# functional paths from ring-domain flops to main-domain D pins get no hold
+# check in this mode. Scan paths (SCD) and the lockup latch keep theirs.
+set functional_inputs {}
+foreach cell [all_registers -clock clk -cells] {
+    set pins [get_pins -of_objects $cell]
+    set names {}
+    foreach pin $pins {
+        lappend names [get_property $pin lib_pin_name]
+    }
+    set data [lsearch -exact $names D]
+    if {$data >= 0 && [lsearch -exact $names SCD] >= 0} {
+        lappend functional_inputs [lindex $pins $data]
+    }
+}
+set_false_path -hold -from [get_clocks ring_clk] -to $functional_inputs
