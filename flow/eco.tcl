@@ -50,6 +50,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.03 -verbose
+puts "After repair: [eco_figures]"
 
 # Unchanged cells stay where they are; only new and resized cells move
 set locked {}
@@ -112,7 +113,10 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 # Routing, fill and supplies
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# The same end iteration as the flow's routing: the ECO of signoff-01 had 2
+# markers from its seventh iteration on and was stopped at the ninth
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 
