@@ -178,4 +178,8 @@ foreach cell [all_registers -clock clk -cells] {
         lappend functional_inputs [lindex $pins $data]
     }
 }
-set_false_path -hold -from [get_clocks ring_clk] -to $functional_inputs
+
+# Before scan insertion there are no scan flops, and nothing to exempt
+if {[llength $functional_inputs]} {
+    set_false_path -hold -from [get_clocks ring_clk] -to $functional_inputs
+}
