@@ -10,23 +10,25 @@ Every run that decided something is listed below, with the stage it reached
 and its figures. WNS and TNS are setup at the slow corner (1.08 V, 125 C) with
 5% OCV and 0.26 ns uncertainty, hold is at the fast corner, and area is the
 standard-cell area without the eight banks (1.201 mm2). Figures before the
-clock tree use ideal clocks and placement parasitics. Each run has a record
-in this folder.
+clock tree use ideal clocks and placement parasitics, and DRC counts the
+detailed router's markers. Each run has a record in this folder.
 
-=========  ==========  ==============  ========  =========  =========  ========  =====  ===========  ======================================
-Run        Date        Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Area (mm2)   Record
-=========  ==========  ==============  ========  =========  =========  ========  =====  ===========  ======================================
-place-01   2026-12-20  placement       -0.913    -63.3      -0.227     not run   not    0.39         stand-in netlist of the ports and banks
-                                                                                 run                 (flow bring-up only, see place-02)
-place-02   2026-12-20  placement       -3.594    -452.5     -0.268     0         not    1.547        place-02.rst
-                                                                                 run
-place-03   2026-12-20  placement       -2.572    -171.5     -0.278     not run   not    1.539        place-03.rst
-                                                                                 run
-place-04   2026-12-20  placement       -1.490    -92.2      -0.274     not run   not    1.545        place-04.rst
-                                                                                 run
-place-05   2026-12-20  placement       -0.031    -0.031     -0.267     not run   not    1.569        place-05.rst (after setup repair;
-                                                                                 run                 -0.870 and -27.0 before it)
-route-01   2026-12-20  detailed route  -0.752    -4.6       +0.030     0         1      1.761        route-01.rst (flow timing at global
-                       (not written)                                                                 route; the routed database was not
-                                                                                                     written, see the record)
-=========  ==========  ==============  ========  =========  =========  ========  =====  ===========  ======================================
+==========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================
+Run         Date        Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Area (mm2)   Record
+==========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================
+place-01    2026-12-20  placement       -0.913    -63.3      -0.227     not run   not    0.39         stand-in netlist of the ports and banks
+                                                                                  run                 (flow bring-up only, see place-02)
+place-02    2026-12-20  placement       -3.594    -452.5     -0.268     0         not    1.547        place-02.rst
+                                                                                  run
+place-03    2026-12-20  placement       -2.572    -171.5     -0.278     not run   not    1.539        place-03.rst
+                                                                                  run
+place-04    2026-12-20  placement       -1.490    -92.2      -0.274     not run   not    1.545        place-04.rst
+                                                                                  run
+place-05    2026-12-20  placement       -0.031    -0.031     -0.267     not run   not    1.569        place-05.rst (after setup repair;
+                                                                                  run                 -0.870 and -27.0 before it)
+route-01    2026-12-20  detailed route  -0.752    -4.6       +0.030     0         1      1.761        route-01.rst (flow timing at global
+                        (not written)                                                                 route; the routed database was not
+                                                                                                      written, see the record)
+signoff-01  2026-12-20  sign-off        -1.794    -61.3      -0.098     0         2      1.769        signoff-01.rst (sign-off's figures;
+                                                                                                      the ECO's repair was not routed)
+==========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================

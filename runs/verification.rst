@@ -112,7 +112,9 @@ exactly its length at ring-clock offsets of +5 and -5 ns. The four-state
 simulation passes on the RTL of d19996c: no output unknown in 2,409 samples
 after reset.
 
-5. Not run
-==========
+5. Gate level
+=============
 
-Gate-level simulation of the final netlist was not run in this step.
+Gate-level simulation ran in run ``signoff-01`` (sign-off's gatesim check).
+Every bench run passed on the synthesized and the final netlists, from three
+random starts and from all ones (22 of 22).

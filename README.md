@@ -11,43 +11,56 @@ and a register-ring node gives the chip's control ring access to the
 registers. It is one flat block, `grodno_pimc`, on IHP SG13G2 at 115.2 MHz,
 with eight `RM_IHPSG13_1P_512x64_c2_bm_bist` banks.
 
-![Placed block](runs/place_base.png)
+![Routed block](runs/signoff-01.png)
 
-The picture shows the placed block of run `place-05`: the L outline with the
-north-east notch left to the band-2 channelizer, the six banks of the west
-column, the band-2 history pair at the east end of the south arm, and the
-standard cells (green).
+The picture shows the routed block of run `signoff-01` (the flow's final
+report, scaled down): the L outline with the north-east notch left to the
+band-2 channelizer, the six banks of the west column, the band-2 history pair
+at the east end of the south arm, and the routing over the standard cells.
 
 ## Status
 
-The block is not signed off. RTL, testbench, constraints and the flow from
-synthesis to GDS exist. The first pass, run `route-01`, went through the
-clock tree, global routing and 64 iterations of detailed routing, but its
-routed database was not written before this step ended: the antenna repair
-after detailed routing was routing again. No GDS, hand-off views or whole
-sign-off run exist yet. The table gives each target of the specification
-against the latest measured figure and the run that made it. Known misses
-stand in `signoff/pending`.
+The block is not signed off. RTL is frozen at commit 9ecf7e5, and the outline
+is fixed at 3369.60 x 2245.32 um, which gives 52% over the L after the clock
+tree (the freeze record in `runs/` derives it). From RTL freeze on, an RTL
+change cites a run report, a review finding or a failing test, and coverage
+runs in CI.
+
+Run `signoff-01` built the block with `make signoff` from a clean checkout to
+GDS and hand-off views, and ran the sign-off command in both modes at every
+corner (its record is in `runs/`). The ECO stage (`make eco`) then repaired
+the block's timing with that run's parasitics, but its routing was stopped
+before a database was written. The table gives each target of the
+specification against the latest measured figure and the run that made it.
+Known misses stand in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow-corner setup, placed | WNS >= -0.43 ns (5% of 8.68 ns) | WNS -0.031 ns after setup repair, -0.870 ns before | `place-05` |
-| Clock, slow-corner setup | WNS >= 0 | WNS -0.752 ns, 16 endpoints (flow timing at global route, before extraction) | `route-01` |
-| Hold, fast corner | >= 0 | WNS +0.030 ns (flow timing at global route) | `route-01` |
+| Clock, slow-corner setup | WNS >= 0 | WNS -1.794 ns, 148 endpoints, TNS -61.3 ns (sign-off); +0.032 ns in the ECO's repair, not yet routed and signed off | `signoff-01` |
+| Hold, every corner | >= 0 | function mode -0.128 ns (slow), -0.098 ns (fast), at the banks' data inputs; shift mode -2.234 ns from two SDC faults, -0.128 ns with the SDC of 6195a16 (own OpenSTA run) | `signoff-01` |
+| Slew, capacitance, fanout | Liberty's limits, fanout 8 | 103, 112 and 2 pins over at the slow corner | `signoff-01` |
+| Clock slew at registers | <= 150 ps at typical | 478.6 ps, 86 pins | `signoff-01` |
+| Clock-domain crossings | every crossing listed | 87 unlisted in `signoff-01`; 8 of 8 with the entries of 23f5a14 | `signoff-01` |
+| Static IR drop | <= 3% per rail | 0.08% VDD, 0.07% VSS at the chip's TopMetal2 crossings (85.2 mW) | `signoff-01` |
+| DRC | clean | not known: the deck was still running after 85 minutes when the run's step ended | `signoff-01` |
+| LVS | clean | clean (10 of 10) | `signoff-01` |
+| Antennas | none | none | `signoff-01` |
+| Equivalence | final netlist to synthesis and RTL | 6 of 6 and 7 of 7 | `signoff-01` |
+| Gate-level simulation | random and all-ones starts | 22 of 22 runs pass | `signoff-01` |
 | Receive latency | <= 4 cycles | 3 cycles | bench on RTL, every run |
 | Reference latency beyond 15 D | <= 25 cycles | 18 cycles | bench `impulse` on RTL |
 | Output rate per path | >= 7.675 Msps | 7.6805 Msps | bench `workload` on RTL |
-| Outputs bit-exact to the model | every run | 11 of 11 runs pass | bench on RTL, commit d19996c |
-| Coverage | 90% of lines and branches | passes | signoff coverage, commit 9ecf7e5 |
+| Outputs bit-exact to the model | every run | 15 of 15 bench items pass | `signoff-01` |
+| Coverage | 90% of lines and branches | passes (3 of 3) | `signoff-01` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff mutants, commit d19996c |
-| Utilization over the L | 52% | 50.81% placed (53.11% with the 8% tree allowance); 54.17% after the tree | `place-05`, `route-01` |
-| Cells | about 31,000 estimated | about 104,000 placed instances, 11,770 flops | `place-05` |
-| Global-route overflow | 0 | 0 | `route-01` |
-| Scan | 8 chains, lockup latch, no chain ending on a first stage | 1471 or 1472 flops a chain, one latch; shift simulation passes | `route-01` tree database |
-| Static IR drop | <= 3% per rail | not run | |
-| DRC, LVS | clean | not run; the router left 1 Metal2 short at a south-edge pin | `route-01` |
-| Withdrawn macro in netlist or GDS | none | none in the netlist; no GDS yet | `make check-withdrawn` |
+| Utilization over the L | 52% | 48.73% placed, 52.10% after the tree | `signoff-01` |
+| Cells | about 31,000 estimated | about 110,000 instances, 11,770 flops | `signoff-01` |
+| Global-route overflow | 0 | 0 | `signoff-01` |
+| Router DRC markers | 0 | 2 (one Metal2 short between two nets) | `signoff-01` |
+| Scan | 8 chains, lockup latch, no chain ending on a first stage | 1471 or 1472 flops a chain, one lockup latch; the chain check passes on the final database and netlist, and the shift simulation on it did not end within the step | `signoff-01` |
+| Withdrawn macro in netlist or GDS | none | none | `make views`, `signoff-01` |
 
+## Tools
 ## Tools
 
 The project needs the tools that the machine image provides: Yosys (with
