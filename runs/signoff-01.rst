@@ -135,10 +135,12 @@ from sign-off's report (fanout, load in fF, slew, delay, arrival)::
 The same report shows the clock's path to the launching register: seven
 delay buffers of the tree builder (``delaybuf_167_clk`` to
 ``delaybuf_173_clk``, 1.03 ns) at the root, ahead of the register tree, which
-accounts for much of the 3.8 ns insertion delay; the router's two markers
-are on the output net of the last one (``delaynet_173_clk``). The extracted loads are
-heavier than the global router's estimate, against which the flow repaired
-slew and capacitance, so the same pins miss both checks. The function hold
+accounts for much of the 3.8 ns insertion delay. The router's two markers
+are on the output net of the last one (``delaynet_173_clk``).
+
+The extracted loads are heavier than the global router's estimate, against
+which the flow repaired slew and capacitance, so the same pins miss both
+checks. The function hold
 misses are data inputs of the banks, whose clock arrives later than their
 source registers' (3.80 to 4.16 ns against 3.51 to 4.10 ns).
 
