@@ -33,7 +33,7 @@ export STAGE_KEY = $(BLOCK_WIDTH) $(RTL)
 
 .PHONY: all platform synth floorplan place cts grt route final eco views signoff \
         check-floorplan check-withdrawn check-fourstate check-layout check-scan \
-        clock-report power-sources image ci clean
+        clock-report power-sources layer-rc image ci clean
 
 all: place
 
@@ -79,17 +79,17 @@ PLACE_STEPS ?= do-place
 
 place: floorplan
 	@$(STAGE) place $(STAMPS)/place.stamp $(RESULTS)/3_place.odb \
-	    $(STAMPS)/floorplan.stamp flow/layout.mk flow/global_place.tcl flow/detail_place.tcl flow/checks.tcl -- \
+	    $(STAMPS)/floorplan.stamp flow/layout.mk flow/layer_rc.tcl flow/global_place.tcl flow/detail_place.tcl flow/checks.tcl -- \
 	    $(ORFS) $(PLACE_STEPS)
 
 # ----------------------------------------------------------------------------
 # Clock tree: chains restitched by placement, tree, port budgets, repair
 # ----------------------------------------------------------------------------
-CTS_TCL = flow/pre_cts.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/checks.tcl
+CTS_TCL = flow/pre_cts.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/clock_split.tcl flow/checks.tcl
 
 cts: place
 	@$(STAGE) cts $(STAMPS)/cts.stamp $(RESULTS)/4_cts.odb \
-	    $(STAMPS)/place.stamp flow/layout.mk flow/route.mk $(CTS_TCL) -- \
+	    $(STAMPS)/place.stamp flow/layout.mk flow/route.mk flow/layer_rc.tcl $(CTS_TCL) -- \
 	    $(ORFS) do-cts
 
 # ----------------------------------------------------------------------------
@@ -97,7 +97,7 @@ cts: place
 # ----------------------------------------------------------------------------
 grt: cts
 	@$(STAGE) grt $(STAMPS)/grt.stamp $(RESULTS)/5_1_grt.odb \
-	    $(STAMPS)/cts.stamp flow/layout.mk flow/route.mk flow/global_route.tcl flow/fastroute.tcl -- \
+	    $(STAMPS)/cts.stamp flow/layout.mk flow/route.mk flow/layer_rc.tcl flow/global_route.tcl flow/fastroute.tcl -- \
 	    $(ORFS) do-5_1_grt
 
 route: grt
@@ -209,6 +209,16 @@ clock-report:
 # ----------------------------------------------------------------------------
 power-sources: floorplan
 	@ODB=$(RESULTS)/2_floorplan.odb OUT=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
+
+# ----------------------------------------------------------------------------
+# The flow's per-layer parasitics, fitted to the last sign-off extraction
+# ----------------------------------------------------------------------------
+# LAYER_RC_SOURCE names the run that the extraction comes from
+LAYER_RC_SOURCE ?= $(SIGNOFF_OUT)
+
+layer-rc:
+	@$(PYTHON_EXE) scripts/fit_layer_rc.py --source "$(LAYER_RC_SOURCE)" \
+	    $(RESULTS)/6_final.def $(SIGNOFF_OUT)/grodno_pimc/parasitics/slow_1p08V_125C.spef flow/layer_rc.tcl
 
 # ----------------------------------------------------------------------------
 # Picture of the block at a stage (IMAGE_STAGE, the placed block by default)

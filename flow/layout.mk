@@ -44,6 +44,21 @@ export SCAN_CHAINS         = 8
 export STRAP_PITCH         = 75
 
 # ----------------------------------------------------------------------------
+# Parasitic estimates and repair margins
+# ----------------------------------------------------------------------------
+# The platform's per-layer values put Metal5 at 0.086 fF/um where the sign-off
+# extraction of run signoff-01 gives 0.20 fF/um (slow corner), so placement
+# and global routing repaired against loads up to half too light: 112 pins
+# over the capacitance limit and 103 over the slew limit at sign-off. The
+# flow uses values fitted to that extraction instead (make layer-rc), and
+# repairs with margins for the fit's spread (median 13%, 95th percentile 34%
+# on a net's capacitance) and for the global router's guides.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/flow/layer_rc.tcl
+export CAP_MARGIN          = 20
+export SLEW_MARGIN         = 20
+export SETUP_SLACK_MARGIN  = 0.1
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY       = 0.60
@@ -65,7 +80,7 @@ export CTS_CLUSTER_SIZE    = 8
 export CTS_BUF_DISTANCE    = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(FLOW_DIR)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN   = 0.03
+export HOLD_SLACK_MARGIN   = 0.05
 
 # ----------------------------------------------------------------------------
 # Routing

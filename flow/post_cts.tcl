@@ -1,11 +1,14 @@
 # ============================================================================
-# post_cts.tcl : port budgets against the built tree, then timing repair
+# post_cts.tcl : tree nets split at the banks, port budgets, timing repair
 # ============================================================================
 # Port delays count from the mean clock arrival at the registers, which only
 # exists once the tree is built, so the constraints are read again here and
 # timing repair follows (the flow's own repair after the tree is skipped).
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
+
+# Tree nets that a bank stands in, and tree buffers over the fanout limit
+source $::env(FLOW_DIR)/flow/clock_split.tcl
 estimate_parasitics -placement
 
 repair_timing_helper

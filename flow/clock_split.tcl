@@ -1,0 +1,225 @@
+# ============================================================================
+# clock_split.tcl : clock nets split where a bank stands between driver and sink
+# ============================================================================
+# The banks obstruct every routing layer, and the tree builder measures its
+# wires as if they ran straight. A tree net whose driver and some of its
+# register sinks lie on opposite sides of a bank is routed round the bank's
+# end: in run signoff-01 such leaves of the accumulator's even and odd
+# clocks were routed up to four times their straight length and gave 86
+# register clock pins a slew of up to 478 ps at the typical corner.
+#
+# For each net that a tree buffer drives, a sink is cut off when both
+# Manhattan paths from the driver to it (horizontal first, vertical first)
+# cross a bank. Cut-off sinks that reach each other without crossing a bank
+# form a group; each group gets a copy of the driving buffer at its centre,
+# fed from the driver's own input. Only the copy's input wire goes round the
+# bank. A buffer cut off from all its sinks is moved to them instead. The
+# copies and moved buffers are legalized by the detailed placement that
+# follows.
+
+proc clock_split_boxes {block} {
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+# True when the segment, horizontal or vertical, enters a box's interior
+proc clock_split_segment_hits {x1 y1 x2 y2 boxes} {
+    set xl [expr {min($x1, $x2)}]
+    set xh [expr {max($x1, $x2)}]
+    set yl [expr {min($y1, $y2)}]
+    set yh [expr {max($y1, $y2)}]
+    foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$xh > $bx1 && $xl < $bx2 && $yh > $by1 && $yl < $by2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc clock_split_blocked {p q boxes} {
+    lassign $p x1 y1
+    lassign $q x2 y2
+    set first [expr {[clock_split_segment_hits $x1 $y1 $x2 $y1 $boxes]
+                     || [clock_split_segment_hits $x2 $y1 $x2 $y2 $boxes]}]
+    set second [expr {[clock_split_segment_hits $x1 $y1 $x1 $y2 $boxes]
+                      || [clock_split_segment_hits $x1 $y2 $x2 $y2 $boxes]}]
+    return [expr {$first && $second}]
+}
+
+proc clock_split_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_split_centroid {iterms} {
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+        lassign [clock_split_centre [$iterm getInst]] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+
+# A clock net driven by a tree buffer: {driver input_net input_pin sinks},
+# or an empty list. Bank clock pins are left out of the sinks.
+proc clock_split_tree_net {net} {
+    if {[$net getSigType] ne "CLOCK"} {
+        return {}
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+            lappend sinks $iterm
+        }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        return {}
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [list $driver [$iterm getNet] [[$iterm getMTerm] getName] $sinks]
+        }
+    }
+    return {}
+}
+
+# A copy of the driving buffer, fed from its input, driving the given sinks
+# from their centroid
+proc clock_split_copy {prefix tree group} {
+    lassign $tree driver input input_pin
+    set block [ord::get_db_block]
+    set index 0
+    while {[$block findInst "${prefix}_$index"] ne "NULL"} {
+        incr index
+    }
+    set name "${prefix}_$index"
+    set copy [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+    set copy_net [odb::dbNet_create $block "${name}_net"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm $input_pin] connect $input
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    lassign [clock_split_centroid $group] x y
+    foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+}
+
+proc clock_split {} {
+    set block [ord::get_db_block]
+    set boxes [clock_split_boxes $block]
+    set copies 0
+    set moved 0
+    set relocated 0
+    set nets {}
+    foreach net [$block getNets] {
+        set tree [clock_split_tree_net $net]
+        if {$tree eq "" || [llength [lindex $tree 3]] < 2} {
+            continue
+        }
+        lassign $tree driver input input_pin sinks
+        set buffer [$driver getInst]
+        set origin [clock_split_centre $buffer]
+        set cut {}
+        foreach iterm $sinks {
+            if {[clock_split_blocked $origin [clock_split_centre [$iterm getInst]] $boxes]} {
+                lappend cut $iterm
+            }
+        }
+        if {[llength $cut] == 0} {
+            continue
+        }
+        lappend nets [$net getName]
+        # A buffer cut off from all its sinks moves to them: only its input
+        # wire goes round the bank, in place of one wire to each sink
+        if {[llength $cut] == [llength $sinks]
+            && ![clock_split_blocked [clock_split_centre [[lindex $cut 0] getInst]] \
+                     [clock_split_centre [[lindex $cut end] getInst]] $boxes]} {
+            $buffer setLocation {*}[clock_split_centroid $cut]
+            incr relocated
+            continue
+        }
+        if {[llength $cut] == [llength $sinks]} {
+            set cut [lrange $cut 1 end]
+        }
+        # Groups of cut-off sinks that reach each other
+        while {[llength $cut] > 0} {
+            set seed_point [clock_split_centre [[lindex $cut 0] getInst]]
+            set group [list [lindex $cut 0]]
+            set rest {}
+            foreach iterm [lrange $cut 1 end] {
+                if {[clock_split_blocked $seed_point [clock_split_centre [$iterm getInst]] $boxes]} {
+                    lappend rest $iterm
+                } else {
+                    lappend group $iterm
+                }
+            }
+            set cut $rest
+            clock_split_copy clksplit $tree $group
+            incr copies
+            incr moved [llength $group]
+        }
+    }
+    global_connect
+    puts "Clock nets split at a bank: [llength $nets], buffers moved to their sinks $relocated,\
+          buffer copies $copies, sinks moved to a copy $moved"
+}
+
+# ----------------------------------------------------------------------------
+# Fanout
+# ----------------------------------------------------------------------------
+# The tree builder gives a gated clock of 16 sinks a single buffer (run
+# signoff-01: two such nets with a fanout of 16, where the constraints allow
+# 8). Such a buffer's sinks are sorted by position and cut into groups of at
+# most the cluster size, each after the first driven by a copy.
+proc clock_fanout {limit} {
+    set copies 0
+    foreach net [[ord::get_db_block] getNets] {
+        set tree [clock_split_tree_net $net]
+        if {$tree eq ""} {
+            continue
+        }
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend sinks $iterm
+            }
+        }
+        if {[llength $sinks] <= $limit} {
+            continue
+        }
+        set keyed {}
+        foreach iterm $sinks {
+            lappend keyed [list [lindex [clock_split_centre [$iterm getInst]] 0] $iterm]
+        }
+        set ordered {}
+        foreach entry [lsort -integer -index 0 $keyed] {
+            lappend ordered [lindex $entry 1]
+        }
+        set groups [expr {([llength $ordered] + $limit - 1) / $limit}]
+        set size [expr {([llength $ordered] + $groups - 1) / $groups}]
+        for {set first $size} {$first < [llength $ordered]} {incr first $size} {
+            clock_split_copy clkfanout $tree [lrange $ordered $first [expr {$first + $size - 1}]]
+            incr copies
+        }
+    }
+    global_connect
+    puts "Clock buffers copied for fanout over $limit: $copies"
+}
+
+clock_split
+clock_fanout $::env(CTS_CLUSTER_SIZE)
