@@ -606,3 +606,21 @@ the block's supply pins. TopMetal2 is left to the chip. For the IR analysis
 the block is fed only where the chip's TopMetal2 straps cross the TopMetal1
 straps, taken as one strap for each rail every 150 um, and the drop must stay
 within 3% per rail.
+
+12.5 Clock tree and parasitic estimates
+---------------------------------------
+
+The tree is built after placement with clusters of at most 8 sinks and a
+buffer every 100 um. The banks obstruct every routing layer, so a tree net
+whose driver and sinks lie on opposite sides of a bank is routed round the
+bank's end. After the tree a script finds such nets: a buffer cut off from
+all its sinks is moved to them, and a group of cut-off sinks gets its own
+copy of the buffer, fed from the buffer's input, so that only one wire goes
+round the bank. Tree buffers with more than 8 sinks are copied down to 8.
+
+Placement, the tree and global routing estimate wire loads with per-layer
+resistance and capacitance fitted by least squares to the sign-off
+extraction of a routed database of this block (slow corner), and repair slew
+and capacitance with a 20% margin, setup with 0.1 ns and hold with 0.05 ns.
+A timing ECO on the routed database, with the sign-off extraction, repairs
+what is left and routes only the changed nets again.

@@ -166,7 +166,12 @@ to 4.10 ns, banks 3.80 to 4.16 ns at the slow corner; ring clock spread
 0.013 ns). The chain check passes on the final database and netlist
 (eight chains of 1471 or 1472 flops, one lockup latch) and fails on its three
 bad inputs. The shift simulation through every chain of the final netlist
-was still running when this step ended.
+was still running when this step ended; ``make check-scan`` was run again on
+the same database in the next session (11 minutes) and passed: each of the
+eight chains delivered its 84 or 85 marker bits after exactly its stitched
+length (1471 or 1472 cycles) at ring-clock offsets of +5 and -5 ns, and the
+simulation failed on its three bad inputs (a skipped flop, a missing lockup
+latch, test_mode low).
 
 4. Timing ECO
 =============

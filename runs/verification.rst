@@ -108,9 +108,10 @@ scan shift simulation                    a skipped flop, no lockup latch,       
 
 The scan checks ran on the tree's database of ``route-01``: eight chains of
 1471 or 1472 flops, one lockup latch, and a marker through every chain after
-exactly its length at ring-clock offsets of +5 and -5 ns. The four-state
-simulation passes on the RTL of d19996c: no output unknown in 2,409 samples
-after reset.
+exactly its length at ring-clock offsets of +5 and -5 ns. They passed again on
+the final database and netlist of ``signoff-01`` (record of that run). The
+four-state simulation passes on the RTL of d19996c: no output unknown in 2,409
+samples after reset.
 
 5. Gate level
 =============

@@ -57,10 +57,9 @@ Known misses stand in `signoff/pending`.
 | Cells | about 31,000 estimated | about 110,000 instances, 11,770 flops | `signoff-01` |
 | Global-route overflow | 0 | 0 | `signoff-01` |
 | Router DRC markers | 0 | 2 (one Metal2 short between two nets) | `signoff-01` |
-| Scan | 8 chains, lockup latch, no chain ending on a first stage | 1471 or 1472 flops a chain, one lockup latch; the chain check passes on the final database and netlist, and the shift simulation on it did not end within the step | `signoff-01` |
+| Scan | 8 chains, lockup latch, no chain ending on a first stage | 1471 or 1472 flops a chain, one lockup latch; the chain check and the shift simulation through every chain pass on the final database and netlist (`make check-scan`, run after the step) | `signoff-01` |
 | Withdrawn macro in netlist or GDS | none | none | `make views`, `signoff-01` |
 
-## Tools
 ## Tools
 
 The project needs the tools that the machine image provides: Yosys (with
