@@ -1,10 +1,11 @@
 # ============================================================================
 # eco.tcl : timing repair on the routed block
 # ============================================================================
-# Reads the routed database with the sign-off command's extracted parasitics,
-# repairs setup and hold, and routes again only what changed. Writes
-# 6_1_fill.odb and its SDC for the ECO variant; the flow's final step then
-# makes 6_final.odb and the GDS from it.
+# Reads the routed and filled database with the sign-off command's extracted
+# parasitics (of the final database, whose nets are the same), repairs setup
+# and hold, and routes again only what changed. Writes 6_1_fill.odb and its
+# SDC for the ECO variant; the flow's final step then makes 6_final.odb and
+# the GDS from it.
 
 # ----------------------------------------------------------------------------
 # Design and parasitics
@@ -16,7 +17,10 @@ foreach lib $::env(SLOW_LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $lib
 }
-read_db $::env(ECO_SOURCE)/6_final.odb
+# The filled database before the final step: the final database has the
+# L-shaped die, whose notch obstructions the final step cannot handle
+# (ODB-1111), and the final step sets the L again from the ECO's database
+read_db $::env(ECO_SOURCE)/6_1_fill.odb
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
