@@ -27,6 +27,13 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 
+# Every net is first estimated from placement, so that the nets that the
+# repair below makes or changes get estimated loads; the extraction then
+# replaces the estimate on every net it has. Without the estimate the new
+# nets had no wire load at all (EST-0027) and the ECO of signoff-01 drove up
+# to 249 fF with new buf_1 cells (1.27 ns); with it, the same repair ends at
+# -0.017 ns instead of +0.032 ns, buffering with larger cells.
+estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 
@@ -119,8 +126,19 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 # The same end iteration as the flow's routing: the ECO of signoff-01 had 2
 # markers from its seventh iteration on and was stopped at the ninth
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+
+# Antenna rounds as in the flow's detailed routing: the ECO of signoff-01
+# had none, and 22 of its new routes broke an antenna rule at sign-off
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 
