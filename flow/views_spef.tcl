@@ -22,7 +22,7 @@ if {$::env(VIEWS_STAGE) eq "placed"} {
             read_liberty -corner $corner $lib
         }
     }
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(LAYER_PARASITICS_FILE)
     estimate_parasitics -placement -spef_file $out/$design.spef
     foreach corner $corners {
         if {![file exists $out/${design}_$corner.spef]} {

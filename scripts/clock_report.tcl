@@ -17,7 +17,7 @@ proc lookup {table key} {
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-foreach name {WORK_HOME PLATFORM DESIGN_NICKNAME FLOW_VARIANT FLOW_DIR PLATFORM_DIR SRAM_COUNT} {
+foreach name {WORK_HOME PLATFORM DESIGN_NICKNAME FLOW_VARIANT FLOW_DIR PLATFORM_DIR SRAM_COUNT LAYER_PARASITICS_FILE} {
     if {![info exists ::env($name)]} {
         stop "$name is not set (run from the Makefile's environment)"
     }
@@ -115,7 +115,8 @@ if {$ideal} {
     set parasitics "none (ideal clocks)"
 } else {
     set_propagated_clock [all_clocks]
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    # The flow's wire parasitics, fitted to the sign-off extraction
+    source $::env(LAYER_PARASITICS_FILE)
     if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
         if {![file exists $::env(CLOCK_SPEF)]} {
             stop "SPEF $::env(CLOCK_SPEF) is missing"
