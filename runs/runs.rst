@@ -31,4 +31,9 @@ route-01    2026-12-20  detailed route  -0.752    -4.6       +0.030     0       
                                                                                                       written, see the record)
 signoff-01  2026-12-20  sign-off        -1.794    -61.3      -0.098     0         2      1.769        signoff-01.rst (sign-off's figures;
                                                                                                       the ECO's repair was not routed)
+signoff-02  2026-12-20  sign-off of     -1.945    -31.6      -0.014     0         0      1.772        signoff-02.rst (ECO on signoff-01's
+                        the ECO                                                                       database; its new nets had no
+                                                                                                      parasitics)
+signoff-03  2026-12-20  sign-off        -0.564    -5.45      -0.120     0         0      1.763        signoff-03.rst (clean checkout in one
+                                                                                                      go, fitted parasitics)
 ==========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================

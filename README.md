@@ -11,9 +11,9 @@ and a register-ring node gives the chip's control ring access to the
 registers. It is one flat block, `grodno_pimc`, on IHP SG13G2 at 115.2 MHz,
 with eight `RM_IHPSG13_1P_512x64_c2_bm_bist` banks.
 
-![Routed block](runs/signoff-01.png)
+![Routed block](runs/signoff-03.png)
 
-The picture shows the routed block of run `signoff-01` (the flow's final
+The picture shows the routed block of run `signoff-03` (the flow's final
 report, scaled down): the L outline with the north-east notch left to the
 band-2 channelizer, the six banks of the west column, the band-2 history pair
 at the east end of the south arm, and the routing over the standard cells.
@@ -26,39 +26,44 @@ tree (the freeze record in `runs/` derives it). From RTL freeze on, an RTL
 change cites a run report, a review finding or a failing test, and coverage
 runs in CI.
 
-Run `signoff-01` built the block with `make signoff` from a clean checkout to
-GDS and hand-off views, and ran the sign-off command in both modes at every
-corner (its record is in `runs/`). The ECO stage (`make eco`) then repaired
-the block's timing with that run's parasitics, but its routing was stopped
-before a database was written. The table gives each target of the
-specification against the latest measured figure and the run that made it.
-Known misses stand in `signoff/pending`.
+Run `signoff-03` built the block with `make signoff` from a clean checkout
+(commit 80e34e6) to GDS and hand-off views in one go, and ran the sign-off
+command in both modes at every corner; its record in `runs/` gives every
+figure. Against `signoff-01` the flow now estimates wires with per-layer
+parasitics fitted to that run's sign-off extraction, repairs with margins,
+and splits clock-tree nets that a bank cuts. The timing ECO (`make eco`)
+repairs the rest against the sign-off extraction; run `signoff-02` signed
+off its first version on `signoff-01`'s database and found three faults in
+it, since mended. The table gives each target of the specification against
+the latest measured figure and the run that made it. Known misses stand in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow-corner setup | WNS >= 0 | WNS -1.794 ns, 148 endpoints, TNS -61.3 ns (sign-off); +0.032 ns in the ECO's repair, not yet routed and signed off | `signoff-01` |
-| Hold, every corner | >= 0 | function mode -0.128 ns (slow), -0.098 ns (fast), at the banks' data inputs; shift mode -2.234 ns from two SDC faults, -0.128 ns with the SDC of 6195a16 (own OpenSTA run) | `signoff-01` |
-| Slew, capacitance, fanout | Liberty's limits, fanout 8 | 103, 112 and 2 pins over at the slow corner | `signoff-01` |
-| Clock slew at registers | <= 150 ps at typical | 478.6 ps, 86 pins | `signoff-01` |
-| Clock-domain crossings | every crossing listed | 87 unlisted in `signoff-01`; 8 of 8 with the entries of 23f5a14 | `signoff-01` |
-| Static IR drop | <= 3% per rail | 0.08% VDD, 0.07% VSS at the chip's TopMetal2 crossings (85.2 mW) | `signoff-01` |
-| DRC | clean | not known: the deck was still running after 85 minutes when the run's step ended | `signoff-01` |
-| LVS | clean | clean (10 of 10) | `signoff-01` |
-| Antennas | none | none | `signoff-01` |
-| Equivalence | final netlist to synthesis and RTL | 6 of 6 and 7 of 7 | `signoff-01` |
-| Gate-level simulation | random and all-ones starts | 22 of 22 runs pass | `signoff-01` |
+| Clock, slow-corner setup | WNS >= 0 | WNS -0.564 ns, 30 endpoints, TNS -5.45 ns | `signoff-03` |
+| Hold, every corner | >= 0 | -0.162 ns (slow, 8 endpoints), -0.120 ns (fast, 71 endpoints), at the banks' address and data inputs, in both modes | `signoff-03` |
+| Slew, capacitance, fanout | Liberty's limits, the SDC's 64 fF at bank outputs, fanout 8 | one miss: a bank's A_DOUT[46] drives 68.4 fF | `signoff-03` |
+| Clock slew at registers | <= 150 ps at typical | 363.2 ps, 14 pins (86 in `signoff-01`) | `signoff-03` |
+| Skew at port registers | <= 0.5 ns | 0.793 ns, 1 of 410 registers | `signoff-03` |
+| Clock-domain crossings | every crossing listed | 8 of 8 | `signoff-03` |
+| Static IR drop | <= 3% per rail | 0.08% VDD, 0.07% VSS at the chip's TopMetal2 crossings (85.2 mW); `signoff-02` passes; `signoff-03` had not reported when this was written | `signoff-01` |
+| DRC | clean | not known: the deck ran more than 2 h 30 min in `signoff-02` and was still running in both runs when this was written | `signoff-02`, `signoff-03` |
+| LVS | clean | clean (10 of 10) on the ECO database; `signoff-03` had not reported when this was written | `signoff-02` |
+| Antennas | none | none | `signoff-03` |
+| Equivalence | final netlist to synthesis and RTL | 6 of 6 to synthesis; to RTL 7 of 7 in `signoff-01`, 5 of 6 on the ECO netlist of `signoff-02` (cause not found), not yet reported in `signoff-03` | `signoff-03` |
+| Gate-level simulation | random and all-ones starts | 22 of 22 runs pass | `signoff-03` |
 | Receive latency | <= 4 cycles | 3 cycles | bench on RTL, every run |
 | Reference latency beyond 15 D | <= 25 cycles | 18 cycles | bench `impulse` on RTL |
 | Output rate per path | >= 7.675 Msps | 7.6805 Msps | bench `workload` on RTL |
-| Outputs bit-exact to the model | every run | 15 of 15 bench items pass | `signoff-01` |
-| Coverage | 90% of lines and branches | passes (3 of 3) | `signoff-01` |
+| Outputs bit-exact to the model | every run | 15 of 15 bench items pass | `signoff-03` |
+| Coverage | 90% of lines and branches | passes (3 of 3) | `signoff-03` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff mutants, commit d19996c |
-| Utilization over the L | 52% | 48.73% placed, 52.10% after the tree | `signoff-01` |
-| Cells | about 31,000 estimated | about 110,000 instances, 11,770 flops | `signoff-01` |
-| Global-route overflow | 0 | 0 | `signoff-01` |
-| Router DRC markers | 0 | 2 (one Metal2 short between two nets) | `signoff-01` |
-| Scan | 8 chains, lockup latch, no chain ending on a first stage | 1471 or 1472 flops a chain, one lockup latch; the chain check and the shift simulation through every chain pass on the final database and netlist (`make check-scan`, run after the step) | `signoff-01` |
-| Withdrawn macro in netlist or GDS | none | none | `make views`, `signoff-01` |
+| Utilization over the L | 52% | 52.23% on the final database (1.763 mm2 of cells) | `signoff-03` |
+| Cells | about 31,000 estimated | 109,509 instances, 11,771 register clock pins | `signoff-03` |
+| Global-route overflow | 0 | 0 | `signoff-03` |
+| Router DRC markers | 0 | 0 | `signoff-03` |
+| Scan | 8 chains, lockup latch, no chain ending on a first stage | 1471 or 1472 flops a chain, one lockup latch; the chain check and the shift simulation through every chain pass on the final database and netlist, and fail on their bad inputs (`make check-scan`, run by hand while sign-off ran) | `signoff-03` |
+| Withdrawn macro in netlist or GDS | none | none (`make check-withdrawn`, by hand while sign-off ran) | `make views`, `signoff-03` |
 
 ## Tools
 
@@ -86,7 +91,11 @@ changed: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route` and
 `final` (database and GDS), then `make views` for the hand-off views
 (abstract, Liberty and SPEF by corner, SDC by mode, netlists and pin order).
 `make eco` repairs timing on the routed database with the parasitics of the
-last sign-off run, as the variant `eco`. `make signoff` builds the block to
+last sign-off run, as the variant `eco`, which the sign-off command takes
+with `-D variant=eco` (give it its own `--out`, since the ECO reads the
+parasitics in `build/signoff`). `make layer-rc` fits the flow's per-layer wire
+parasitics (`flow/layer_rc.tcl`) to the last sign-off extraction; the file is
+committed and names the run it comes from. `make signoff` builds the block to
 GDS and its views, runs the sign-off command on it (`-j` at the pinned thread
 count) and then the project's own checks:
 
