@@ -36,4 +36,8 @@ signoff-02  2026-12-20  sign-off of     -1.945    -31.6      -0.014     0       
                                                                                                       parasitics)
 signoff-03  2026-12-20  sign-off        -0.564    -5.45      -0.120     0         0      1.763        signoff-03.rst (clean checkout in one
                                                                                                       go, fitted parasitics)
+eco-03      2026-12-21  sign-off of     -0.272    -2.00      -0.010     0         0      not          signoff-03.rst, section 4 (ECO on
+                        the ECO                                                           measured    signoff-03's database; slack,
+                        (partial)                                                                     electrical, clocks, antenna and
+                                                                                                      routing only)
 ==========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================

@@ -146,10 +146,10 @@ is quoted in section 2.
 4. Timing ECO
 =============
 
-``make eco`` at commit 4863ef8 (the mended ECO script) read this run's final
-database with its sign-off extraction. Its own timing before the repair
-matched the sign-off figures to the picosecond (setup -0.564 ns, TNS
--5.449 ns, fast hold -0.120 ns).
+Run ``eco-03`` is ``make eco`` at commit 4863ef8 (the mended ECO script),
+which read this run's final database with its sign-off extraction. Its own
+timing before the repair matched the sign-off figures to the picosecond (setup
+-0.564 ns, TNS -5.449 ns, fast hold -0.120 ns).
 
 =================================  =================  =======================
 Figure                             Before             After repair
@@ -167,5 +167,33 @@ Cells                                                 29 buffers in 22 nets
 It routed 2,885 nets again: 4,745 markers after the first iteration, then
 1,091, 982, 18, 2, 2 and 0 at the seventh. One antenna round (10 nets) routed
 to 0 markers again, and the antenna check then found none. The ECO took
-62 minutes. Its final step and the sign-off of the ``eco`` variant had not
-ended when this record was written.
+62 minutes and its final step 12 more. The sign-off command then ran on the
+``eco`` variant's final database with ``--only
+slack,electrical,clocks,antenna,routing`` and ``-j 4``:
+
+=============  ==========  ==========================================================
+Check          Result      Figure
+=============  ==========  ==========================================================
+antenna        pass        1 of 1
+electrical     pass (3)    19 of 20; no slew, capacitance or fanout miss at any
+                           corner
+slack          open        func setup -0.272 ns (20 of 24,285 endpoints, TNS
+                           -2.00 ns); hold -0.010 ns at the fast corner
+                           (3 endpoints, a bank's A_MEN), the same in shift mode;
+                           no hold miss at the slow corner
+clocks         not ended   still running when this record was written
+routing        not ended   still running when this record was written
+=============  ==========  ==========================================================
+
+(3) The one item that failed is the pending row for the base database's
+capacitance miss, which the ECO removed: the command asks for the row to go
+when nothing fails under it. The row stays while the base database misses.
+
+The worst setup path after the ECO, from ``u_lane1.at_edge[14]`` to
+``u_lane1.g_three.weight_total[12]``, runs through an ``sg13g2_a221oi_1``
+that drives 58.7 fF (1.05 ns) and an ``sg13g2_o21ai_1`` that drives 84.1 fF
+(1.20 ns). The ECO's own timing gave +0.023 ns before it routed; whether
+these loads grew in its routing or were light in its estimate of new nets
+was not looked into. A second ECO pass on this database, with
+the extraction of the ECO's own result, is the next step; it was not started
+in this session.

@@ -34,15 +34,16 @@ parasitics fitted to that run's sign-off extraction, repairs with margins,
 and splits clock-tree nets that a bank cuts. The timing ECO (`make eco`)
 repairs the rest against the sign-off extraction; run `signoff-02` signed
 off its first version on `signoff-01`'s database and found three faults in
-it, since mended. The table gives each target of the specification against
+it, since mended. The mended ECO on `signoff-03`'s database (run `eco-03`) left setup at
+-0.272 ns and no electrical miss; a second pass has not been run. The table gives each target of the specification against
 the latest measured figure and the run that made it. Known misses stand in
 `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow-corner setup | WNS >= 0 | WNS -0.564 ns, 30 endpoints, TNS -5.45 ns | `signoff-03` |
-| Hold, every corner | >= 0 | -0.162 ns (slow, 8 endpoints), -0.120 ns (fast, 71 endpoints), at the banks' address and data inputs, in both modes | `signoff-03` |
-| Slew, capacitance, fanout | Liberty's limits, the SDC's 64 fF at bank outputs, fanout 8 | one miss: a bank's A_DOUT[46] drives 68.4 fF | `signoff-03` |
+| Clock, slow-corner setup | WNS >= 0 | WNS -0.564 ns, 30 endpoints, TNS -5.45 ns; after the ECO -0.272 ns, 20 endpoints, TNS -2.00 ns | `signoff-03`, `eco-03` |
+| Hold, every corner | >= 0 | -0.162 ns (slow, 8 endpoints), -0.120 ns (fast, 71 endpoints), at the banks' address and data inputs, in both modes; after the ECO -0.010 ns (fast, 3 endpoints) | `signoff-03`, `eco-03` |
+| Slew, capacitance, fanout | Liberty's limits, the SDC's 64 fF at bank outputs, fanout 8 | one miss: a bank's A_DOUT[46] drives 68.4 fF; none after the ECO | `signoff-03`, `eco-03` |
 | Clock slew at registers | <= 150 ps at typical | 363.2 ps, 14 pins (86 in `signoff-01`) | `signoff-03` |
 | Skew at port registers | <= 0.5 ns | 0.793 ns, 1 of 410 registers | `signoff-03` |
 | Clock-domain crossings | every crossing listed | 8 of 8 | `signoff-03` |
