@@ -181,7 +181,9 @@ slack          open        func setup -0.272 ns (20 of 24,285 endpoints, TNS
                            -2.00 ns); hold -0.010 ns at the fast corner
                            (3 endpoints, a bank's A_MEN), the same in shift mode;
                            no hold miss at the slow corner
-clocks         not ended   still running when this record was written
+clocks         open        clock slew at the typical corner 367.5 ps on 14 register
+                           clock pins; port-register skew 0.791 ns on 1 of 410,
+                           as before the ECO
 routing        not ended   still running when this record was written
 =============  ==========  ==========================================================
 
