@@ -119,23 +119,33 @@ final: route
 # ----------------------------------------------------------------------------
 # Timing ECO on the routed block, as the variant "eco"
 # ----------------------------------------------------------------------------
-# Reads the base variant's final database with the parasitics that the last
-# sign-off run extracted, and makes the ECO variant's final database and GDS.
+# Reads a variant's filled database (ECO_FROM, by default the base) with the
+# parasitics that a sign-off run extracted from that variant's final database,
+# and makes the ECO variant's (ECO_VARIANT) final database and GDS. A second
+# pass starts from the first: make eco ECO_FROM=eco ECO_VARIANT=eco2
+# ECO_PARASITICS=<the first pass's sign-off folder>/grodno_pimc/parasitics.
+ECO_FROM       ?= base
+ECO_VARIANT    ?= eco
 ECO_PARASITICS ?= $(SIGNOFF_OUT)/grodno_pimc/parasitics
-ECO_RESULTS     = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
-ECO_REPORTS     = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
+ECO_BASE_DIR    = $(PLATFORM)/$(DESIGN_NICKNAME)
+ECO_SOURCE      = $(WORK_HOME)/results/$(ECO_BASE_DIR)/$(ECO_FROM)
+ECO_SOURCE_DRC  = $(WORK_HOME)/reports/$(ECO_BASE_DIR)/$(ECO_FROM)/$(if $(filter base,$(ECO_FROM)),5_route_drc.rpt,eco_route_drc.rpt)
+ECO_RESULTS     = $(WORK_HOME)/results/$(ECO_BASE_DIR)/$(ECO_VARIANT)
+ECO_REPORTS     = $(WORK_HOME)/reports/$(ECO_BASE_DIR)/$(ECO_VARIANT)
+ECO_STAMPS      = $(WORK_HOME)/stamps/$(ECO_VARIANT)
 
 eco:
-	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
-	@STAGE_KEY="$(STAGE_KEY) $$(sha256sum $(ECO_PARASITICS)/*.spef | cut -c1-64)" \
-	    $(STAGE) eco $(WORK_HOME)/stamps/eco/eco.stamp $(ECO_RESULTS)/6_1_fill.odb \
-	    $(STAMPS)/final.stamp flow/eco.tcl constraints -- \
-	    env ECO_SOURCE=$(RESULTS) ECO_SOURCE_DRC=$(REPORTS)/5_route_drc.rpt ECO_SPEF_SLOW=$(ECO_PARASITICS)/slow_1p08V_125C.spef \
+	@test "$(ECO_FROM)" != "$(ECO_VARIANT)" || { echo "eco: ECO_FROM and ECO_VARIANT must differ" >&2; exit 1; }
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(WORK_HOME)/logs/$(ECO_BASE_DIR)/$(ECO_VARIANT)
+	@STAGE_KEY="$(STAGE_KEY) $(ECO_FROM) $$(sha256sum $(ECO_PARASITICS)/*.spef | cut -c1-64)" \
+	    $(STAGE) eco $(ECO_STAMPS)/eco.stamp $(ECO_RESULTS)/6_1_fill.odb \
+	    $(WORK_HOME)/stamps/$(ECO_FROM)/final.stamp flow/eco.tcl constraints -- \
+	    env ECO_SOURCE=$(ECO_SOURCE) ECO_SOURCE_DRC=$(ECO_SOURCE_DRC) ECO_SPEF_SLOW=$(ECO_PARASITICS)/slow_1p08V_125C.spef \
 	        ECO_SPEF_FAST=$(ECO_PARASITICS)/fast_1p32V_m40C.spef \
-	        $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	@$(STAGE) eco-final $(WORK_HOME)/stamps/eco/final.stamp $(ECO_RESULTS)/6_final.gds \
-	    $(WORK_HOME)/stamps/eco/eco.stamp flow/final.tcl flow/outline.tcl -- \
-	    sh -c '$(ORFS) FLOW_VARIANT=eco do-6_report && OUTLINE_RESULTS=$(ECO_RESULTS) $(OPENROAD) flow/outline.tcl && $(ORFS) FLOW_VARIANT=eco do-gds'
+	        $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	@$(STAGE) eco-final $(ECO_STAMPS)/final.stamp $(ECO_RESULTS)/6_final.gds \
+	    $(ECO_STAMPS)/eco.stamp flow/final.tcl flow/outline.tcl -- \
+	    sh -c '$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report && OUTLINE_RESULTS=$(ECO_RESULTS) $(OPENROAD) flow/outline.tcl && $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds'
 
 # ----------------------------------------------------------------------------
 # Sign-off: the command on the final block, then the project's own checks
