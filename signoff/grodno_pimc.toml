@@ -37,7 +37,7 @@ reason = "the Liberty limit of 6.4e-14 pF on A_DOUT is below any load; the SDC s
 # The kit's extra rules are left out, as a release of over 10,000 cells leaves
 # them out: with them, two of their six decks ran single-threaded for more
 # than 2 h 30 min on this block in run signoff-02 and had not ended. The main
-# front-end and back-end rules and the density rules run.
+# front-end and back-end rules run.
 [decks]
 extra_rules = false
 
