@@ -16,6 +16,12 @@
 # bank. A buffer cut off from all its sinks is moved to them instead. The
 # copies and moved buffers are legalized by the detailed placement that
 # follows.
+#
+# The file only defines procedures: post_cts.tcl calls them after the tree is
+# built, and eco.tcl on the routed block. The names of the nets that they
+# change gather in ::clock_edit_nets.
+
+set ::clock_edit_nets {}
 
 proc clock_split_boxes {block} {
     set boxes {}
@@ -70,8 +76,10 @@ proc clock_split_centroid {iterms} {
 }
 
 # A clock net driven by a tree buffer: {driver input_net input_pin sinks},
-# or an empty list. Bank clock pins are left out of the sinks.
-proc clock_split_tree_net {net} {
+# or an empty list. Bank clock pins are left out of the sinks. The buffers
+# are those whose names match one of the patterns: the tree builder's alone
+# by default.
+proc clock_split_tree_net {net {patterns {clkbuf_*}}} {
     if {[$net getSigType] ne "CLOCK"} {
         return {}
     }
@@ -84,7 +92,16 @@ proc clock_split_tree_net {net} {
             lappend sinks $iterm
         }
     }
-    if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    if {$driver eq ""} {
+        return {}
+    }
+    set named 0
+    foreach pattern $patterns {
+        if {[string match $pattern [[$driver getInst] getName]]} {
+            set named 1
+        }
+    }
+    if {!$named} {
         return {}
     }
     foreach iterm [[$driver getInst] getITerms] {
@@ -108,6 +125,7 @@ proc clock_split_copy {prefix tree group} {
     set copy [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
     set copy_net [odb::dbNet_create $block "${name}_net"]
     $copy_net setSigType CLOCK
+    lappend ::clock_edit_nets [$input getName] [[$driver getNet] getName] "${name}_net"
     [$copy findITerm $input_pin] connect $input
     [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
     lassign [clock_split_centroid $group] x y
@@ -117,6 +135,7 @@ proc clock_split_copy {prefix tree group} {
     }
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
+    return $copy
 }
 
 proc clock_split {} {
@@ -221,5 +240,194 @@ proc clock_fanout {limit} {
     puts "Clock buffers copied for fanout over $limit: $copies"
 }
 
-clock_split
-clock_fanout $::env(CTS_CLUSTER_SIZE)
+
+# ----------------------------------------------------------------------------
+# Spread
+# ----------------------------------------------------------------------------
+# A tree net whose sinks spread far is slow however strong its driver: in run
+# signoff-03 the register clock pins over the slew limit were all on tree
+# nets whose pins spanned 637 to 1,577 um (half-perimeter of the pins' box),
+# the worst along the notch's south edge. The sinks of such a net are cut in
+# two across the box's longer side until each group spans at most the limit.
+# On eco-03's database with the nets' wires estimated from placement, a limit
+# of 600 um left register clock pins at 222 ps (slow corner); 400 um left
+# none over 176 ps.
+# The group nearest the driver keeps it; each other group gets a copy of the
+# driver at its centre, fed from the driver's input, as long as that input's
+# fanout stays within the limit. A driver farther than the limit from its
+# own group moves to it. Returns the names of the moved drivers.
+
+proc clock_spread_span {points} {
+    set xs {}
+    set ys {}
+    foreach point $points {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc clock_spread_points {iterms} {
+    set points {}
+    foreach iterm $iterms {
+        lappend points [clock_split_centre [$iterm getInst]]
+    }
+    return $points
+}
+
+# Groups of sinks, each spanning at most the limit (in database units)
+proc clock_spread_groups {iterms limit} {
+    if {[llength $iterms] < 2 || [clock_spread_span [clock_spread_points $iterms]] <= $limit} {
+        return [list $iterms]
+    }
+    set points [clock_spread_points $iterms]
+    set xs {}
+    set ys {}
+    foreach point $points {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+    }
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                    >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set keyed {}
+    foreach iterm $iterms point $points {
+        lappend keyed [list [lindex $point $axis] $iterm]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 $keyed] {
+        lappend ordered [lindex $entry 1]
+    }
+    set half [expr {[llength $ordered] / 2}]
+    return [concat [clock_spread_groups [lrange $ordered 0 [expr {$half - 1}]] $limit] \
+                   [clock_spread_groups [lrange $ordered $half end] $limit]]
+}
+
+proc clock_spread {limit_um fanout_limit} {
+    set block [ord::get_db_block]
+    set limit [expr {round($limit_um * [$block getDbUnitsPerMicron])}]
+    set nets 0
+    set copies 0
+    set skipped {}
+    set moved {}
+    foreach net [$block getNets] {
+        set tree [clock_split_tree_net $net {clkbuf_* clksplit_* clkfanout_*}]
+        if {$tree eq "" || [llength [lindex $tree 3]] < 2} {
+            continue
+        }
+        lassign $tree driver input input_pin sinks
+        set buffer [$driver getInst]
+        set origin [clock_split_centre $buffer]
+        if {[clock_spread_span [concat [list $origin] [clock_spread_points $sinks]]] <= $limit} {
+            continue
+        }
+        set groups [clock_spread_groups $sinks $limit]
+        set input_fanout 0
+        foreach iterm [$input getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr input_fanout
+            }
+        }
+        if {$input_fanout + [llength $groups] - 1 > $fanout_limit} {
+            lappend skipped [$net getName]
+            continue
+        }
+        # The group nearest the driver keeps it
+        set nearest 0
+        set best ""
+        set index 0
+        foreach group $groups {
+            lassign [clock_split_centroid $group] x y
+            set distance [expr {abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $index
+            }
+            incr index
+        }
+        incr nets
+        set index 0
+        foreach group $groups {
+            if {$index != $nearest} {
+                clock_split_copy clkspread $tree $group
+                incr copies
+            }
+            incr index
+        }
+        set kept [lindex $groups $nearest]
+        if {[clock_spread_span [concat [list $origin] [clock_spread_points $kept]]] > $limit} {
+            $buffer setLocation {*}[clock_split_centroid $kept]
+            lappend moved [$buffer getName]
+            lappend ::clock_edit_nets [$input getName] [$net getName]
+        }
+    }
+    global_connect
+    puts "Clock nets spanning over $limit_um um split: $nets, buffer copies $copies,\
+          drivers moved [llength $moved]; left as they were for fanout: [llength $skipped] $skipped"
+    return $moved
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates far from their branch
+# ----------------------------------------------------------------------------
+# A clock gate drives its gated branch with a small cell. In run signoff-03
+# one gate stood 437 um from the root buffer of its branch: a slew of 712 ps
+# and 500 ps of delay at the slow corner on the gate's output, which made the
+# port register behind it 0.79 ns later than the mean. Such a gate gets a
+# tree buffer beside it, which drives the gate's output net. Returns the
+# number of buffers.
+proc clock_gate_buffer {far_um master_name} {
+    set block [ord::get_db_block]
+    set far [expr {round($far_um * [$block getDbUnitsPerMicron])}]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        utl::error FLW 987 "No cell $master_name for the clock gates' buffers"
+    }
+    set buffers 0
+    foreach inst [$block getInsts] {
+        if {![string match *lgcp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst findITerm GCLK]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set origin [clock_split_centre $inst]
+        set distance 0
+        foreach iterm [$net getITerms] {
+            lassign [clock_split_centre [$iterm getInst]] x y
+            set distance [expr {max($distance, abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1]))}]
+        }
+        if {$distance <= $far} {
+            continue
+        }
+        set index 0
+        while {[$block findInst "clkgatebuf_$index"] ne "NULL"} {
+            incr index
+        }
+        set name "clkgatebuf_$index"
+        set buffer [odb::dbInst_create $block $master $name]
+        set gate_net [odb::dbNet_create $block "${name}_net"]
+        $gate_net setSigType CLOCK
+        $output disconnect
+        $output connect $gate_net
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[$mterm getIoType] eq "INPUT"} {
+                [$buffer findITerm [$mterm getName]] connect $gate_net
+            } elseif {[$mterm getIoType] eq "OUTPUT"} {
+                [$buffer findITerm [$mterm getName]] connect $net
+            }
+        }
+        $buffer setLocation {*}$origin
+        $buffer setPlacementStatus PLACED
+        lappend ::clock_edit_nets [$gate_net getName] [$net getName]
+        incr buffers
+    }
+    global_connect
+    puts "Clock gates buffered at their output: $buffers"
+    return $buffers
+}

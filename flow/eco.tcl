@@ -2,8 +2,9 @@
 # eco.tcl : timing repair on the routed block
 # ============================================================================
 # Reads the routed and filled database with the sign-off command's extracted
-# parasitics (of the final database, whose nets are the same), repairs setup
-# and hold, and routes again only what changed. Writes 6_1_fill.odb and its
+# parasitics (of the final database, whose nets are the same), mends the
+# clock tree's far gates and spread nets, repairs setup and hold, and routes
+# again only what changed. Writes 6_1_fill.odb and its
 # SDC for the ECO variant; the flow's final step then makes 6_final.odb and
 # the GDS from it.
 
@@ -56,9 +57,24 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+global_route -start_incremental
+
+# Clock tree: gates far from their branch get a buffer, and tree nets that
+# spread over 400 um are split (see clock_split.tcl). A moved tree buffer
+# counts as changed, so that its nets are routed afresh.
+source $::env(FLOW_DIR)/flow/clock_split.tcl
+clock_gate_buffer 100 sg13g2_buf_16
+foreach name [clock_spread 400 $::env(CTS_CLUSTER_SIZE)] {
+    dict unset masters $name
+}
+# The changed nets keep their extracted parasitics unless estimated again
+foreach name [lsort -unique $::clock_edit_nets] {
+    est::estimate_parasitic_net [get_nets $name]
+}
+puts "After the clock edits: [eco_figures]"
+
 # Slew, capacitance and fanout first: the extracted loads are heavier than
 # the global router's estimate, which the flow repaired against
-global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.03 -verbose
 puts "After repair: [eco_figures]"
@@ -97,6 +113,16 @@ foreach inst [[ord::get_db_block] getInsts] {
             odb::dbWire_destroy $wire
             incr rerouted
         }
+    }
+}
+
+# So are the clock nets that the clock edits changed: a driver that kept some
+# of its sinks still has wires to those that went to a copy
+foreach name [lsort -unique $::clock_edit_nets] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
     }
 }
 

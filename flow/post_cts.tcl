@@ -7,8 +7,13 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 
-# Tree nets that a bank stands in, and tree buffers over the fanout limit
+# Tree nets that a bank stands in, tree buffers over the fanout limit, clock
+# gates far from their branch and tree nets that spread over 400 um
 source $::env(FLOW_DIR)/flow/clock_split.tcl
+clock_split
+clock_fanout $::env(CTS_CLUSTER_SIZE)
+clock_gate_buffer 100 sg13g2_buf_16
+clock_spread 400 $::env(CTS_CLUSTER_SIZE)
 estimate_parasitics -placement
 
 repair_timing_helper
