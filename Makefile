@@ -31,7 +31,7 @@ OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 # Settings that reach a stage other than through its files
 export STAGE_KEY = $(BLOCK_WIDTH) $(RTL)
 
-.PHONY: all platform synth floorplan place cts grt route final eco views signoff \
+.PHONY: all platform synth floorplan place cts grt route final eco closure views signoff \
         check-floorplan check-withdrawn check-fourstate check-layout check-scan \
         clock-report power-sources layer-rc image ci clean
 
@@ -120,13 +120,13 @@ final: route
 # Timing ECO on the routed block, as the variant "eco"
 # ----------------------------------------------------------------------------
 # Reads a variant's filled database (ECO_FROM, by default the base) with the
-# parasitics that a sign-off run extracted from that variant's final database,
-# and makes the ECO variant's (ECO_VARIANT) final database and GDS. A second
-# pass starts from the first: make eco ECO_FROM=eco ECO_VARIANT=eco2
-# ECO_PARASITICS=<the first pass's sign-off folder>/grodno_pimc/parasitics.
+# parasitics that the sign-off command extracted from that variant's final
+# database (make extract-VARIANT), and makes the ECO variant's (ECO_VARIANT)
+# final database and GDS. A second pass starts from the first:
+# make eco ECO_FROM=eco ECO_VARIANT=eco2. make closure runs the chain.
 ECO_FROM       ?= base
 ECO_VARIANT    ?= eco
-ECO_PARASITICS ?= $(SIGNOFF_OUT)/grodno_pimc/parasitics
+ECO_PARASITICS ?= $(EXTRACT_OUT)/$(ECO_FROM)/grodno_pimc/parasitics
 ECO_BASE_DIR    = $(PLATFORM)/$(DESIGN_NICKNAME)
 ECO_SOURCE      = $(WORK_HOME)/results/$(ECO_BASE_DIR)/$(ECO_FROM)
 ECO_SOURCE_DRC  = $(WORK_HOME)/reports/$(ECO_BASE_DIR)/$(ECO_FROM)/$(if $(filter base,$(ECO_FROM)),5_route_drc.rpt,eco_route_drc.rpt)
@@ -148,15 +148,41 @@ eco:
 	    sh -c '$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report && OUTLINE_RESULTS=$(ECO_RESULTS) $(OPENROAD) flow/outline.tcl && $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds'
 
 # ----------------------------------------------------------------------------
+# Closure: extraction and ECO passes, base -> eco -> eco2
+# ----------------------------------------------------------------------------
+# Each ECO pass reads the sign-off command's extraction of the variant before
+# it (signoff run --only parasitics, in a folder of its own). The last variant
+# of the chain is the block that sign-off judges and the views describe.
+ECO_CHAIN     = base eco eco2
+FINAL_VARIANT = $(lastword $(ECO_CHAIN))
+FINAL_RESULTS = $(WORK_HOME)/results/$(ECO_BASE_DIR)/$(FINAL_VARIANT)
+EXTRACT_OUT   = build/extract
+
+extract-%:
+	@mkdir -p $(EXTRACT_OUT)/$*
+	@STAGE_KEY=$* $(STAGE) extract-$* $(WORK_HOME)/stamps/$*/extract.stamp \
+	    $(EXTRACT_OUT)/$*/grodno_pimc/parasitics/slow_1p08V_125C.spef \
+	    $(WORK_HOME)/results/$(ECO_BASE_DIR)/$*/6_final.odb signoff/grodno_pimc.toml signoff/grodno_pimc.limits.toml -- \
+	    sh -c 'signoff run signoff/grodno_pimc.toml --only parasitics -j $(NUM_CORES) -D variant=$* \
+	        --out $(EXTRACT_OUT)/$*/grodno_pimc > $(EXTRACT_OUT)/$*/signoff.log 2>&1 \
+	        || { tail -n 20 $(EXTRACT_OUT)/$*/signoff.log; exit 1; }'
+
+closure: final
+	@$(MAKE) --no-print-directory extract-base
+	@$(MAKE) --no-print-directory eco ECO_FROM=base ECO_VARIANT=eco ECO_PARASITICS=$(EXTRACT_OUT)/base/grodno_pimc/parasitics
+	@$(MAKE) --no-print-directory extract-eco
+	@$(MAKE) --no-print-directory eco ECO_FROM=eco ECO_VARIANT=eco2 ECO_PARASITICS=$(EXTRACT_OUT)/eco/grodno_pimc/parasitics
+
+# ----------------------------------------------------------------------------
 # Sign-off: the command on the final block, then the project's own checks
 # ----------------------------------------------------------------------------
 # Every check runs, whatever the one before it gave, and the target fails if
 # any failed. The sign-off command's verdict is the last line of its log.
 SIGNOFF_OUT     = build/signoff
-SIGNOFF_VARIANT ?= base
+SIGNOFF_VARIANT ?= $(FINAL_VARIANT)
 OWN_CHECKS  = check-withdrawn check-fourstate check-layout check-scan clock-report
 
-signoff: final views
+signoff: closure views
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
 	signoff run signoff/grodno_pimc.toml -j $(NUM_CORES) -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT)/grodno_pimc > $(SIGNOFF_OUT)/signoff.log 2>&1 \
@@ -178,11 +204,11 @@ check-floorplan:
 
 check-withdrawn:
 	@$(PYTHON_EXE) scripts/check_withdrawn.py $(RESULTS)/1_2_yosys.v \
-	    $(wildcard $(RESULTS)/6_final.gds)
+	    $(wildcard $(FINAL_RESULTS)/6_final.gds)
 
 # Scan chains against their rules and the shift simulation through every
 # chain, on the final database, each also on its bad cases
-SCAN_DB ?= $(RESULTS)/6_final.odb
+SCAN_DB ?= $(FINAL_RESULTS)/6_final.odb
 
 check-scan:
 	@bash tests/scan/run_scan_tests.sh $(SCAN_DB) $(REPORTS)/4_scan_chains.rpt build/checks/scan_tests
@@ -196,8 +222,8 @@ check-fourstate:
 
 # Final layout: the floorplan check on the final database, utilization and
 # the notch in the GDS, and the GDS check on its bad input
-LAYOUT_DB  ?= $(RESULTS)/6_final.odb
-LAYOUT_GDS ?= $(RESULTS)/6_final.gds
+LAYOUT_DB  ?= $(FINAL_RESULTS)/6_final.odb
+LAYOUT_GDS ?= $(FINAL_RESULTS)/6_final.gds
 
 check-layout:
 	@PLACED_DB=$(LAYOUT_DB) $(OPENROAD) tests/floorplan/check_floorplan.tcl
@@ -206,11 +232,13 @@ check-layout:
 	    --work build/checks/layout_case $(LAYOUT_DB) $(LAYOUT_GDS) > build/checks/layout_case.log 2>&1; \
 	test $$? -eq 1 || { cat build/checks/layout_case.log; echo "check_layout.py passed its bad input"; exit 1; }
 
-# Clock tree insertion delay and skew (6_final.odb if present, else
-# 4_cts.odb), and the report on its bad input
+# Clock tree insertion delay and skew (the final variant's 6_final.odb if
+# present, else the base's 4_cts.odb), and the report on its bad input
+CLOCK_DB ?= $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb) $(RESULTS)/4_cts.odb)
+
 clock-report:
 	@mkdir -p build/checks
-	@$(OPENROAD) scripts/clock_report.tcl | tee build/checks/clock_report.log; test $${PIPESTATUS[0]} -eq 0
+	@CLOCK_DB=$(CLOCK_DB) $(OPENROAD) scripts/clock_report.tcl | tee build/checks/clock_report.log; test $${PIPESTATUS[0]} -eq 0
 	@if CLOCK_SDC=tests/cases/clock_ring_clk_missing.sdc $(OPENROAD) scripts/clock_report.tcl > build/checks/clock_case.log 2>&1; then \
 	    echo "clock_report.tcl passed its bad input"; exit 1; fi
 
@@ -223,12 +251,14 @@ power-sources: floorplan
 # ----------------------------------------------------------------------------
 # The flow's per-layer parasitics, fitted to the last sign-off extraction
 # ----------------------------------------------------------------------------
-# LAYER_RC_SOURCE names the run that the extraction comes from
-LAYER_RC_SOURCE ?= $(SIGNOFF_OUT)
+# The base variant's routed wires against the sign-off command's extraction
+# of them (make extract-base); LAYER_RC_SOURCE names the run that they come
+# from
+LAYER_RC_SOURCE ?= $(EXTRACT_OUT)/base
 
 layer-rc:
 	@$(PYTHON_EXE) scripts/fit_layer_rc.py --source "$(LAYER_RC_SOURCE)" \
-	    $(RESULTS)/6_final.def $(SIGNOFF_OUT)/grodno_pimc/parasitics/slow_1p08V_125C.spef flow/layer_rc.tcl
+	    $(RESULTS)/6_final.def $(EXTRACT_OUT)/base/grodno_pimc/parasitics/slow_1p08V_125C.spef flow/layer_rc.tcl
 
 # ----------------------------------------------------------------------------
 # Picture of the block at a stage (IMAGE_STAGE, the placed block by default)

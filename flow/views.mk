@@ -1,17 +1,18 @@
 # ============================================================================
 # views.mk : hand-off views of the routed block
 # ============================================================================
-# Before routing, the views can be tried on a placed database with
+# The views are of the final variant, the last of the ECO chain. Before
+# routing, they can be tried on a placed database with
 # VIEWS_STAGE=placed VIEWS_DB=... (placement parasitics, ideal clocks, no GDS).
 
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
 export VIEWS_STAGE    ?= routed
-export VIEWS_DB       ?= $(RESULTS)/6_final.odb
+export VIEWS_DB       ?= $(FINAL_RESULTS)/6_final.odb
 export VIEWS_OUT      ?= $(WORK_HOME)/views_out
 export VIEWS_WORK     ?= $(FLOW_DIR)/build/views
-VIEWS_GDS             ?= $(RESULTS)/6_final.gds
+VIEWS_GDS             ?= $(FINAL_RESULTS)/6_final.gds
 VIEWS_THREADS         ?= 2
 
 # RC factor of each corner's SPEF against the kit's one nominal model
