@@ -617,10 +617,19 @@ bank's end. After the tree a script finds such nets: a buffer cut off from
 all its sinks is moved to them, and a group of cut-off sinks gets its own
 copy of the buffer, fed from the buffer's input, so that only one wire goes
 round the bank. Tree buffers with more than 8 sinks are copied down to 8.
+A clock gate whose output reaches a sink more than 100 um away gets a tree
+buffer beside it, since the gate cell is too weak to drive that wire. A tree
+net whose pins span more than 400 um (half-perimeter of their box) has its
+sinks cut in two across the box's longer side until each group spans at most
+400 um, each group away from the driver getting a copy of the driver, as long
+as the driver's input stays within the fanout of 8.
 
 Placement, the tree and global routing estimate wire loads with per-layer
 resistance and capacitance fitted by least squares to the sign-off
 extraction of a routed database of this block (slow corner), and repair slew
 and capacitance with a 20% margin, setup with 0.1 ns and hold with 0.05 ns.
-A timing ECO on the routed database, with the sign-off extraction, repairs
-what is left and routes only the changed nets again.
+A timing ECO on the routed database, with the sign-off extraction, applies
+the two clock mends above to the routed tree, repairs what is left and
+routes only the changed nets again. It runs twice, each pass on the
+extraction of the database before it, and the second pass's database is the
+block that is signed off and handed off.

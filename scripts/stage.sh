@@ -27,13 +27,17 @@ shift
 # ----------------------------------------------------------------------------
 # Input hash
 # ----------------------------------------------------------------------------
+# Paths count from the checkout's root, so that a checkout laid anew in
+# another folder keeps its stamps
+root="$PWD/"
 digest() {
-    printf 'key %s\n' "${STAGE_KEY:-}"
+    local key="${STAGE_KEY:-}"
+    printf 'key %s\n' "${key//"$root"/}"
     for input in "${inputs[@]}"; do
         if [ -d "$input" ]; then
             (cd "$input" && find . -type f -print0 | sort -z | xargs -0 sha256sum)
         elif [ -f "$input" ]; then
-            printf '%s  %s\n' "$(sha256sum < "$input" | cut -d' ' -f1)" "$input"
+            printf '%s  %s\n' "$(sha256sum < "$input" | cut -d' ' -f1)" "${input#"$root"}"
         else
             echo "stage.sh: input $input of $name is missing" >&2
             return 1
