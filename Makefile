@@ -126,6 +126,7 @@ final: route
 # make eco ECO_FROM=eco ECO_VARIANT=eco2. make closure runs the chain.
 ECO_FROM       ?= base
 ECO_VARIANT    ?= eco
+ECO_CLOCK_EDITS ?= 1
 ECO_PARASITICS ?= $(EXTRACT_OUT)/$(ECO_FROM)/grodno_pimc/parasitics
 ECO_BASE_DIR    = $(PLATFORM)/$(DESIGN_NICKNAME)
 ECO_SOURCE      = $(WORK_HOME)/results/$(ECO_BASE_DIR)/$(ECO_FROM)
@@ -137,10 +138,10 @@ ECO_STAMPS      = $(WORK_HOME)/stamps/$(ECO_VARIANT)
 eco:
 	@test "$(ECO_FROM)" != "$(ECO_VARIANT)" || { echo "eco: ECO_FROM and ECO_VARIANT must differ" >&2; exit 1; }
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(WORK_HOME)/logs/$(ECO_BASE_DIR)/$(ECO_VARIANT)
-	@STAGE_KEY="$(STAGE_KEY) $(ECO_FROM) $$(sha256sum $(ECO_PARASITICS)/*.spef | cut -c1-64)" \
+	@STAGE_KEY="$(STAGE_KEY) $(ECO_FROM) $(ECO_CLOCK_EDITS) $$(sha256sum $(ECO_PARASITICS)/*.spef | cut -c1-64)" \
 	    $(STAGE) eco $(ECO_STAMPS)/eco.stamp $(ECO_RESULTS)/6_1_fill.odb \
 	    $(WORK_HOME)/stamps/$(ECO_FROM)/final.stamp flow/eco.tcl constraints -- \
-	    env ECO_SOURCE=$(ECO_SOURCE) ECO_SOURCE_DRC=$(ECO_SOURCE_DRC) ECO_SPEF_SLOW=$(ECO_PARASITICS)/slow_1p08V_125C.spef \
+	    env ECO_SOURCE=$(ECO_SOURCE) ECO_SOURCE_DRC=$(ECO_SOURCE_DRC) ECO_CLOCK_EDITS=$(ECO_CLOCK_EDITS) ECO_SPEF_SLOW=$(ECO_PARASITICS)/slow_1p08V_125C.spef \
 	        ECO_SPEF_FAST=$(ECO_PARASITICS)/fast_1p32V_m40C.spef \
 	        $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	@$(STAGE) eco-final $(ECO_STAMPS)/final.stamp $(ECO_RESULTS)/6_final.gds \

@@ -28,6 +28,47 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set existing [dict create]
+foreach net [[ord::get_db_block] getNets] {
+    dict set existing [$net getName] 1
+}
+
+# Clock tree: gates far from their branch get a buffer, and tree nets that
+# spread over 400 um are split (see clock_split.tcl). A moved tree buffer
+# counts as changed, so that its nets are routed afresh. The edits come
+# before the parasitics are read: made after them, on the incremental global
+# route, the resizer stopped with EST-0104 (inconsistent parasitics state).
+# ECO_CLOCK_EDITS = 0 leaves the tree as it is.
+source $::env(FLOW_DIR)/flow/clock_split.tcl
+if {$::env(ECO_CLOCK_EDITS)} {
+    clock_gate_buffer 100 sg13g2_buf_16
+    foreach name [clock_spread 400 $::env(CTS_CLUSTER_SIZE)] {
+        dict unset masters $name
+    }
+}
+
+# The extraction without the clock nets that the edits changed, which keep
+# their placement estimate instead of parasitics of wires that no longer
+# match their pins
+set changed_names $::env(RESULTS_DIR)/eco_changed_nets.txt
+set handle [open $changed_names w]
+foreach name [lsort -unique $::clock_edit_nets] {
+    if {[dict exists $existing $name]} {
+        puts $handle $name
+    }
+}
+close $handle
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+foreach corner {slow fast} {
+    set spef($corner) $::env(RESULTS_DIR)/eco_${corner}.spef
+    exec $python $::env(FLOW_DIR)/scripts/spef_drop_nets.py \
+        $::env(ECO_SPEF_[string toupper $corner]) $spef($corner) $changed_names >@ stdout
+}
+
 # Every net is first estimated from placement, so that the nets that the
 # repair below makes or changes get estimated loads; the extraction then
 # replaces the estimate on every net it has. Without the estimate the new
@@ -35,8 +76,8 @@ source $::env(LAYER_PARASITICS_FILE)
 # to 249 fF with new buf_1 cells (1.27 ns); with it, the same repair ends at
 # -0.017 ns instead of +0.032 ns, buffering with larger cells.
 estimate_parasitics -placement
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+read_spef -corner slow $spef(slow)
+read_spef -corner fast $spef(fast)
 
 proc eco_figures {} {
     return [format "setup WNS %.3f ns, TNS %.3f ns (slow); hold WNS %.3f ns (fast)" \
@@ -44,7 +85,7 @@ proc eco_figures {} {
         [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene slow] max] * 1e9}] \
         [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]]
 }
-puts "Before the ECO: [eco_figures]"
+puts "Before the ECO, after the clock edits: [eco_figures]"
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -52,26 +93,7 @@ puts "Before the ECO: [eco_figures]"
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 
-set masters [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
 global_route -start_incremental
-
-# Clock tree: gates far from their branch get a buffer, and tree nets that
-# spread over 400 um are split (see clock_split.tcl). A moved tree buffer
-# counts as changed, so that its nets are routed afresh.
-source $::env(FLOW_DIR)/flow/clock_split.tcl
-clock_gate_buffer 100 sg13g2_buf_16
-foreach name [clock_spread 400 $::env(CTS_CLUSTER_SIZE)] {
-    dict unset masters $name
-}
-# The changed nets keep their extracted parasitics unless estimated again
-foreach name [lsort -unique $::clock_edit_nets] {
-    est::estimate_parasitic_net [get_nets $name]
-}
-puts "After the clock edits: [eco_figures]"
 
 # Slew, capacitance and fanout first: the extracted loads are heavier than
 # the global router's estimate, which the flow repaired against

@@ -76,19 +76,23 @@ Check          Result      Figure
 lock, design   pass
 bench          pass        15 of 15
 coverage       pass        3 of 3
-mutants        pending     see (2)
+mutants        pass (2)    27 of 30 (90%), control 19 of 20 (95%)
 gatesim        pass        22 of 22
 size           pass
 equiv          pass        6 of 6
-rtl            pending     see (2)
+rtl            pass (2)    7 of 7; 11,943 of 11,954 register next states and all
+                           141 outputs proved, 11 compare points on 64 random runs
+                           of 20,000 cycles with no difference
 structure      pass        7 of 7
 crossings      pass        8 of 8
 placement      pass
 macros, grid   pass
-routing        pending     see (2)
+routing        pass (2)    6 of 6; 0 opens, shorts or rule violations, 6.88 m of
+                           wire, 737,703 vias
 antenna        pass        1 of 1
 power          pass        4 of 4
-ir             pending     see (2)
+ir             pass (2)    VSS 0.080%, VDD 0.074% (limit 3%), at the 499 and 514
+                           feed points of the chip's TopMetal2 crossings
 parasitics     pass
 corners        pass
 slack          open        func setup -0.564 ns (30 of 24,285 endpoints, TNS
@@ -102,14 +106,21 @@ clocks         open        clock slew at the typical corner 363.2 ps on 14 of
 constrained    pass        19 of 19
 exceptions     pass        3 of 3
 sdc            pass        23 of 23
-lvs            pending     see (2)
-drc            pending     see (2)
+lvs            pass (2)    10 of 10; 807,554 instances, 109,866 nets, 438 ports
+drc            pass (2)    3 of 3; 590 rules of the kit's main deck, 0 markers;
+                           extra rules and density not run, see (2)
 =============  ==========  ==========================================================
 
-(2) Not reported when this record was written, 100 minutes into the command:
-its DRC decks were still running (in ``signoff-02`` two of them ran more
-than 2 h 30 min), and the command's log had printed no line for these
-checks yet.
+(2) The whole run did not end: 100 minutes into the command its DRC decks
+were still running (in ``signoff-02`` two of the kit's extra decks ran more
+than 2 h 30 min single-threaded), and the session that ran it ended before
+the command printed these six checks. They were run again on the same final
+database with ``signoff run --only drc,lvs,ir,rtl,mutants,routing -j 6``
+at commit 7991b87, whose configuration leaves out the kit's extra DRC rules
+(``[decks] extra_rules = false``), as a release of over 10,000 cells does;
+the command notes it on every run. Density rules are not run either: the
+configuration does not ask for them, and the block has no metal fill. That
+run took 54 minutes, DRC 52 of them.
 
 Against ``signoff-01``, setup went from -1.794 to -0.564 ns (148 to 30
 endpoints), slew misses from 103 to 0, capacitance misses from 112 to 1,
