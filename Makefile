@@ -126,7 +126,9 @@ final: route
 # make eco ECO_FROM=eco ECO_VARIANT=eco2. make closure runs the chain.
 ECO_FROM       ?= base
 ECO_VARIANT    ?= eco
-ECO_CLOCK_EDITS ?= 1
+# The clock edits on the routed block are off: with them the resizer stopped
+# with EST-0104 (see flow/eco.tcl)
+ECO_CLOCK_EDITS ?= 0
 ECO_PARASITICS ?= $(EXTRACT_OUT)/$(ECO_FROM)/grodno_pimc/parasitics
 ECO_BASE_DIR    = $(PLATFORM)/$(DESIGN_NICKNAME)
 ECO_SOURCE      = $(WORK_HOME)/results/$(ECO_BASE_DIR)/$(ECO_FROM)
@@ -181,12 +183,13 @@ closure: final
 # any failed. The sign-off command's verdict is the last line of its log.
 SIGNOFF_OUT     = build/signoff
 SIGNOFF_VARIANT ?= $(FINAL_VARIANT)
+SIGNOFF_ARGS    ?=
 OWN_CHECKS  = check-withdrawn check-fourstate check-layout check-scan clock-report
 
 signoff: closure views
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
-	signoff run signoff/grodno_pimc.toml -j $(NUM_CORES) -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT)/grodno_pimc > $(SIGNOFF_OUT)/signoff.log 2>&1 \
+	signoff run signoff/grodno_pimc.toml -j $(NUM_CORES) -D variant=$(SIGNOFF_VARIANT) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/grodno_pimc > $(SIGNOFF_OUT)/signoff.log 2>&1 \
 	    || failed="$$failed signoff"; \
 	tail -n 1 $(SIGNOFF_OUT)/signoff.log; \
 	for check in $(OWN_CHECKS); do \

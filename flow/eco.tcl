@@ -37,12 +37,17 @@ foreach net [[ord::get_db_block] getNets] {
     dict set existing [$net getName] 1
 }
 
-# Clock tree: gates far from their branch get a buffer, and tree nets that
-# spread over 400 um are split (see clock_split.tcl). A moved tree buffer
-# counts as changed, so that its nets are routed afresh. The edits come
-# before the parasitics are read: made after them, on the incremental global
-# route, the resizer stopped with EST-0104 (inconsistent parasitics state).
-# ECO_CLOCK_EDITS = 0 leaves the tree as it is.
+# Clock tree: with ECO_CLOCK_EDITS = 1, gates far from their branch get a
+# buffer and tree nets that spread over 400 um are split (see
+# clock_split.tcl); a moved tree buffer counts as changed, so that its nets
+# are routed afresh. This is off by default and not finished: on eco-03's
+# database repair_design then stopped with EST-0104 (inconsistent parasitics
+# state), whether the edits came before or after the extraction was read,
+# and in a fresh session on the edited database too. Routing the edited nets
+# globally first (incremental global route, with their non-default rule
+# taken off against GRT-0183) let repair_design run, but setup then read
+# -1.149 ns after it against -0.313 ns before, a cause not yet found. The
+# flow's own tree step makes the same mends before routing.
 source $::env(FLOW_DIR)/flow/clock_split.tcl
 if {$::env(ECO_CLOCK_EDITS)} {
     clock_gate_buffer 100 sg13g2_buf_16

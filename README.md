@@ -88,17 +88,22 @@ runs the four-state simulation (`make check-fourstate`), and runs
 `signoff run --early` on the placed database.
 
 The flow runs by stage, each stage again only when the content of its inputs
-changed: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route` and
-`final` (database and GDS), then `make views` for the hand-off views
-(abstract, Liberty and SPEF by corner, SDC by mode, netlists and pin order).
-`make eco` repairs timing on the routed database with the parasitics of the
-last sign-off run, as the variant `eco`, which the sign-off command takes
-with `-D variant=eco` (give it its own `--out`, since the ECO reads the
-parasitics in `build/signoff`). `make layer-rc` fits the flow's per-layer wire
-parasitics (`flow/layer_rc.tcl`) to the last sign-off extraction; the file is
-committed and names the run it comes from. `make signoff` builds the block to
-GDS and its views, runs the sign-off command on it (`-j` at the pinned thread
-count) and then the project's own checks:
+changed (paths count from the checkout's root): `make synth`, `floorplan`,
+`place`, `cts`, `grt`, `route` and `final` (database and GDS). `make closure`
+then runs the timing ECO twice on the routed block: `make extract-base` runs
+`signoff run --only parasitics` on the base variant in `build/extract/base`,
+`make eco` repairs against that extraction as the variant `eco`, and the
+same again from `eco` gives `eco2`, the block that is signed off and handed
+off. The flow's tree step mends the clock tree (a buffer at a clock gate far
+from its branch, tree nets over 400 um split); the same mends on the routed
+block in the ECO (`ECO_CLOCK_EDITS=1`) are not finished and are off. `make views` writes the hand-off views of
+`eco2` (abstract, Liberty and SPEF by corner, SDC by mode, netlists and pin
+order). `make layer-rc` fits the flow's per-layer wire parasitics
+(`flow/layer_rc.tcl`) to the base variant's extraction; the file is
+committed and names the run it comes from. `make signoff` builds the block
+to GDS, closes it and writes its views, runs the sign-off command on `eco2`
+(`-j` at the pinned thread count; `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`) and then the project's own checks:
 
 | Target | What it checks |
 |---|---|
