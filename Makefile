@@ -126,9 +126,8 @@ final: route
 # make eco ECO_FROM=eco ECO_VARIANT=eco2. make closure runs the chain.
 ECO_FROM       ?= base
 ECO_VARIANT    ?= eco
-# The clock edits on the routed block are off: with them the resizer stopped
-# with EST-0104 (see flow/eco.tcl)
-ECO_CLOCK_EDITS ?= 0
+# The clock mends of the tree step, on the routed block (see flow/eco.tcl)
+ECO_CLOCK_EDITS ?= 1
 ECO_PARASITICS ?= $(EXTRACT_OUT)/$(ECO_FROM)/grodno_pimc/parasitics
 ECO_BASE_DIR    = $(PLATFORM)/$(DESIGN_NICKNAME)
 ECO_SOURCE      = $(WORK_HOME)/results/$(ECO_BASE_DIR)/$(ECO_FROM)

@@ -37,24 +37,49 @@ foreach net [[ord::get_db_block] getNets] {
     dict set existing [$net getName] 1
 }
 
+# The fillers go first, so that new cells can be legalized.
+remove_fillers
+
 # Clock tree: with ECO_CLOCK_EDITS = 1, gates far from their branch get a
 # buffer and tree nets that spread over 400 um are split (see
-# clock_split.tcl); a moved tree buffer counts as changed, so that its nets
-# are routed afresh. This is off by default and not finished: on eco-03's
-# database repair_design then stopped with EST-0104 (inconsistent parasitics
-# state), whether the edits came before or after the extraction was read,
-# and in a fresh session on the edited database too. Routing the edited nets
-# globally first (incremental global route, with their non-default rule
-# taken off against GRT-0183) let repair_design run, but setup then read
-# -1.149 ns after it against -0.313 ns before, a cause not yet found. The
-# flow's own tree step makes the same mends before routing.
+# clock_split.tcl). The new and moved tree buffers are legalized with every
+# other cell locked, count as changed, and their nets are routed afresh.
+# The edited nets lose the tree's non-default rule, on which the incremental
+# global route stopped with GRT-0183 (heap underflow). The incremental global
+# route is opened and closed here even without edits: on the database of an
+# earlier ECO pass, repair_design stopped with EST-0104 (inconsistent
+# parasitics state) unless it had been.
 source $::env(FLOW_DIR)/flow/clock_split.tcl
+global_route -start_incremental
 if {$::env(ECO_CLOCK_EDITS)} {
     clock_gate_buffer 100 sg13g2_buf_16
     foreach name [clock_spread 400 $::env(CTS_CLUSTER_SIZE)] {
         dict unset masters $name
     }
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach name [lsort -unique $::clock_edit_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        $net setNonDefaultRule NULL
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
 }
+global_route -end_incremental
 
 # The extraction without the clock nets that the edits changed, which keep
 # their placement estimate instead of parasitics of wires that no longer
@@ -95,7 +120,6 @@ puts "Before the ECO, after the clock edits: [eco_figures]"
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 
 global_route -start_incremental
