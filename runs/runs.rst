@@ -40,4 +40,7 @@ eco-03      2026-12-21  sign-off of     -0.272    -2.00      -0.010     0       
                         the ECO                                                           measured    signoff-03's database; slack,
                         (partial)                                                                     electrical, clocks, antenna and
                                                                                                       routing only)
+grt-04      2026-12-21  global route    -0.047    -0.1       +0.007     0         not    not          grt-04.rst (tree-step clock mends from
+                                                                                  run    measured     signoff-03's placement; no register
+                                                                                                      clock pin over 150 ps, estimated)
 ==========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================

@@ -47,18 +47,18 @@ the latest measured figure and the run that made it. Known misses stand in
 | Clock slew at registers | <= 150 ps at typical | 363.2 ps, 14 pins (86 in `signoff-01`) | `signoff-03` |
 | Skew at port registers | <= 0.5 ns | 0.793 ns, 1 of 410 registers | `signoff-03` |
 | Clock-domain crossings | every crossing listed | 8 of 8 | `signoff-03` |
-| Static IR drop | <= 3% per rail | 0.08% VDD, 0.07% VSS at the chip's TopMetal2 crossings (85.2 mW); `signoff-02` passes; `signoff-03` had not reported when this was written | `signoff-01` |
-| DRC | clean | not known: the deck ran more than 2 h 30 min in `signoff-02` and was still running in both runs when this was written | `signoff-02`, `signoff-03` |
-| LVS | clean | clean (10 of 10) on the ECO database; `signoff-03` had not reported when this was written | `signoff-02` |
+| Static IR drop | <= 3% per rail | 0.080% VSS, 0.074% VDD, fed at the chip's TopMetal2 crossings (499 and 514 points) | `signoff-03` |
+| DRC | clean | 0 markers on the 590 rules of the kit's main deck; the kit's extra rules are left out, as a release of over 10,000 cells leaves them out, and density is not run (no metal fill) | `signoff-03` |
+| LVS | clean | clean (10 of 10): 807,554 instances, 109,866 nets, 438 ports | `signoff-03` |
 | Antennas | none | none | `signoff-03` |
-| Equivalence | final netlist to synthesis and RTL | 6 of 6 to synthesis; to RTL 7 of 7 in `signoff-01`, 5 of 6 on the ECO netlist of `signoff-02` (cause not found), not yet reported in `signoff-03` | `signoff-03` |
+| Equivalence | final netlist to synthesis and RTL | 6 of 6 to synthesis; to RTL 7 of 7 (11 of 38,221 compare points by 64 random runs of 20,000 cycles); 5 of 6 on the ECO netlist of `signoff-02` (cause not found) | `signoff-03` |
 | Gate-level simulation | random and all-ones starts | 22 of 22 runs pass | `signoff-03` |
 | Receive latency | <= 4 cycles | 3 cycles | bench on RTL, every run |
 | Reference latency beyond 15 D | <= 25 cycles | 18 cycles | bench `impulse` on RTL |
 | Output rate per path | >= 7.675 Msps | 7.6805 Msps | bench `workload` on RTL |
 | Outputs bit-exact to the model | every run | 15 of 15 bench items pass | `signoff-03` |
 | Coverage | 90% of lines and branches | passes (3 of 3) | `signoff-03` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff mutants, commit d19996c |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff-03` |
 | Utilization over the L | 52% | 52.23% on the final database (1.763 mm2 of cells) | `signoff-03` |
 | Cells | about 31,000 estimated | 109,509 instances, 11,771 register clock pins | `signoff-03` |
 | Global-route overflow | 0 | 0 | `signoff-03` |
