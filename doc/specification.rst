@@ -624,6 +624,14 @@ sinks cut in two across the box's longer side until each group spans at most
 400 um, each group away from the driver getting a copy of the driver, as long
 as the driver's input stays within the fanout of 8.
 
+The banks are clocked 0.4 ns ahead of the registers' mean insertion delay
+(slow corner). Their read paths bind while their inputs' setup has over 3 ns
+to spare, and an earlier bank clock gains on both the read path and the
+inputs' hold. The tree builder balances each bank through a chain of delay
+buffers; the bank's clock pin is moved up that chain to the last net that
+arrives at least 0.4 ns before the registers' mean, and the delay buffers
+left without a load are removed.
+
 Placement, the tree and global routing estimate wire loads with per-layer
 resistance and capacitance fitted by least squares to the sign-off
 extraction of a routed database of this block (slow corner), and repair slew

@@ -431,3 +431,126 @@ proc clock_gate_buffer {far_um master_name} {
     puts "Clock gates buffered at their output: $buffers"
     return $buffers
 }
+
+# ----------------------------------------------------------------------------
+# Bank clock pins ahead of the registers
+# ----------------------------------------------------------------------------
+# A bank's read path binds and its inputs' hold does too, while its inputs'
+# setup has over 3 ns to spare: in run signoff-03 (slow corner, sign-off
+# extraction) the read paths had 0.31 to 0.88 ns of slack, the inputs' setup
+# 3.30 to 5.59 ns and their hold -0.16 to +0.13 ns, with the banks clocked
+# 0.13 ns after the registers' mean on average. A bank clocked earlier gains
+# its lead on both the read path and the inputs' hold. The tree builder
+# balances a bank through a chain of delay buffers; the bank's clock pin is
+# moved up that chain to the last net whose arrival (slow corner, placement
+# parasitics) is at least the lead ahead of the registers' mean arrival.
+# Delay buffers left without a load are removed. Needs propagated clocks and
+# estimated parasitics. Returns the number of banks moved.
+proc clock_bank_lead {lead_ns} {
+    set block [ord::get_db_block]
+    set arrivals {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isClocked] && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+                if {$pin ne ""} {
+                    lappend arrivals [get_property $pin arrival_max_rise]
+                }
+            }
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        utl::error FLW 988 "No register clock arrival found for the banks' lead"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set target [expr {$mean - $lead_ns}]
+    set moved 0
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set clock [$inst findITerm A_CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+            continue
+        }
+        # The chain of delay buffers above the pin, nearest first
+        set chain {}
+        set net [$clock getNet]
+        while {1} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq "" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+                break
+            }
+            set input ""
+            foreach iterm [[$driver getInst] getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    set input [$iterm getNet]
+                }
+            }
+            if {$input eq ""} {
+                break
+            }
+            lappend chain $input
+            set net $input
+        }
+        set before [get_property [get_pins "[$inst getName]/A_CLK"] arrival_max_rise]
+        set choice ""
+        foreach candidate $chain {
+            set driver ""
+            foreach iterm [$candidate getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq ""} {
+                break
+            }
+            set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+            set choice $candidate
+            if {$arrival <= $target} {
+                break
+            }
+        }
+        if {$choice eq "" || $before <= $target} {
+            continue
+        }
+        set old [$clock getNet]
+        $clock disconnect
+        $clock connect $choice
+        lappend ::clock_edit_nets [$old getName] [$choice getName]
+        incr moved
+        puts [format "Bank %s: clock pin from %s (%.3f ns) to %s" [$inst getName] [$old getName] $before [$choice getName]]
+        # Delay buffers that drive nothing now
+        set net $old
+        while {$net ne "" && [llength [$net getITerms]] == 1} {
+            set driver [lindex [$net getITerms] 0]
+            set buffer [$driver getInst]
+            if {![string match delaybuf_* [$buffer getName]]} {
+                break
+            }
+            set next ""
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    set next [$iterm getNet]
+                }
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            incr removed
+            set net $next
+        }
+    }
+    puts [format "Banks clocked ahead of the registers' mean (%.3f ns) by up to %.2f ns: %d moved, %d delay buffers removed" \
+        $mean $lead_ns $moved $removed]
+    return $moved
+}

@@ -16,6 +16,11 @@ clock_gate_buffer 100 sg13g2_buf_16
 clock_spread 400 $::env(CTS_CLUSTER_SIZE)
 estimate_parasitics -placement
 
+# The banks clocked 0.4 ns ahead of the registers' mean, for their read paths
+# and their inputs' hold
+clock_bank_lead 0.4
+estimate_parasitics -placement
+
 repair_timing_helper
 
 detailed_placement

@@ -71,3 +71,19 @@ Hold repair at global route stopped at +0.007 ns against its 0.05 ns margin
 (RSZ-0064: it could not repair every hold check within the margin), where
 ``signoff-03`` reached the margin. Detailed routing and sign-off were not
 run; the next full run will show whether the mends hold on routed wires.
+
+3. Bank clock lead, tried on this run's tree
+=============================================
+
+Sign-off's extraction of ``signoff-03`` gives the banks' read paths 0.31 to
+0.88 ns of slack at the slow corner, their inputs' setup 3.30 to 5.59 ns and
+their inputs' hold -0.16 to +0.13 ns (a script run by hand on the final
+database, not committed). An earlier bank clock gains on the read path and
+on the inputs' hold. ``clock_bank_lead`` (``flow/clock_split.tcl``, commit
+after this run) moves each bank's clock pin up its chain of delay buffers to
+the last net that arrives 0.4 ns before the registers' mean. Tried by hand on
+this run's tree (``4_cts.odb``, slow corner, placement parasitics), it moved
+all eight banks from 3.46 to 3.87 ns to 3.09 to 3.16 ns against a register
+mean of 3.547 ns, and removed 30 delay buffers. ``flow/post_cts.tcl`` now
+calls it after the clock mends, ahead of timing repair; no run of the flow
+has used it yet.
