@@ -622,7 +622,8 @@ buffer beside it, since the gate cell is too weak to drive that wire. A tree
 net whose pins span more than 400 um (half-perimeter of their box) has its
 sinks cut in two across the box's longer side until each group spans at most
 400 um, each group away from the driver getting a copy of the driver, as long
-as the driver's input stays within the fanout of 8.
+as a buffer drives the driver's input and that input stays within the fanout
+of 8 (a clock gate's output is left alone).
 
 The banks are clocked 0.4 ns ahead of the registers' mean insertion delay
 (slow corner). Their read paths bind while their inputs' setup has over 3 ns

@@ -253,8 +253,8 @@ proc clock_fanout {limit} {
 # of 600 um left register clock pins at 222 ps (slow corner); 400 um left
 # none over 176 ps.
 # The group nearest the driver keeps it; each other group gets a copy of the
-# driver at its centre, fed from the driver's input, as long as that input's
-# fanout stays within the limit. A driver farther than the limit from its
+# driver at its centre, fed from the driver's input, as long as a buffer
+# drives that input and its fanout stays within the limit. A driver farther than the limit from its
 # own group moves to it. Returns the names of the moved drivers.
 
 proc clock_spread_span {points} {
@@ -323,12 +323,19 @@ proc clock_spread {limit_um fanout_limit} {
         }
         set groups [clock_spread_groups $sinks $limit]
         set input_fanout 0
+        set input_driver ""
         foreach iterm [$input getITerms] {
             if {[$iterm isInputSignal]} {
                 incr input_fanout
+            } elseif {[$iterm isOutputSignal]} {
+                set input_driver [[[$iterm getInst] getMaster] getName]
             }
         }
-        if {$input_fanout + [llength $groups] - 1 > $fanout_limit} {
+        # Copies hang on the driver's input only where a buffer drives it: on
+        # a clock gate's output (eco-04) they loaded the gate with 199 fF, a
+        # slew of 1.25 ns and 1.02 ns of delay at the slow corner
+        if {$input_fanout + [llength $groups] - 1 > $fanout_limit
+            || ![string match *buf* $input_driver]} {
             lappend skipped [$net getName]
             continue
         }
@@ -363,7 +370,7 @@ proc clock_spread {limit_um fanout_limit} {
     }
     global_connect
     puts "Clock nets spanning over $limit_um um split: $nets, buffer copies $copies,\
-          drivers moved [llength $moved]; left as they were for fanout: [llength $skipped] $skipped"
+          drivers moved [llength $moved]; left as they were (fanout, or no buffer ahead): [llength $skipped] $skipped"
     return $moved
 }
 
