@@ -43,4 +43,9 @@ eco-03      2026-12-21  sign-off of     -0.272    -2.00      -0.010     0       
 grt-04      2026-12-21  global route    -0.047    -0.1       +0.007     0         not    not          grt-04.rst (tree-step clock mends from
                                                                                   run    measured     signoff-03's placement; no register
                                                                                                       clock pin over 150 ps, estimated)
+eco-04t     2026-12-21  sign-off of     -0.213    -0.84      -0.004     0         0      not          eco-04.rst (second ECO pass, timing
+                        the ECO                                                           measured    only; signoff-04t, whole run)
+eco-04      2026-12-21  sign-off of     -0.222    -0.63      -0.276     0         0      1.774        eco-04.rst (second ECO pass with the
+                        the ECO                                                                       clock mends; signoff-04, killed by
+                                                                                                      the machine's memory after 23 checks)
 ==========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================

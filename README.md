@@ -27,44 +27,52 @@ change cites a run report, a review finding or a failing test, and coverage
 runs in CI.
 
 Run `signoff-03` built the block with `make signoff` from a clean checkout
-(commit 80e34e6) to GDS and hand-off views in one go, and ran the sign-off
-command in both modes at every corner; its record in `runs/` gives every
-figure. Against `signoff-01` the flow now estimates wires with per-layer
-parasitics fitted to that run's sign-off extraction, repairs with margins,
-and splits clock-tree nets that a bank cuts. The timing ECO (`make eco`)
-repairs the rest against the sign-off extraction; run `signoff-02` signed
-off its first version on `signoff-01`'s database and found three faults in
-it, since mended. The mended ECO on `signoff-03`'s database (run `eco-03`) left setup at
--0.272 ns and no electrical miss; a second pass has not been run. The table gives each target of the specification against
-the latest measured figure and the run that made it. Known misses stand in
-`signoff/pending`.
+(commit 80e34e6) to GDS and hand-off views in one go, and the sign-off
+command judged it in both modes at every corner; six of its checks (DRC,
+LVS, IR, routing, rtl, mutants) were run again on the same database when the
+session that ran it ended before they reported. Every check but slack,
+electrical and clocks passed. The timing ECO then ran twice on it: `eco-03`,
+then `eco-04t` (timing only) and `eco-04` (timing and the clock tree's
+mends), each judged by a whole sign-off run (`signoff-04t`, `signoff-04`).
+`make closure` now runs the extraction and both passes after the flow, and
+`make signoff` judges the second pass. `signoff-04t` passed 26 checks, with
+setup at -0.213 ns on 9 endpoints, hold at -0.004 ns on one, and the clock
+misses of `signoff-03` unchanged. The clock mends in `eco-04` cleared every
+clock miss but put a clock gate's output under two copies of its branch's
+root buffer, which cost hold 0.65 ns behind that gate; the flow no longer
+makes such copies (commit 32f58df), and a full run with that and the banks'
+clock lead is the next step. The table gives each target of the
+specification against the latest measured figure and the run that made it.
+Known misses stand in `signoff/pending`; the record of the main figures
+(`runs/signoff.csv`) is not yet written, so the command's `record` check
+fails.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow-corner setup | WNS >= 0 | WNS -0.564 ns, 30 endpoints, TNS -5.45 ns; after the ECO -0.272 ns, 20 endpoints, TNS -2.00 ns | `signoff-03`, `eco-03` |
-| Hold, every corner | >= 0 | -0.162 ns (slow, 8 endpoints), -0.120 ns (fast, 71 endpoints), at the banks' address and data inputs, in both modes; after the ECO -0.010 ns (fast, 3 endpoints) | `signoff-03`, `eco-03` |
-| Slew, capacitance, fanout | Liberty's limits, the SDC's 64 fF at bank outputs, fanout 8 | one miss: a bank's A_DOUT[46] drives 68.4 fF; none after the ECO | `signoff-03`, `eco-03` |
-| Clock slew at registers | <= 150 ps at typical | 363.2 ps, 14 pins (86 in `signoff-01`) | `signoff-03` |
-| Skew at port registers | <= 0.5 ns | 0.793 ns, 1 of 410 registers | `signoff-03` |
-| Clock-domain crossings | every crossing listed | 8 of 8 | `signoff-03` |
-| Static IR drop | <= 3% per rail | 0.080% VSS, 0.074% VDD, fed at the chip's TopMetal2 crossings (499 and 514 points) | `signoff-03` |
-| DRC | clean | 0 markers on the 590 rules of the kit's main deck; the kit's extra rules are left out, as a release of over 10,000 cells leaves them out, and density is not run (no metal fill) | `signoff-03` |
-| LVS | clean | clean (10 of 10): 807,554 instances, 109,866 nets, 438 ports | `signoff-03` |
-| Antennas | none | none | `signoff-03` |
-| Equivalence | final netlist to synthesis and RTL | 6 of 6 to synthesis; to RTL 7 of 7 (11 of 38,221 compare points by 64 random runs of 20,000 cycles); 5 of 6 on the ECO netlist of `signoff-02` (cause not found) | `signoff-03` |
-| Gate-level simulation | random and all-ones starts | 22 of 22 runs pass | `signoff-03` |
+| Clock, slow-corner setup | WNS >= 0 | -0.213 ns, 9 endpoints (0.837 ns in all); -0.222 ns, 8 endpoints, with the clock mends | `signoff-04t`, `signoff-04` |
+| Hold, every corner | >= 0 | -0.004 ns (fast, 1 endpoint, a history bank's A_MEN); -0.654 ns slow, -0.276 ns fast (43 and 79 endpoints, behind one lane-2 clock gate) with the clock mends; both modes | `signoff-04t`, `signoff-04` |
+| Slew, capacitance, fanout | Liberty's limits, the SDC's 64 fF at bank outputs, fanout 8 | no miss; the nearest is a bank's A_DOUT[44] at 59.9 fF | `signoff-04t`, `signoff-04` |
+| Clock slew at registers | <= 150 ps at typical | no pin over with the clock mends; 366.5 ps on 14 pins without them | `signoff-04`, `signoff-04t` |
+| Skew at port registers | <= 0.5 ns | within the limit with the clock mends; 0.787 ns on 1 of 410 without them | `signoff-04`, `signoff-04t` |
+| Clock-domain crossings | every crossing listed | 8 of 8 | `signoff-04`, `signoff-04t` |
+| Static IR drop | <= 3% per rail | 0.080% VSS, 0.074% VDD, fed at the chip's TopMetal2 crossings (499 and 514 points) | `signoff-04t` |
+| DRC | clean | 0 markers on the 590 rules of the kit's main deck; the kit's extra rules are left out, as a release of over 10,000 cells leaves them out, and density is not run (no metal fill) | `signoff-04t`, `signoff-03` |
+| LVS | clean | clean (10 of 10): 806,854 instances, 110,072 nets, 438 ports | `signoff-04t` |
+| Antennas | none | none | `signoff-04`, `signoff-04t` |
+| Equivalence | final netlist to synthesis and RTL | 6 of 6 to synthesis; to RTL 7 of 7 (11 of 38,221 compare points by 64 random runs of 20,000 cycles), also on the ECO netlist of `signoff-04t`; 5 of 6 on the ECO netlist of `signoff-02` (cause not found) | `signoff-04t`, `signoff-03` |
+| Gate-level simulation | random and all-ones starts | 22 of 22 runs pass | `signoff-04`, `signoff-04t` |
 | Receive latency | <= 4 cycles | 3 cycles | bench on RTL, every run |
 | Reference latency beyond 15 D | <= 25 cycles | 18 cycles | bench `impulse` on RTL |
 | Output rate per path | >= 7.675 Msps | 7.6805 Msps | bench `workload` on RTL |
-| Outputs bit-exact to the model | every run | 15 of 15 bench items pass | `signoff-03` |
-| Coverage | 90% of lines and branches | passes (3 of 3) | `signoff-03` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff-03` |
-| Utilization over the L | 52% | 52.23% on the final database (1.763 mm2 of cells) | `signoff-03` |
-| Cells | about 31,000 estimated | 109,509 instances, 11,771 register clock pins | `signoff-03` |
+| Outputs bit-exact to the model | every run | 15 of 15 bench items pass | `signoff-04`, `signoff-04t` |
+| Coverage | 90% of lines and branches | passes (3 of 3) | `signoff-04`, `signoff-04t` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff-04t` |
+| Utilization over the L | 52% | 52.43% on `eco-04`'s final database (1.774 mm2 of cells; `make check-layout`) | `eco-04` |
+| Cells | about 31,000 estimated | 109,982 instances, 11,771 register clock pins | `eco-04` |
 | Global-route overflow | 0 | 0 | `signoff-03` |
-| Router DRC markers | 0 | 0 | `signoff-03` |
-| Scan | 8 chains, lockup latch, no chain ending on a first stage | 1471 or 1472 flops a chain, one lockup latch; the chain check and the shift simulation through every chain pass on the final database and netlist, and fail on their bad inputs (`make check-scan`, run by hand while sign-off ran) | `signoff-03` |
-| Withdrawn macro in netlist or GDS | none | none (`make check-withdrawn`, by hand while sign-off ran) | `make views`, `signoff-03` |
+| Router DRC markers | 0 | 0 after the ECO's routing | `eco-04`, `eco-04t` |
+| Scan | 8 chains, lockup latch, no chain ending on a first stage | 1471 or 1472 flops a chain, one lockup latch; the chain check and the shift simulation through every chain pass on the final database and netlist, and fail on their bad inputs (`make check-scan`, run by hand) | `eco-04` |
+| Withdrawn macro in netlist or GDS | none | none (`make check-withdrawn` and `make views`, by hand) | `eco-04` |
 
 ## Tools
 
