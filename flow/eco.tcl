@@ -130,15 +130,22 @@ repair_design -verbose
 repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.03 -verbose
 puts "After repair: [eco_figures]"
 
-# Unchanged cells stay where they are; only new and resized cells move
+# Unchanged cells stay where they are; only new and resized cells move. The
+# banks are FIRM and unchanged too: counted as changed (runs eco-03 to
+# eco-05), their nets were routed afresh on every pass, some 2,600 of the
+# 2,700 to 2,900 nets that each pass routed.
 set locked {}
 set unchanged [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+        dict set unchanged $name 1
+    } elseif {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
         dict set unchanged $name 1
     }
 }
