@@ -132,8 +132,8 @@ puts "After repair: [eco_figures]"
 
 # Unchanged cells stay where they are; only new and resized cells move. The
 # banks are FIRM and unchanged too: counted as changed (runs eco-03 to
-# eco-05), their nets were routed afresh on every pass, some 2,600 of the
-# 2,700 to 2,900 nets that each pass routed.
+# eco-05), their 2,666 routed nets were routed afresh on every pass, of
+# the 2,742 to 2,885 nets that each pass routed.
 set locked {}
 set unchanged [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
