@@ -142,7 +142,30 @@ net of 116).
 =====================================
 
 Run ``eco-05`` (variant ``eco3``, ``ECO_CLOCK_EDITS=0``) is a timing-only
-pass on ``eco-04``'s database with ``signoff-04``'s extraction, to repair the
-hold misses that the clock mends left. Run ``signoff-04r`` repeats
-``signoff-04``'s six unreported checks. Neither had ended when this section
-was written.
+pass on ``eco-04``'s database with ``signoff-04``'s extraction, at commit
+2505e64, to repair the hold misses that the clock mends left. Its own
+timing before repair matched ``signoff-04`` (setup -0.222 ns, TNS
+-0.626 ns, fast hold -0.276 ns). It inserted 95 hold buffers and resized
+6 cells, and reported setup -0.031 ns and hold +0.030 ns after repair. It
+routed 2,665 nets again (3,250 markers after the first iteration, 0 at the
+seventh; one antenna round of 4 nets, 4 diodes, then 0), in 76 minutes and
+11 more for the final step. The sign-off command then ran on its final database with ``--only
+slack,clocks,electrical -j 8`` (run ``signoff-05``): setup -0.201 ns (5 of
+24,285 endpoints, 0.563 ns in all, the same lane-1 path as before), hold
+-0.061 ns slow and -0.045 ns typical (1 endpoint, a scan-data input behind
+the lane-2 weight gate), -0.047 ns fast (5 endpoints, a history bank's
+A_MEN first), the same in shift mode; no electrical miss.The clock checks pass as in
+``signoff-04`` (the one failing item is the pending row for them, which the
+command asks to be removed). This is the best database of the session; its
+other checks were not run.
+
+Every ECO pass so far routed some 2,700 to 2,900 nets again, for a few dozen
+changed cells: the banks are FIRM, so the ECO counted them as changed and
+routed all their 2,666 nets afresh. Commit f8cee60 counts them as unchanged;
+no pass has run with it yet.
+
+Run ``signoff-04r`` repeats ``signoff-04``'s unreported checks on
+``eco-04``'s final database with ``--only drc,lvs,ir,rtl,mutants,routing
+-j 4``: routing (6 of 6), rtl (7 of 7) and mutants (27 of 30, 19 of 20) pass;
+DRC, LVS and IR had not reported when this record was written, 63 minutes
+in.

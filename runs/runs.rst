@@ -48,4 +48,7 @@ eco-04t     2026-12-21  sign-off of     -0.213    -0.84      -0.004     0       
 eco-04      2026-12-21  sign-off of     -0.222    -0.63      -0.276     0         0      1.774        eco-04.rst (second ECO pass with the
                         the ECO                                                                       clock mends; signoff-04, killed by
                                                                                                       the machine's memory after 23 checks)
+eco-05      2026-12-21  sign-off of     -0.201    -0.56      -0.047     0         0      not          eco-04.rst, section 4 (third pass,
+                        the ECO                                                           measured    timing only, on eco-04; slack, clocks
+                        (partial)                                                                     and electrical only; clocks pass)
 ==========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================
