@@ -166,6 +166,6 @@ no pass has run with it yet.
 
 Run ``signoff-04r`` repeats ``signoff-04``'s unreported checks on
 ``eco-04``'s final database with ``--only drc,lvs,ir,rtl,mutants,routing
--j 4``: routing (6 of 6), rtl (7 of 7) and mutants (27 of 30, 19 of 20) pass;
-DRC, LVS and IR had not reported when this record was written, 63 minutes
-in.
+-j 4``: routing (6 of 6), rtl (7 of 7), mutants (27 of 30, 19 of 20), IR
+and LVS (10 of 10) pass; DRC had not reported when this record was written,
+74 minutes in.
