@@ -639,6 +639,12 @@ extraction of a routed database of this block (slow corner), and repair slew
 and capacitance with a 20% margin, setup with 0.1 ns and hold with 0.05 ns.
 A timing ECO on the routed database, with the sign-off extraction, applies
 the two clock mends above to the routed tree, repairs what is left and
-routes only the changed nets again. It runs twice, each pass on the
-extraction of the database before it, and the second pass's database is the
-block that is signed off and handed off.
+routes only the changed nets again. Before the repair it buffers weak
+drivers on long nets: each output on a path with less than 0.1 ns of setup
+slack whose slew exceeds 0.45 ns gets a sg13g2_buf_4 beside its driver, in
+rounds until none is left. The resizer's own buffering fails on the routed
+block, and gates such as a221oi and o21ai come in one size only. The ECO runs
+twice, each pass on the extraction of the database before it, and the second
+pass's database is the block that is signed off and handed off. Only the
+first pass applies the clock mends, so that the second repairs hold against
+extracted clock nets.

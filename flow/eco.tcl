@@ -127,6 +127,58 @@ global_route -start_incremental
 # Slew, capacitance and fanout first: the extracted loads are heavier than
 # the global router's estimate, which the flow repaired against
 repair_design -verbose
+
+# Weak drivers on long nets. On the routed block the resizer's buffering
+# builds its trees from global routes and fails on these nets (RSZ-0075,
+# RSZ-0074), and cells such as a221oi and o21ai have no larger size: in
+# eco-05 an a221oi_1 and an o21ai_1 drove 49 and 66 fF each at 0.9 ns a
+# stage on the worst path. Each output on a path under SLACK ns whose slew
+# exceeds SLEW ns gets a buffer at its driver, round after round until no
+# such output is left. The names carry the variant, since a later pass adds
+# its own.
+proc eco_buffer_slow_drivers {slack slew cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set prefix eco_drive_$::env(FLOW_VARIANT)
+    set count 0
+    for {set round 0} {$round < 8} {incr round} {
+        set done [dict create]
+        set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+            -slack_max $slack -sort_by_slack]
+        foreach end $ends {
+            foreach pin [[$end path] pins] {
+                if {[sta::pin_direction $pin] ne "output"} {
+                    continue
+                }
+                set name [get_full_name $pin]
+                if {[dict exists $done $name] || [get_property $pin slew_max] < $slew} {
+                    continue
+                }
+                # Ports have no instance terminal, the banks' outputs are left
+                # to the bank's own drive, and the launch clock's pins to the
+                # clock mends
+                set iterm [$block findITerm $name]
+                if {$iterm eq "NULL" || [[$iterm getInst] getPlacementStatus] ne "PLACED"
+                    || [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set location [$inst getLocation]
+                insert_buffer -net [get_nets [[$iterm getNet] getName]] -buffer_cell $cell \
+                    -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+                    -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+                dict set done $name 1
+                incr count
+            }
+        }
+        puts "Slow drivers, round $round: [dict size $done] buffered; [eco_figures]"
+        if {[dict size $done] == 0} {
+            break
+        }
+    }
+    return $count
+}
+eco_buffer_slow_drivers 0.1 0.45 sg13g2_buf_4
 repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.03 -verbose
 puts "After repair: [eco_figures]"
 

@@ -106,8 +106,10 @@ then runs the timing ECO twice on the routed block: `make extract-base` runs
 `make eco` repairs against that extraction as the variant `eco`, and the
 same again from `eco` gives `eco2`, the block that is signed off and handed
 off. The flow's tree step mends the clock tree (a buffer at a clock gate far
-from its branch, tree nets over 400 um split); the same mends on the routed
-block in the ECO (`ECO_CLOCK_EDITS=1`) are not finished and are off. `make views` writes the hand-off views of
+from its branch, tree nets over 400 um split), and the first ECO pass
+applies the same mends to the routed tree (`ECO_CLOCK_EDITS=1`); the second
+pass repairs timing only. Each pass also buffers weak drivers on long nets
+of near-critical paths before the repair. `make views` writes the hand-off views of
 `eco2` (abstract, Liberty and SPEF by corner, SDC by mode, netlists and pin
 order). `make layer-rc` fits the flow's per-layer wire parasitics
 (`flow/layer_rc.tcl`) to the base variant's extraction; the file is
