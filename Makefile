@@ -126,8 +126,9 @@ final: route
 # make eco ECO_FROM=eco ECO_VARIANT=eco2. make closure runs the chain.
 ECO_FROM       ?= base
 ECO_VARIANT    ?= eco
-# The clock mends of the tree step, on the routed block (see flow/eco.tcl)
-ECO_CLOCK_EDITS ?= 1
+# The clock mends of the tree step, on the routed block (see flow/eco.tcl),
+# in the pass on the base only (see closure)
+ECO_CLOCK_EDITS ?= $(if $(filter base,$(ECO_FROM)),1,0)
 ECO_PARASITICS ?= $(EXTRACT_OUT)/$(ECO_FROM)/grodno_pimc/parasitics
 ECO_BASE_DIR    = $(PLATFORM)/$(DESIGN_NICKNAME)
 ECO_SOURCE      = $(WORK_HOME)/results/$(ECO_BASE_DIR)/$(ECO_FROM)
@@ -155,11 +156,11 @@ eco:
 # Each ECO pass reads the sign-off command's extraction of the variant before
 # it (signoff run --only parasitics, in a folder of its own). The last variant
 # of the chain is the block that sign-off judges and the views describe.
-# Only the first pass mends the clock tree. Each mend copies a tree buffer
-# from its input net, which then spreads in turn, so a further pass split
-# those nets again and hung the copies in chains; in eco-06 the new chains
-# cost 28 hold endpoints up to 0.059 ns, which its repair, estimating the new
-# clock nets from placement, did not see.
+# Only the pass on the base mends the clock tree. Each mend copies a tree
+# buffer from its input net, which then spreads in turn, so a further pass
+# split those nets again and hung the copies in chains. In eco-06 the new
+# chains cost 28 hold endpoints up to 0.059 ns, which its repair did not see
+# because it estimated the new clock nets from placement.
 ECO_CHAIN     = base eco eco2
 FINAL_VARIANT = $(lastword $(ECO_CHAIN))
 FINAL_RESULTS = $(WORK_HOME)/results/$(ECO_BASE_DIR)/$(FINAL_VARIANT)
@@ -178,7 +179,7 @@ closure: final
 	@$(MAKE) --no-print-directory extract-base
 	@$(MAKE) --no-print-directory eco ECO_FROM=base ECO_VARIANT=eco ECO_PARASITICS=$(EXTRACT_OUT)/base/grodno_pimc/parasitics
 	@$(MAKE) --no-print-directory extract-eco
-	@$(MAKE) --no-print-directory eco ECO_FROM=eco ECO_VARIANT=eco2 ECO_CLOCK_EDITS=0 ECO_PARASITICS=$(EXTRACT_OUT)/eco/grodno_pimc/parasitics
+	@$(MAKE) --no-print-directory eco ECO_FROM=eco ECO_VARIANT=eco2 ECO_PARASITICS=$(EXTRACT_OUT)/eco/grodno_pimc/parasitics
 
 # ----------------------------------------------------------------------------
 # Sign-off: the command on the final block, then the project's own checks
