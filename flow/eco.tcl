@@ -134,45 +134,55 @@ repair_design -verbose
 # eco-05 an a221oi_1 and an o21ai_1 drove 49 and 66 fF each at 0.9 ns a
 # stage on the worst path. Each output on a path under SLACK ns whose slew
 # exceeds SLEW ns gets a buffer at its driver, round after round until no
-# such output is left. The names carry the variant, since a later pass adds
-# its own.
+# such output is left. The drivers of a round are collected before the
+# first buffer goes in, since an edit leaves the paths found before it
+# dangling. Buffers as strong as CELL and this pass's own are left alone:
+# another buffer only adds a stage there. The names carry the variant,
+# since a later pass adds its own.
 proc eco_buffer_slow_drivers {slack slew cell} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set prefix eco_drive_$::env(FLOW_VARIANT)
+    regexp {_(\d+)$} $cell - strength
     set count 0
     for {set round 0} {$round < 8} {incr round} {
-        set done [dict create]
-        set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-            -slack_max $slack -sort_by_slack]
-        foreach end $ends {
+        set drivers {}
+        foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                         -slack_max $slack -sort_by_slack] {
             foreach pin [[$end path] pins] {
-                if {[sta::pin_direction $pin] ne "output"} {
-                    continue
-                }
-                set name [get_full_name $pin]
-                if {[dict exists $done $name] || [get_property $pin slew_max] < $slew} {
+                if {[sta::pin_direction $pin] ne "output" || [get_property $pin slew_max] < $slew} {
                     continue
                 }
                 # Ports have no instance terminal, the banks' outputs are left
                 # to the bank's own drive, and the launch clock's pins to the
                 # clock mends
+                set name [get_full_name $pin]
                 set iterm [$block findITerm $name]
-                if {$iterm eq "NULL" || [[$iterm getInst] getPlacementStatus] ne "PLACED"
-                    || [[$iterm getNet] getSigType] eq "CLOCK"} {
+                if {$iterm eq "NULL" || $name in $drivers} {
                     continue
                 }
                 set inst [$iterm getInst]
-                set location [$inst getLocation]
-                insert_buffer -net [get_nets [[$iterm getNet] getName]] -buffer_cell $cell \
-                    -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
-                    -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
-                dict set done $name 1
-                incr count
+                set master [[$inst getMaster] getName]
+                if {[$inst getPlacementStatus] ne "PLACED" || [[$iterm getNet] getSigType] eq "CLOCK"
+                    || [string match ${prefix}_* [$inst getName]]
+                    || ([regexp {^sg13g2_buf_(\d+)$} $master - size] && $size >= $strength)} {
+                    continue
+                }
+                lappend drivers $name
             }
         }
-        puts "Slow drivers, round $round: [dict size $done] buffered; [eco_figures]"
-        if {[dict size $done] == 0} {
+        foreach name $drivers {
+            set iterm [$block findITerm $name]
+            set inst [$iterm getInst]
+            set location [$inst getLocation]
+            insert_buffer -net [get_nets [[$iterm getNet] getName]] -buffer_cell $cell \
+                -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+                -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+            puts "Slow driver $name ([[$inst getMaster] getName]) buffered"
+            incr count
+        }
+        puts "Slow drivers, round $round: [llength $drivers] buffered; [eco_figures]"
+        if {[llength $drivers] == 0} {
             break
         }
     }
