@@ -51,4 +51,7 @@ eco-04      2026-12-21  sign-off of     -0.222    -0.63      -0.276     0       
 eco-05      2026-12-21  sign-off of     -0.201    -0.56      -0.047     0         0      not          eco-04.rst, section 4 (third pass,
                         the ECO                                                           measured    timing only, on eco-04; slack, clocks
                         (partial)                                                                     and electrical only; clocks pass)
+eco-06      2026-12-21  sign-off of     +0.041    0          -0.059     0         0      not          eco-06.rst (fourth pass, on eco-05,
+                        the ECO                                                           measured    weak drivers buffered; slack, clocks
+                        (partial)                                                                     and electrical only)
 ==========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================
