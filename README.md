@@ -43,9 +43,15 @@ root buffer, which cost hold 0.65 ns behind that gate; the flow no longer
 makes such copies (commit 32f58df). A third, timing-only pass on `eco-04`
 (`eco-05`) brought hold back to -0.061 ns (slow, 1 endpoint) and -0.047 ns
 (fast, 5 endpoints) and setup to -0.201 ns on 5 endpoints, with every clock
-check passing and no electrical miss; its other checks were not run. A full
-run with the mended clock step and the banks' clock lead is the next step. The table gives each target of the
-specification against the latest measured figure and the run that made it.
+check passing and no electrical miss; its other checks were not run. A
+fourth pass (`eco-06`) buffers weak drivers on long nets before the repair:
+setup passed at +0.041 ns, and hold missed by 0.059 ns at the fast corner
+(28 endpoints behind clock copies that the pass had chained onto earlier
+ones); only slack, clocks and electrical were run on it. Since then only the
+first ECO pass mends the clock tree. A whole `make signoff` of the current
+flow, from a clean checkout, has not yet reported. The table gives each
+target of the specification against the latest measured figure and the run
+that made it.
 Known misses stand in `signoff/pending`; the record of the main figures
 (`runs/signoff.csv`) is not yet written, so the command's `record` check
 fails.
@@ -53,7 +59,7 @@ fails.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, slow-corner setup | WNS >= 0 | -0.213 ns, 9 endpoints (0.837 ns in all); -0.222 ns, 8 endpoints, with the clock mends; -0.201 ns, 5 endpoints, after a third pass | `signoff-04t`, `signoff-04`, `signoff-05` |
-| Hold, every corner | >= 0 | -0.004 ns (fast, 1 endpoint, a history bank's A_MEN); -0.654 ns slow, -0.276 ns fast (43 and 79 endpoints, behind one lane-2 clock gate) with the clock mends; -0.061 ns slow, -0.047 ns fast (1 and 5 endpoints) after a third pass; both modes | `signoff-04t`, `signoff-04`, `signoff-05` |
+| Hold, every corner | >= 0 | -0.004 ns (fast, 1 endpoint, a history bank's A_MEN); -0.654 ns slow, -0.276 ns fast (43 and 79 endpoints, behind one lane-2 clock gate) with the clock mends; -0.061 ns slow, -0.047 ns fast (1 and 5 endpoints) after a third pass; -0.059 ns fast (28 endpoints) after a fourth; both modes | `signoff-04t`, `signoff-04`, `signoff-05`, `signoff-06` |
 | Slew, capacitance, fanout | Liberty's limits, the SDC's 64 fF at bank outputs, fanout 8 | no miss; the nearest is a bank's A_DOUT[44] at 59.9 fF | `signoff-04t`, `signoff-04` |
 | Clock slew at registers | <= 150 ps at typical | no pin over with the clock mends; 366.5 ps on 14 pins without them | `signoff-04`, `signoff-04t` |
 | Skew at port registers | <= 0.5 ns | within the limit with the clock mends; 0.787 ns on 1 of 410 without them | `signoff-04`, `signoff-04t` |
