@@ -54,4 +54,8 @@ eco-05      2026-12-21  sign-off of     -0.201    -0.56      -0.047     0       
 eco-06      2026-12-21  sign-off of     +0.041    0          -0.059     0         0      not          eco-06.rst (fourth pass, on eco-05,
                         the ECO                                                           measured    weak drivers buffered; slack, clocks
                         (partial)                                                                     and electrical only)
+signoff-07  2026-12-21  sign-off        -0.396    -0.53      +0.032     0         0      1.775        signoff-07.rst (clean checkout with
+                                                                                                      both ECO passes, 14 threads; shift
+                                                                                                      recovery -0.161, 2 antenna nets,
+                                                                                                      1 capacitance miss)
 ==========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================

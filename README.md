@@ -11,11 +11,11 @@ and a register-ring node gives the chip's control ring access to the
 registers. It is one flat block, `grodno_pimc`, on IHP SG13G2 at 115.2 MHz,
 with eight `RM_IHPSG13_1P_512x64_c2_bm_bist` banks.
 
-![Routed block](runs/signoff-03.png)
+![Routed block](runs/signoff-07.png)
 
-The picture shows the routed block of run `signoff-03` (the flow's final
-report, scaled down): the L outline with the north-east notch left to the
-band-2 channelizer, the six banks of the west column, the band-2 history pair
+The picture shows the routed block of run `signoff-07` (the flow's final
+report of the second ECO pass, scaled down): the L outline with the
+north-east notch left to the band-2 channelizer, the six banks of the west column, the band-2 history pair
 at the east end of the south arm, and the routing over the standard cells.
 
 ## Status
@@ -26,62 +26,55 @@ tree (the freeze record in `runs/` derives it). From RTL freeze on, an RTL
 change cites a run report, a review finding or a failing test, and coverage
 runs in CI.
 
-Run `signoff-03` built the block with `make signoff` from a clean checkout
-(commit 80e34e6) to GDS and hand-off views in one go, and the sign-off
-command judged it in both modes at every corner; six of its checks (DRC,
-LVS, IR, routing, rtl, mutants) were run again on the same database when the
-session that ran it ended before they reported. Every check but slack,
-electrical and clocks passed. The timing ECO then ran twice on it: `eco-03`,
-then `eco-04t` (timing only) and `eco-04` (timing and the clock tree's
-mends), each judged by a whole sign-off run (`signoff-04t`, `signoff-04`).
-`make closure` now runs the extraction and both passes after the flow, and
-`make signoff` judges the second pass. `signoff-04t` passed 26 checks, with
-setup at -0.213 ns on 9 endpoints, hold at -0.004 ns on one, and the clock
-misses of `signoff-03` unchanged. The clock mends in `eco-04` cleared every
-clock miss but put a clock gate's output under two copies of its branch's
-root buffer, which cost hold 0.65 ns behind that gate; the flow no longer
-makes such copies (commit 32f58df). A third, timing-only pass on `eco-04`
-(`eco-05`) brought hold back to -0.061 ns (slow, 1 endpoint) and -0.047 ns
-(fast, 5 endpoints) and setup to -0.201 ns on 5 endpoints, with every clock
-check passing and no electrical miss; its other checks were not run. A
-fourth pass (`eco-06`) buffers weak drivers on long nets before the repair:
-setup passed at +0.041 ns, and hold missed by 0.059 ns at the fast corner
-(28 endpoints behind clock copies that the pass had chained onto earlier
-ones); only slack, clocks and electrical were run on it. Since then only the
-first ECO pass mends the clock tree. A whole `make signoff` of the current
-flow, from a clean checkout, has not yet reported. The table gives each
-target of the specification against the latest measured figure and the run
-that made it.
-Known misses stand in `signoff/pending`; the record of the main figures
-(`runs/signoff.csv`) is not yet written, so the command's `record` check
-fails.
+Run `signoff-07` is the latest whole pass: `make signoff` from a clean
+checkout (commit b1aebd3, 14 threads) through both ECO passes to GDS and
+hand-off views, and the whole sign-off command on the second pass (`eco2`)
+in both modes at every corner, with `--record`, which wrote
+`runs/signoff.csv`, the figures that later runs are compared with. Hold,
+the clock checks, IR, DRC, LVS, routing and every function check passed.
+Antenna and electrical failed, and slack missed:
+
+- slack: setup -0.396 ns on 2 endpoints (the register interface's weight
+  read-back, through a chain of eight small placed buffers on the read
+  select), and in shift mode recovery -0.161 ns on 86 endpoints from
+  `rst_n` through the reset tree;
+- electrical: one `sg13g2_buf_1` that the first ECO pass inserted drives
+  367.1 fF (limit 300 fF);
+- antenna: two nets over the cumulative Metal3 ratio of 200 (234.1 and
+  213.9), left by the second pass's antenna rounds.
+
+The earlier passes (`signoff-03` to `signoff-06`, with the ECO passes
+`eco-03` to `eco-06`) are in `runs/`. The table gives each target of the
+specification against the latest measured figure and the run that made it.
+Known misses stand in `signoff/pending` with their figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow-corner setup | WNS >= 0 | -0.213 ns, 9 endpoints (0.837 ns in all); -0.222 ns, 8 endpoints, with the clock mends; -0.201 ns, 5 endpoints, after a third pass | `signoff-04t`, `signoff-04`, `signoff-05` |
-| Hold, every corner | >= 0 | -0.004 ns (fast, 1 endpoint, a history bank's A_MEN); -0.654 ns slow, -0.276 ns fast (43 and 79 endpoints, behind one lane-2 clock gate) with the clock mends; -0.061 ns slow, -0.047 ns fast (1 and 5 endpoints) after a third pass; -0.059 ns fast (28 endpoints) after a fourth; both modes | `signoff-04t`, `signoff-04`, `signoff-05`, `signoff-06` |
-| Slew, capacitance, fanout | Liberty's limits, the SDC's 64 fF at bank outputs, fanout 8 | no miss; the nearest is a bank's A_DOUT[44] at 59.9 fF | `signoff-04t`, `signoff-04` |
-| Clock slew at registers | <= 150 ps at typical | no pin over with the clock mends; 366.5 ps on 14 pins without them | `signoff-04`, `signoff-04t` |
-| Skew at port registers | <= 0.5 ns | within the limit with the clock mends; 0.787 ns on 1 of 410 without them | `signoff-04`, `signoff-04t` |
-| Clock-domain crossings | every crossing listed | 8 of 8 | `signoff-04`, `signoff-04t` |
-| Static IR drop | <= 3% per rail | 0.080% VSS, 0.074% VDD, fed at the chip's TopMetal2 crossings (499 and 514 points) | `signoff-04t` |
-| DRC | clean | 0 markers on the 590 rules of the kit's main deck; the kit's extra rules are left out, as a release of over 10,000 cells leaves them out, and density is not run (no metal fill) | `signoff-04t`, `signoff-03` |
-| LVS | clean | clean (10 of 10): 806,854 instances, 110,072 nets, 438 ports | `signoff-04t` |
-| Antennas | none | none | `signoff-04`, `signoff-04t` |
-| Equivalence | final netlist to synthesis and RTL | 6 of 6 to synthesis; to RTL 7 of 7 (11 of 38,221 compare points by 64 random runs of 20,000 cycles), also on the ECO netlist of `signoff-04t`; 5 of 6 on the ECO netlist of `signoff-02` (cause not found) | `signoff-04t`, `signoff-03` |
-| Gate-level simulation | random and all-ones starts | 22 of 22 runs pass | `signoff-04`, `signoff-04t` |
-| Receive latency | <= 4 cycles | 3 cycles | bench on RTL, every run |
-| Reference latency beyond 15 D | <= 25 cycles | 18 cycles | bench `impulse` on RTL |
-| Output rate per path | >= 7.675 Msps | 7.6805 Msps | bench `workload` on RTL |
-| Outputs bit-exact to the model | every run | 15 of 15 bench items pass | `signoff-04`, `signoff-04t` |
-| Coverage | 90% of lines and branches | passes (3 of 3) | `signoff-04`, `signoff-04t` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff-04t` |
-| Utilization over the L | 52% | 52.43% on `eco-04`'s final database (1.774 mm2 of cells; `make check-layout`) | `eco-04` |
-| Cells | about 31,000 estimated | 109,982 instances, 11,771 register clock pins | `eco-04` |
-| Global-route overflow | 0 | 0 | `signoff-03` |
-| Router DRC markers | 0 | 0 after the ECO's routing | `eco-04`, `eco-04t` |
-| Scan | 8 chains, lockup latch, no chain ending on a first stage | 1471 or 1472 flops a chain, one lockup latch; the chain check and the shift simulation through every chain pass on the final database and netlist, and fail on their bad inputs (`make check-scan`, run by hand) | `eco-04` |
-| Withdrawn macro in netlist or GDS | none | none (`make check-withdrawn` and `make views`, by hand) | `eco-04` |
+| Clock, slow-corner setup | WNS >= 0 | -0.396 ns, 2 of 24,285 endpoints (0.533 ns in all), the weight read-back | `signoff-07` |
+| Recovery and removal | >= 0 | shift mode, slow corner: recovery -0.161 ns on 86 of 3,291 endpoints from `rst_n`; function mode passes | `signoff-07` |
+| Hold, every corner | >= 0 | +0.135 ns slow, +0.080 ns typical, +0.032 ns fast; both modes | `signoff-07` |
+| Slew, capacitance, fanout | Liberty's limits, the SDC's 64 fF at bank outputs, fanout 8 | one capacitance miss: `fanout47685` drives 367.1 fF (limit 300 fF); no slew or fanout miss | `signoff-07` |
+| Clock slew at registers | <= 150 ps at typical | 72.4 ps at most | `signoff-07` |
+| Skew at port registers | <= 0.5 ns | 0.417 ns (slow corner) | `signoff-07` |
+| Clock-domain crossings | every crossing listed | 8 of 8 | `signoff-07` |
+| Static IR drop | <= 3% per rail | 0.076% VSS, 0.075% VDD, fed at the chip's TopMetal2 crossings | `signoff-07` |
+| DRC | clean | 0 markers on the 590 rules of the kit's main deck; the kit's extra rules are left out, as a release of over 10,000 cells leaves them out, and density is not run (no metal fill) | `signoff-07` |
+| LVS | clean | clean (10 of 10): 804,784 instances, 110,244 nets, 438 ports | `signoff-07` |
+| Antennas | none | 2 nets over the cumulative Metal3 ratio of 200 (234.1, 213.9) | `signoff-07` |
+| Equivalence | final netlist to synthesis and RTL | 6 of 6 to synthesis; to RTL 7 of 7 (11 of 11,954 register next states by 64 random runs of 20,000 cycles) | `signoff-07` |
+| Gate-level simulation | random and all-ones starts | 22 of 22 runs pass | `signoff-07` |
+| Receive latency | <= 4 cycles | 3 cycles | `signoff-07` (bench on RTL) |
+| Reference latency beyond 15 D | <= 25 cycles | 18 cycles | `signoff-07` (bench `impulse`) |
+| Output rate per path | >= 7.675 Msps | 7.6805 Msps | `signoff-07` (bench `workload`) |
+| Outputs bit-exact to the model | every run | 15 of 15 bench items pass | `signoff-07` |
+| Coverage | 90% of lines and branches | 99.61% of lines, 99.28% of branches | `signoff-07` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff-07` |
+| Utilization over the L | 52% | 52.44% (1.775 mm2 of cells; `make check-layout`) | `signoff-07` |
+| Cells | about 31,000 estimated | 109,967 instances, 11,771 register clock pins | `signoff-07` |
+| Global-route overflow | 0 | 0 | `signoff-07` |
+| Router DRC markers | 0 | 3 after the base's routing (one short), 0 after each ECO pass's routing | `signoff-07` |
+| Scan | 8 chains, lockup latch, no chain ending on a first stage | the chain check and the shift simulation through every chain pass on the final database and netlist, and fail on their bad inputs (`make check-scan`) | `signoff-07` |
+| Withdrawn macro in netlist or GDS | none | none (`make check-withdrawn`) | `signoff-07` |
 
 ## Tools
 
