@@ -110,3 +110,9 @@ max = 25
 [[goal]]
 figure = "bench_output_msps"
 min = 7.675
+
+# Outline fixed at RTL freeze: the 3:2 rectangle of 3369.60 x 2245.32 um whose
+# L (north-east quarter removed) holds the frozen netlist at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7565831
