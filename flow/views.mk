@@ -30,7 +30,7 @@ VIEWS_OPENROAD = openroad -no_splash -threads $(VIEWS_THREADS) -exit
 # VIEWS_RUN LOG SCRIPT: one session, with the log's tail shown if it fails
 VIEWS_RUN = sh -c '$(VIEWS_OPENROAD) "$$1" > "$$0" 2>&1 || { tail -n 30 "$$0"; exit 1; }'
 
-.PHONY: views views-folders views-layout views-spef views-sdc views-lib views-gds views-lef-case
+.PHONY: views views-folders views-layout views-spef views-sdc views-lib views-gds views-lef-case pin-order
 
 views: views-layout views-sdc views-lib views-gds
 	@$(PYTHON_EXE) scripts/check_withdrawn.py $(VIEWS_NAME).v $(VIEWS_NAME).gds
@@ -50,6 +50,15 @@ views-layout: views-folders
 	    $(VIEWS_RUN) $(VIEWS_LOGS)/layout.log flow/views.tcl
 	@$(PYTHON_EXE) scripts/check_lef.py --macro $(DESIGN_NAME) --die $(DIE_WIDTH) $(DIE_HEIGHT) \
 	    --free-layer TopMetal2 $(VIEWS_NAME).lef
+
+# The pin order is also committed. Sign-off compares the committed copy with
+# the one just written ([[rebuilt]]), so a change of pins fails there until
+# make pin-order copies the new order in and it is committed.
+PIN_ORDER = views/$(DESIGN_NAME)_pins.txt
+
+pin-order: views-layout
+	@mkdir -p $(dir $(PIN_ORDER))
+	cp $(VIEWS_NAME)_pins.txt $(PIN_ORDER)
 
 # ----------------------------------------------------------------------------
 # Parasitics by corner, constraints by mode, timing models by corner

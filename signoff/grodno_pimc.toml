@@ -20,6 +20,15 @@ odb   = "build/flow/results/ihp-sg13g2/grodno_pimc/$variant/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/grodno_pimc/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+# make views writes the pin order of the final block; make pin-order copies a
+# deliberate change into the repository
+[[rebuilt]]
+committed = "views/grodno_pimc_pins.txt"
+built     = "build/flow/views_out/grodno_pimc_pins.txt"
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 [[macro]]

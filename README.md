@@ -110,7 +110,9 @@ applies the same mends to the routed tree (`ECO_CLOCK_EDITS=1`); the second
 pass repairs timing only. Each pass also buffers weak drivers on long nets
 of near-critical paths before the repair. `make views` writes the hand-off views of
 `eco2` (abstract, Liberty and SPEF by corner, SDC by mode, netlists and pin
-order). `make layer-rc` fits the flow's per-layer wire parasitics
+order). The pin order is also committed in `views/`, and sign-off compares
+it with the one built, so a change of pins fails there until `make
+pin-order` copies the new order in. `make layer-rc` fits the flow's per-layer wire parasitics
 (`flow/layer_rc.tcl`) to the base variant's extraction; the file is
 committed and names the run it comes from. `make signoff` builds the block
 to GDS, closes it and writes its views, runs the sign-off command on `eco2`
@@ -140,6 +142,7 @@ count is `NUM_CORES` (8), so that runs repeat exactly. Build products go to
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl by stage |
 | `scripts/` | memory-list script, SRAM views, generators, own checks |
 | `signoff/` | sign-off configuration and the specification's locked limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
+| `views/` | committed pin order, renewed by `make pin-order` and compared at sign-off |
 | `tests/` | own checks and their bad inputs |
