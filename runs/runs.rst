@@ -58,4 +58,6 @@ signoff-07  2026-12-21  sign-off        -0.396    -0.53      +0.032     0       
                                                                                                       both ECO passes, 14 threads; shift
                                                                                                       recovery -0.161, 2 antenna nets,
                                                                                                       1 capacitance miss)
+units-01    2026-12-21  synthesis,      not run   not run    not run    not run   not    not          units-01.rst (cell counts by unit at
+                        modules kept                                                run    placed       the first synthesis and at freeze)
 ==========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================
