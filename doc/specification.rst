@@ -303,11 +303,12 @@ its isolation canceller's and its share of a PIM canceller's. The accumulator
 loop closes in one cycle, so it is kept in carry-save form and resolved after
 the last slot.
 
-``NUM_LANES`` (3 to 5, default 4) sets the isolation tap count as
-floor((15 NUM_LANES - 12) / 4), which gives 8, 12 or 15 taps in 45, 60 or
-75 slots. The PIM cancellers keep six taps at every lane count. A schedule
-function maps (lane, slot) to (canceller, tap) for each lane count. Only the
-default of 4 is built and verified.
+The lane table fixes four lanes. ``NUM_LANES`` is a constant of the
+package, the top level instantiates the four lanes by name, and the
+schedule functions map (lane, slot) to (canceller, tap) only for the layout
+above. Another lane count needs a new table and new lane instances. The
+isolation tap count, floor((15 NUM_LANES - 12) / 4), is 12 in the 60 slots
+of four lanes. Section 11.3 gives the reasons for four lanes.
 
 7. Memories
 ===========
@@ -510,26 +511,94 @@ flops head one chain, so that chain's scan input is timed against
 11. Units
 =========
 
-The following table lists each unit with its planned size at four lanes.
-The count at the first synthesis is recorded in the run records.
+11.1 Size by unit
+-----------------
 
-=====================  ==============================================  =============================================  ===========
-Unit                   Modules                                         Function                                       Cells (plan)
-=====================  ==============================================  =============================================  ===========
-input capture          ``gp_axis_in`` (x8)                             port registers, phase and gap checks           600
-frame timing           ``gp_frame``                                    slot and frame counters, lock and relock       200
-history                ``gp_history`` (x2)                             write, prefetch reads, fill counts, delays     900
-memory pair            ``gp_mem_pair`` (x2)                            two banks, read registers, bank select         900
-basis generator        ``gp_basis``, ``gp_nco`` (x2)                   third and fifth order products, NCO rotation   6,500
-MAC lane               ``gp_mac_lane`` (x4)                            tap lines, weights, complex MAC, schedule      14,000
-cancel stage           ``gp_cancel`` (x4), ``gp_power_meter``          subtract, round, saturate, residual power      2,500
-RLS engine             ``gp_rls``, ``gp_corr_store``                   snapshots, clears, sums, solver, update        6,000
-ring node              ``gp_ring_node``, ``gp_ring_cdc``, ``gp_regs``    ring protocol, crossing, register file       2,500
-wrappers               ``gp_sram_512x64``, ``gp_clock_gate``,          kit cells behind wrappers                      100
-                       ``gp_sync``, ``gp_reset_sync``
-=====================  ==============================================  =============================================  ===========
+The following table gives each unit's planned size and its count at the
+first synthesis and at RTL freeze. Both counts come from run ``units-01``,
+a synthesis with the flow's settings that keeps every module, on the RTL of
+commit 3053eb3 (the RTL of the first synthesis, run ``place-02``) and of
+commit 9ecf7e5 (freeze). Cells are logic cells before scan, with buffers and
+tie cells left out.
 
-The total is about 34,000 cells before scan, against the estimate of 31,000.
+==========================  ====================================================  =======  ==========  ========
+Unit                        Modules                                               Plan     First       Freeze
+==========================  ====================================================  =======  ==========  ========
+input capture               ``gp_axis_in`` (x8)                                   600      624         896
+frame timing                ``gp_frame``                                          200      342         431
+history                     ``gp_history`` (x2)                                   900      2,278       2,344
+memory pair                 ``gp_mem_pair`` (x2)                                  900      858         858
+basis generator             ``gp_basis``, ``gp_nco`` (x2)                         6,500    11,881      12,075
+MAC lanes                   ``gp_mac_lane`` (x4)                                  14,000   34,392      35,289
+cancel stage                ``gp_cancel`` (x4), ``gp_pim_sum`` (x2),              2,500    9,346       9,273
+                            ``gp_power_meter``
+RLS engine                  ``gp_rls`` and its parts, ``gp_corr_store``,          6,000    15,369      15,650
+                            ``gp_cancel`` for the desired signal
+snapshot, weight access     ``gp_snapshot``, ``gp_weight_control``                none     6,550       8,173
+ring node                   ``gp_ring_node``, ``gp_ring_cdc``, ``gp_regs``        2,500    2,581       2,558
+wrappers, top level         ``gp_sram_512x64``, ``gp_clock_gate``, ``gp_sync``,   100      224         222
+                            ``gp_reset_sync``, ``grodno_pimc``
+Sum                                                                               34,200   84,445      87,769
+==========================  ====================================================  =======  ==========  ========
+
+The flow's own synthesis flattens the design and optimizes across the
+units, so it counts 6 to 7% fewer cells than the sum above. Its figures,
+which the outline rests on, are given in the following table.
+
+==============================  ======================  ======================
+Figure                          First synthesis         Freeze
+==============================  ======================  ======================
+Logic cells                     78,700 (``place-02``)   82,426 (``signoff-07``)
+Flops                           10,993 (``place-02``)   11,774 (``signoff-07``)
+Clock gates                     138 (``place-02``)      138 (``signoff-07``)
+Over the estimate of 31,000     2.5 times               2.7 times
+==============================  ======================  ======================
+
+11.2 Where the cells go
+-----------------------
+
+The estimate does not hold in this library. The library has no full-adder
+or half-adder cell, so every adder bit is built from XOR, XNOR and AND-OR
+gates. One 16 by 12 multiplier takes about 810 cells (run ``place-02``), the
+lanes hold twelve of them, and the RLS engine has two 16 by 16 multipliers.
+The basis generator and its NCOs take 12,075 cells at freeze for their
+products and rotations.
+
+The registers are the other main cause, with 11,774 flops at freeze. The
+following table gives their largest groups (flat synthesis of run
+``signoff-07``).
+
+==============================================  =======
+Group                                           Flops
+==============================================  =======
+isolation tap lines (4 x 12 taps x 32 bits)     1,536
+PIM tap lines                                   256
+lane weights (4 x 15 slots x 24 bits)           1,440
+lane accumulators, carry-save                   780
+RLS solver residual store                       1,056
+RLS solver weights                              264
+residual power meters                           390
+all flops                                       11,774
+==============================================  =======
+
+The four power meters square and sum every output, and take 2,160 logic
+cells at freeze, where the plan gave the whole cancel stage 2,500. The
+snapshot and weight-access multiplexers, which pick any tap and weight of
+any canceller for the RLS engine and for ring read-back, take 8,173 cells
+with 66 flops, and the plan had no row for them.
+
+11.3 Lane count
+---------------
+
+``NUM_LANES`` is 4, as planned. Three to five lanes were acceptable after a
+trial synthesis, but no lane count brings the block near the estimate. A
+lane took 8,598 cells at the first synthesis (run ``units-01``), or 6,286
+by the unit count of run ``place-02``. Three lanes would therefore leave
+between 70,100 and 72,400 of the 78,700 cells of the flat count, still 2.3
+times the estimate, and would cut each isolation canceller from 12 to 8
+taps (floor((15 x 3 - 12) / 4) = 8). Four lanes stay, and the outline was
+fixed on the four-lane netlist at RTL freeze (RTL freeze and outline,
+section 2).
 
 12. Floorplan
 =============
