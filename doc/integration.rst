@@ -210,7 +210,7 @@ chip's registers that talk to the block must therefore be clocked at the
 block's mean arrival, which means that its tree reaches the block's clock
 pin earlier by the delay in the table. The timing models in the views hold
 that insertion delay and no source latency. The skew between the registers
-on port paths was 0.417 ns at the slow corner (the limit is 0.5 ns), and
+on port paths was 0.417 ns at the slow corner (limit 0.5 ns), and
 the clock slew at the registers at most 72.4 ps at the typical corner
 (run ``signoff-07``).
 
@@ -259,8 +259,8 @@ final netlists in run ``signoff-07``. No run covers a stopped ``clk``.
 -----------
 
 The port budgets are the specification's and were timed as given in the
-following table. Each input is driven by a ``sg13g2_buf_2`` and every port
-carries 15 fF. Timing includes 5% on-chip variation, early and late.
+following table. Each input was timed with a ``sg13g2_buf_2`` as its
+driver, and every port with a load of 15 fF. Timing includes 5% on-chip variation, early and late.
 
 ======================================  ============  =========  ============  ============
 Ports                                   Clock         Mode       Input delay   Output delay
@@ -276,8 +276,8 @@ Ports                                   Clock         Mode       Input delay   O
 ``scan_in``, ``scan_out``               ``clk``       shift      0 to 16       0 to 16
 ======================================  ============  =========  ============  ============
 
-The scan ports of chain 6 are timed against ``ring_clk`` at the end that
-touches ring-domain flops (section 7). ``rst_n`` and ``ring_rst_n`` have no
+In the shift mode ``scan_out[6]`` is timed against ``ring_clk``, because
+chain 6 ends on a ring-domain flop (section 7). ``rst_n`` and ``ring_rst_n`` have no
 budget. Their paths are bounded to 8 ns from the pin, and their release has
 no hold check, because the synchronizers take it. ``test_mode`` and
 ``scan_en`` are constant in each mode (low in the functional mode, high in
@@ -342,13 +342,13 @@ Chain  Flops    Domains, in order      Lockup latch        Length (um)  Run
 
 The chains hold 11,770 flops. Chain 6 passes once from main-domain flops to
 ring-domain flops, through the lockup latch, and ends on a ring-domain flop,
-so ``scan_out[6]`` is timed against ``ring_clk``. No chain ends on the first
-stage of a synchronizer. The order of the flops in each chain follows the
-placement and changes with every layout run, so test patterns must be made
-from the final netlist of the release. The chain check and a shift
-simulation through every chain passed on the final database and netlist
-(``make check-scan``, run ``signoff-07``). No test patterns were generated,
-and capture with ``test_mode`` high was not timed.
+so ``scan_out[6]`` is timed against ``ring_clk`` in the shift mode. No chain
+ends on the first stage of a synchronizer. The order of the flops in each
+chain follows the placement and changes with every layout run, so test
+patterns must be made from the final netlist of the release. The chain check
+and a shift simulation through every chain passed on the final database and
+netlist (``make check-scan``, run ``signoff-07``). No test patterns were
+generated, and capture with ``test_mode`` high was not timed.
 
 8. Register ring
 ================
@@ -356,13 +356,13 @@ and capture with ``test_mode`` high was not timed.
 The node sits on the chip's 8-bit register ring at address 0x50. The ring
 carries one frame at a time, and the chip's ring master must send a frame
 only after the previous one has come back to it. The node drops every byte
-that arrives from the cycle after a taken request's last byte to the cycle before
-its answer's last byte. A master that breaks the rule leaves the node
+that arrives from the cycle after a taken request's last byte to the cycle
+before its answer's last byte. A master that breaks the rule leaves the node
 counting frame positions from the middle of a frame, so the tail of that
 frame is forwarded as a fragment or, for some byte values, taken as a
 request. No run covers a master that breaks the rule. The frame format and
-the node's forwarding delay are given in the interface document
-(Grodno-PIMC interface, section 3.1).
+the node's forwarding delay are given in the interface document (Grodno-PIMC
+interface, section 3.1).
 
 9. Antennas at the boundary
 ===========================
