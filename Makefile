@@ -189,7 +189,7 @@ closure: final
 SIGNOFF_OUT     = build/signoff
 SIGNOFF_VARIANT ?= $(FINAL_VARIANT)
 SIGNOFF_ARGS    ?=
-OWN_CHECKS  = check-withdrawn check-fourstate check-layout check-scan clock-report
+OWN_CHECKS  = check-withdrawn check-fourstate check-fourstate-gates check-layout check-scan clock-report
 
 signoff: closure views
 	@mkdir -p $(SIGNOFF_OUT)
@@ -228,6 +228,15 @@ check-fourstate:
 	@FOURSTATE_OUT=build/checks/fourstate_case bash tests/fourstate/run.sh \
 	    tests/cases/fourstate_no_reset.patch > build/checks/fourstate_case.log 2>&1; \
 	test $$? -eq 1 || { cat build/checks/fourstate_case.log; echo "four-state check passed its bad input"; exit 1; }
+
+# The same on the final netlist, with the kit's cell and memory models
+FOURSTATE_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+
+check-fourstate-gates:
+	@FOURSTATE_OUT=build/checks/fourstate_gates bash tests/fourstate/run.sh --netlist $(FOURSTATE_NETLIST)
+	@FOURSTATE_OUT=build/checks/fourstate_gates_case bash tests/fourstate/run.sh --netlist $(FOURSTATE_NETLIST) \
+	    tests/cases/fourstate_gates_no_reset.sed > build/checks/fourstate_gates_case.log 2>&1; \
+	test $$? -eq 1 || { cat build/checks/fourstate_gates_case.log; echo "gate-level four-state check passed its bad input"; exit 1; }
 
 # Final layout: the floorplan check on the final database, utilization and
 # the notch in the GDS, and the GDS check on its bad input

@@ -138,11 +138,22 @@ module fourstate_tb;
         misses[index]++;
     endfunction
 
+    // A netlist's scan outputs come from the last flop of each chain, which
+    // may hold data without a reset, and carry nothing in functional mode
+    bit scan_out_free = 1'b0;
+
+    initial begin
+        scan_out_free = $test$plusargs("scan_out_free");
+    end
+
     task automatic sample();
         logic [31:0] value;
         samples++;
         for (int index = 0; index <= 10; index++) begin
             value = output_value(index);
+            if (index == 5 && scan_out_free) begin
+                continue;
+            end
             if ($isunknown(value)) begin
                 miss(index, value);
             end
@@ -231,6 +242,9 @@ module fourstate_tb;
         // Verdict
         $display("Ran %0d clk and %0d ring_clk cycles after the release, %0d samples from reset assertion",
                  clk_edges, ring_clk_edges, samples);
+        if (scan_out_free) begin
+            $display("scan_out not judged");
+        end
         failed = 0;
         for (int index = 0; index < OUTPUTS; index++) begin
             if (misses[index] != 0) begin

@@ -3,11 +3,16 @@
 # run.sh : Icarus four-state simulation of the reset
 # ============================================================================
 # Exit status: 0 pass, 1 an output unknown after reset, 2 the check could not
-# run. An optional patch from tests/cases/ is applied to a scratch copy of the
-# RTL first.
+# run. An optional case from tests/cases/ is applied to a scratch copy first:
+# a patch to the RTL, or with --netlist a sed script to the netlist.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
+NETLIST=
+if [ "${1:-}" = "--netlist" ]; then
+    NETLIST=${2:-}
+    shift 2 || true
+fi
 CASE=${1:-}
 OUT=${FOURSTATE_OUT:-build/checks/fourstate}
 CYCLES=${FOURSTATE_CYCLES:-2000}
@@ -37,19 +42,30 @@ for model in "${MODELS[@]}"; do
     [ -f "$model" ] || error "kit model $model is missing"
 done
 
-FILES=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-    || error "design.json gives no RTL files"
+if [ -n "$NETLIST" ]; then
+    [ -f "$NETLIST" ] || error "netlist $NETLIST is missing"
+    FILES=
+else
+    FILES=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+        || error "design.json gives no RTL files"
+fi
 for file in $FILES; do
     [ -f "$file" ] || error "RTL file $file is missing"
 done
 
 # ----------------------------------------------------------------------------
-# Scratch copy of the RTL for a bad case
+# Scratch copy of the RTL or netlist for a bad case
 # ----------------------------------------------------------------------------
 rm -rf "$OUT"
 mkdir -p "$OUT"
 ROOT=.
-if [ -n "$CASE" ]; then
+if [ -n "$CASE" ] && [ -n "$NETLIST" ]; then
+    [ -f "$CASE" ] || error "case $CASE is missing"
+    sed -E -f "$CASE" "$NETLIST" > $OUT/case_netlist.v || error "case $CASE does not apply to the netlist"
+    cmp -s "$NETLIST" $OUT/case_netlist.v && error "case $CASE changes nothing in $NETLIST"
+    NETLIST=$OUT/case_netlist.v
+    echo "Case: $CASE applied to a copy in $NETLIST"
+elif [ -n "$CASE" ]; then
     [ -f "$CASE" ] || error "case $CASE is missing"
     ROOT=$OUT/case
     mkdir -p $ROOT
@@ -59,9 +75,24 @@ if [ -n "$CASE" ]; then
     echo "Case: $CASE applied to a copy in $ROOT"
 fi
 SOURCES=()
+SIM_FLAGS=()
 for file in $FILES; do
     SOURCES+=("$ROOT/$file")
 done
+
+# Every flop of the netlist is wrapped with 0.1 ns from clock to Q. The
+# kit's models give it zero, and the clock tree's zero-delay buffers then
+# reach some flops a delta cycle after their drivers have switched, so that
+# bits are lost.
+if [ -n "$NETLIST" ]; then
+    others=$(grep -oE '^ *sg13g2_[a-z0-9_]*df[a-z0-9_]* ' "$NETLIST" | sort -u | grep -vE 'sg13g2_sdfrbpq_[12] $' | xargs)
+    [ -z "$others" ] || error "flops of types $others have no delayed wrapper"
+    sed -E 's/^( *)sg13g2_sdfrbpq_([0-9]+) /\1fourstate_sdfrbpq #(.DRIVE(\2)) /' "$NETLIST" > $OUT/netlist.v \
+        || error "no copy of $NETLIST written"
+    echo "Netlist: $NETLIST, $(grep -c '^ *fourstate_sdfrbpq ' $OUT/netlist.v) flops wrapped with 0.1 ns from clock to Q"
+    SOURCES=($OUT/netlist.v tests/fourstate/delayed_flops.v)
+    SIM_FLAGS=(+scan_out_free)
+fi
 
 # ----------------------------------------------------------------------------
 # Compile
@@ -76,14 +107,14 @@ compiled=$?
 # Icarus reports the cell library's specify paths that it skips; only the
 # lines on project files are listed here
 grep -v "^$KIT/" $OUT/compile.log | sed "s|^$ROOT/||" > $OUT/compile_rtl.log
-echo "Icarus messages on the RTL and testbench: $(wc -l < $OUT/compile_rtl.log) (in $OUT/compile_rtl.log)"
+echo "Icarus messages on the design and testbench: $(wc -l < $OUT/compile_rtl.log) (in $OUT/compile_rtl.log)"
 sed -E 's/^[^:]+:[0-9]+: //; s/\(the process will be sensitive.*//' $OUT/compile_rtl.log | sort | uniq -c
 [ $compiled -eq 0 ] || error "Icarus rejected the sources (exit $compiled), see $OUT/compile.log"
 
 # ----------------------------------------------------------------------------
 # Simulate
 # ----------------------------------------------------------------------------
-timeout $TIMEOUT vvp -n $OUT/fourstate.vvp +cycles=$CYCLES > $OUT/sim.log 2>&1
+timeout $TIMEOUT vvp -n $OUT/fourstate.vvp +cycles=$CYCLES "${SIM_FLAGS[@]}" > $OUT/sim.log 2>&1
 simulated=$?
 grep -v "^VCD\|^\$finish" $OUT/sim.log | grep -v "finish called"
 echo "Run time: $(( $(date +%s) - start )) s"
