@@ -2,15 +2,15 @@
 # ============================================================================
 # run.sh : equivalence proof of one RTL mutant
 # ============================================================================
-# Usage: run.sh PROOF [CASE]. The proof compares the RTL with a mutant made
-# from a copy of it, to which a patch from tests/cases/ may be applied first.
+# Usage: run.sh PROOF [CASE...]. The proof compares the RTL with a mutant made
+# from a copy of it, to which patches from tests/cases/ may be applied first.
 # Exit status: 0 proved, 1 a counterexample, 2 the proof could not run or
 # ended undecided.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 PROOF=${1:-}
-CASE=${2:-}
+CASES=("${@:2}")
 OUT=${FORMAL_OUT:-build/formal/$PROOF}
 TIMEOUT=${FORMAL_TIMEOUT:-1800}
 
@@ -23,7 +23,9 @@ for tool in sby yosys yosys-abc patch timeout; do
     command -v $tool >/dev/null || error "$tool not found"
 done
 [ -f "tests/formal/$PROOF.sby" ] || error "no proof tests/formal/$PROOF.sby"
-[ -z "$CASE" ] || [ -f "$CASE" ] || error "case $CASE is missing"
+for case in "${CASES[@]}"; do
+    [ -f "$case" ] || error "case $case is missing"
+done
 
 # ----------------------------------------------------------------------------
 # Copy of the RTL for the mutant
@@ -31,11 +33,11 @@ done
 rm -rf "$OUT"
 mkdir -p "$OUT/mutant"
 cp -r rtl "$OUT/mutant/"
-if [ -n "$CASE" ]; then
-    patch --quiet --fuzz=0 -p1 -d "$OUT/mutant" < "$CASE" > "$OUT/patch.log" 2>&1 \
-        || { cat "$OUT/patch.log"; error "case $CASE does not apply to the RTL"; }
-    echo "Case: $CASE applied to the mutant's copy of the RTL"
-fi
+for case in "${CASES[@]}"; do
+    patch --quiet --fuzz=0 -p1 -d "$OUT/mutant" < "$case" > "$OUT/patch.log" 2>&1 \
+        || { cat "$OUT/patch.log"; error "case $case does not apply to the RTL"; }
+    echo "Case: $case applied to the mutant's copy of the RTL"
+done
 
 root=$(pwd)
 {
@@ -47,6 +49,7 @@ root=$(pwd)
     done
     echo "$root/tests/formal/$PROOF.sv"
     echo "$root/tests/formal/lose_reset.tcl"
+    echo "$root/tests/formal/clock_gate_cell.v"
     for file in "$OUT"/mutant/rtl/*.sv; do
         echo "mutant/$(basename "$file") $root/$file"
     done
