@@ -2,8 +2,7 @@
 # lose_reset.tcl : takes the asynchronous reset off one register
 # ============================================================================
 # Arguments: the module, then the register as its flattened name. The
-# register keeps its clocked update and loses only its reset, as in the
-# sign-off command's "never reset" mutants.
+# register keeps its clocked update and loses only its reset.
 
 set module   [lindex $argv 0]
 set register [lindex $argv 1]
