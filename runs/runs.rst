@@ -58,4 +58,8 @@ signoff-07  2026-12-21  sign-off        -0.396    -0.53      +0.032     0       
                                                                                                       both ECO passes, 14 threads; shift
                                                                                                       recovery -0.161, 2 antenna nets,
                                                                                                       1 capacitance miss)
+eco-07      2026-12-21  analysis of     -0.114    -0.114     not run    not run   not    not          eco-07.rst (the ECO's view of
+                        signoff-07's                                              run    measured     signoff-07's eco2: the extraction of
+                        eco2                                                                          eco and placement estimates on the
+                                                                                                      226 nets the pass made or changed)
 ==========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================
