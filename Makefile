@@ -33,7 +33,7 @@ export STAGE_KEY = $(BLOCK_WIDTH) $(RTL)
 
 .PHONY: all platform synth floorplan place cts grt route final eco closure views signoff \
         check-floorplan check-withdrawn check-fourstate check-layout check-scan \
-        clock-report power-sources layer-rc image ci clean
+        clock-report fanout-report power-sources layer-rc image ci clean
 
 all: place
 
@@ -79,7 +79,7 @@ PLACE_STEPS ?= do-place
 
 place: floorplan
 	@$(STAGE) place $(STAMPS)/place.stamp $(RESULTS)/3_place.odb \
-	    $(STAMPS)/floorplan.stamp flow/layout.mk flow/layer_rc.tcl flow/global_place.tcl flow/detail_place.tcl flow/checks.tcl -- \
+	    $(STAMPS)/floorplan.stamp flow/layout.mk flow/layer_rc.tcl flow/global_place.tcl flow/fanout_tree.tcl flow/detail_place.tcl flow/checks.tcl -- \
 	    $(ORFS) $(PLACE_STEPS)
 
 # ----------------------------------------------------------------------------
@@ -259,6 +259,15 @@ clock-report:
 	@CLOCK_DB=$(CLOCK_DB) $(OPENROAD) scripts/clock_report.tcl | tee build/checks/clock_report.log; test $${PIPESTATUS[0]} -eq 0
 	@if CLOCK_SDC=tests/cases/clock_ring_clk_missing.sdc $(OPENROAD) scripts/clock_report.tcl > build/checks/clock_case.log 2>&1; then \
 	    echo "clock_report.tcl passed its bad input"; exit 1; fi
+
+# High-fanout nets through their buffers, and the resets' insertion from the
+# ports in shift mode, where they reach every reset pin through the bypass
+FANOUT_DB ?= $(RESULTS)/3_place.odb
+
+fanout-report:
+	@mkdir -p build/checks
+	@FANOUT_DB=$(FANOUT_DB) FANOUT_SDC=constraints/shift.sdc FANOUT_PORTS="rst_n ring_rst_n" \
+	    $(OPENROAD) scripts/fanout_report.tcl | tee build/checks/fanout_report.log; test $${PIPESTATUS[0]} -eq 0
 
 # ----------------------------------------------------------------------------
 # IR feed points for sign-off, from the floorplan's TopMetal1 straps

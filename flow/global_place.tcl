@@ -1,6 +1,8 @@
 # ============================================================================
-# global_place.tcl : checks after global placement
+# global_place.tcl : fanout trees and checks after global placement
 # ============================================================================
+source $::env(FLOW_DIR)/flow/fanout_tree.tcl
+
 # Cells are not legal yet, so port buffers may still straddle the notch's
 # edges; the notch is checked after detailed placement.
 source $::env(FLOW_DIR)/flow/checks.tcl

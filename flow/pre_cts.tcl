@@ -3,6 +3,26 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Fanout trees
+# ----------------------------------------------------------------------------
+# The placement's trees lose their dont_touch here: the tree step's
+# repair_timing stopped on it (ODB-0373, a pin connected to a tree net), and
+# the later repairs only touch a tree where a path needs it.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match fanout_tree_* [$inst getName]] && [$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 0
+            }
+        }
+        incr released
+    }
+}
+puts "Fanout tree buffers released from dont_touch: $released"
+
+# ----------------------------------------------------------------------------
 # Notch margin
 # ----------------------------------------------------------------------------
 # The kit's cells draw NWell 0.24 um and pSD 0.07 um past their outline, so a
