@@ -32,7 +32,7 @@ OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 export STAGE_KEY = $(BLOCK_WIDTH) $(RTL)
 
 .PHONY: all platform synth floorplan place cts grt route final eco closure views signoff \
-        check-floorplan check-withdrawn check-fourstate check-layout check-scan \
+        check-floorplan check-withdrawn check-fourstate check-layout check-scan check-mutant-proofs \
         clock-report fanout-report power-sources layer-rc image ci clean
 
 all: place
@@ -189,16 +189,21 @@ closure: final
 SIGNOFF_OUT     = build/signoff
 SIGNOFF_VARIANT ?= $(FINAL_VARIANT)
 SIGNOFF_ARGS    ?=
-OWN_CHECKS  = check-withdrawn check-fourstate check-fourstate-gates check-layout check-scan clock-report
+OWN_CHECKS  = check-withdrawn check-fourstate check-fourstate-gates check-layout check-scan clock-report check-mutant-proofs
 
-signoff: closure views
+# Every stage of make signoff runs on SIGNOFF_CORES threads, whatever
+# NUM_CORES says: detailed routing gives other results on other counts.
+SIGNOFF_CORES = 14
+
+signoff:
+	@$(MAKE) --no-print-directory closure views NUM_CORES=$(SIGNOFF_CORES)
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
-	signoff run signoff/grodno_pimc.toml -j $(NUM_CORES) -D variant=$(SIGNOFF_VARIANT) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/grodno_pimc > $(SIGNOFF_OUT)/signoff.log 2>&1 \
+	signoff run signoff/grodno_pimc.toml -j $(SIGNOFF_CORES) -D variant=$(SIGNOFF_VARIANT) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/grodno_pimc > $(SIGNOFF_OUT)/signoff.log 2>&1 \
 	    || failed="$$failed signoff"; \
 	tail -n 1 $(SIGNOFF_OUT)/signoff.log; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory $$check NUM_CORES=$(SIGNOFF_CORES) > $(SIGNOFF_OUT)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	    echo "$$check: $$(tail -n 1 $(SIGNOFF_OUT)/$$check.log)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
@@ -237,6 +242,12 @@ check-fourstate-gates:
 	@FOURSTATE_OUT=build/checks/fourstate_gates_case bash tests/fourstate/run.sh --netlist $(FOURSTATE_NETLIST) \
 	    tests/cases/fourstate_gates_no_reset.sed > build/checks/fourstate_gates_case.log 2>&1; \
 	test $$? -eq 1 || { cat build/checks/fourstate_gates_case.log; echo "gate-level four-state check passed its bad input"; exit 1; }
+
+# Proofs that the surviving mutants change nothing the specification fixes
+MUTANT_PROOFS = frame_reset solver_reset weight_gate ring_reset
+
+check-mutant-proofs:
+	@for proof in $(MUTANT_PROOFS); do bash tests/formal/run.sh $$proof || exit 1; done
 
 # Final layout: the floorplan check on the final database, utilization and
 # the notch in the GDS, and the GDS check on its bad input

@@ -99,7 +99,10 @@ runs the four-state simulation (`make check-fourstate`), and runs
 
 The flow runs by stage, each stage again only when the content of its inputs
 changed (paths count from the checkout's root): `make synth`, `floorplan`,
-`place`, `cts`, `grt`, `route` and `final` (database and GDS). `make closure`
+`place`, `cts`, `grt`, `route` and `final` (database and GDS). Placement gives
+every signal net of over 64 sinks a balanced tree of buffers in place of the
+placer's repair buffers (`flow/fanout_tree.tcl`), kept from later repair.
+`make closure`
 then runs the timing ECO twice on the routed block: `make extract-base` runs
 `signoff run --only parasitics` on the base variant in `build/extract/base`,
 `make eco` repairs against that extraction as the variant `eco`, and the
@@ -122,13 +125,22 @@ to GDS, closes it and writes its views, runs the sign-off command on `eco2`
 | Target | What it checks |
 |---|---|
 | `check-withdrawn` | no withdrawn 1024x64 macro in the netlist or the GDS |
-| `check-fourstate` | Icarus four-state simulation: no output unknown after reset |
+| `check-fourstate` | Icarus four-state simulation of the RTL: no output unknown after reset |
+| `check-fourstate-gates` | the same on the final netlist, with the kit's cell and bank models |
 | `check-layout` | floorplan rules on the final database, utilization over the L, nothing in the notch in the GDS |
 | `check-scan` | eight chains by their rules, and a shift simulation through every chain of the stitched netlist |
 | `clock-report` | insertion delay and skew of each clock at the registers and the banks |
+| `check-mutant-proofs` | formal proofs that the four surviving mutants change nothing that the specification fixes (`tests/formal/`) |
 
-Each own check is also run on a bad input and must fail on it. The thread
-count is `NUM_CORES` (8), so that runs repeat exactly. Build products go to
+`make fanout-report` lists the signal nets of over 64 sinks through their
+buffers (sinks, buffers, depth and delay at the slow corner) and the resets'
+insertion from their ports in shift mode, on the placed database by default.
+
+Each own check was seen to fail on a bad input, and all but
+`check-mutant-proofs` run theirs again each time (the proofs' bad inputs
+and their counterexamples are in the verification record). `make
+signoff` runs every stage on 14 threads (`SIGNOFF_CORES`), so that its runs
+repeat exactly; the stage targets alone use `NUM_CORES` (8). Build products go to
 `build/`, which should be a link to a folder outside the checkout.
 
 ## Layout of the repository
