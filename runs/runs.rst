@@ -64,4 +64,7 @@ eco-07      2026-12-21  analysis of     -0.114    -0.114     not run    not run 
                         signoff-07's                                              run    measured     signoff-07's eco2: the extraction of
                         eco2                                                                          eco and placement estimates on the
                                                                                                       226 nets the pass made or changed)
+grt-08      2026-12-21  global route    -0.031    -0.0       -0.035     0         not    not          grt-08.rst (balanced trees on the 71
+                                                                                  run    measured     nets of over 64 sinks in place of the
+                                                                                                      placer's chains; flow's figures)
 ==========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================
