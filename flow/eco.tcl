@@ -109,6 +109,20 @@ estimate_parasitics -placement
 read_spef -corner slow $spef(slow)
 read_spef -corner fast $spef(fast)
 
+# read_spef drops the estimate of every net that the file lacks, which left
+# the clock edits' 157 nets of signoff-07 without any wire (run eco-07), so
+# those nets are estimated again
+set estimated 0
+foreach name [lsort -unique $::clock_edit_nets] {
+    set net [sta::find_net $name]
+    if {$net ne "NULL" && $net ne ""} {
+        est::estimate_parasitic_net $net
+        incr estimated
+    }
+}
+sta::delays_invalid
+puts "Clock nets of the edits estimated from placement: $estimated"
+
 proc eco_figures {} {
     return [format "setup WNS %.3f ns, TNS %.3f ns (slow); hold WNS %.3f ns (fast)" \
         [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}] \
@@ -188,34 +202,74 @@ proc eco_buffer_slow_drivers {slack slew cell} {
     }
     return $count
 }
-eco_buffer_slow_drivers 0.1 0.45 sg13g2_buf_4
-repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.03 -verbose
-puts "After repair: [eco_figures]"
-
 # Unchanged cells stay where they are; only new and resized cells move. The
 # banks are FIRM and unchanged too: counted as changed (runs eco-03 to
 # eco-05), their 2,666 routed nets were routed afresh on every pass, of
 # the 2,742 to 2,885 nets that each pass routed.
-set locked {}
-set unchanged [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        continue
+# The legalizer's moves leave the moved cells' nets with the estimate of
+# their old places, so every net of a new, resized or moved cell is estimated
+# again. A net estimated by itself changes no delay until the delays are
+# invalidated.
+proc eco_estimate_changed {unchanged} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $unchanged [$inst getName]] || [[$inst getMaster] isFiller]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] 1
+            }
+        }
     }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-        dict set unchanged $name 1
-    } elseif {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
-        dict set unchanged $name 1
+    foreach name [dict keys $nets] {
+        est::estimate_parasitic_net [sta::find_net $name]
     }
+    sta::delays_invalid
+    return [dict size $nets]
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+
+proc eco_legalize {masters} {
+    set locked {}
+    set unchanged [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            continue
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+            dict set unchanged $name 1
+        } elseif {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+            dict set unchanged $name 1
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    return $unchanged
 }
-check_placement -verbose
+
+# In eco-07 the extraction of the routed nets came out 0.28 ns slower than
+# the placement estimate of the pass on its worst path, so the repair aims
+# that far above zero. Its buffers go in at their drivers and move when
+# legalized (up to 103 um there), so timing is taken again on the legal
+# places and repaired once more.
+set setup_margin 0.3
+eco_buffer_slow_drivers 0.1 0.45 sg13g2_buf_4
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 0.03 -verbose
+puts "After repair: [eco_figures]"
+set unchanged [eco_legalize $masters]
+puts "Nets estimated again: [eco_estimate_changed $unchanged]"
+puts "After legalization: [eco_figures]"
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 0.03 -verbose
+set unchanged [eco_legalize $masters]
+puts "Nets estimated again: [eco_estimate_changed $unchanged]"
+puts "After the second repair and legalization: [eco_figures]"
 
 # The nets of every new, resized or moved cell are routed afresh
 set rerouted 0
@@ -276,11 +330,41 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
 
-# Antenna rounds as in the flow's detailed routing: the ECO of signoff-01
-# had none, and 22 of its new routes broke an antenna rule at sign-off
+# Antenna rounds with the flow's ratio margin. The nets that get a diode are
+# routed afresh: joined to the old route, a diode hung from Metal4 and left
+# the Metal3 gate unprotected (eco-07).
+proc eco_diode_nets {} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict incr nets [$net getName]
+            }
+        }
+    }
+    return $nets
+}
+
 set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
+while {[check_antennas] && $rounds < 4} {
+    set before [eco_diode_nets]
+    repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    set protected 0
+    dict for {name count} [eco_diode_nets] {
+        if {[dict exists $before $name] && [dict get $before $name] == $count} {
+            continue
+        }
+        set net [[ord::get_db_block] findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr protected
+    }
+    puts "Antenna round $rounds: $protected nets with new diodes routed afresh"
     detailed_route {*}$route_args
     incr rounds
 }
