@@ -31,7 +31,7 @@ OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 # Settings that reach a stage other than through its files
 export STAGE_KEY = $(BLOCK_WIDTH) $(RTL)
 
-.PHONY: all platform synth floorplan place cts grt route final eco closure views signoff \
+.PHONY: all platform synth floorplan place cts grt route final eco closure views signoff signoff-final \
         check-floorplan check-withdrawn check-fourstate check-layout check-scan check-mutant-proofs \
         clock-report fanout-report power-sources layer-rc image ci clean
 
@@ -154,32 +154,49 @@ eco:
 # Closure: extraction and ECO passes, base -> eco -> eco2
 # ----------------------------------------------------------------------------
 # Each ECO pass reads the sign-off command's extraction of the variant before
-# it (signoff run --only parasitics, in a folder of its own). The last variant
-# of the chain is the block that sign-off judges and the views describe.
-# Only the pass on the base mends the clock tree. Each mend copies a tree
-# buffer from its input net, which then spreads in turn, so a further pass
-# split those nets again and hung the copies in chains. In eco-06 the new
-# chains cost 28 hold endpoints up to 0.059 ns, which its repair did not see
-# because it estimated the new clock nets from placement.
-ECO_CHAIN     = base eco eco2
-FINAL_VARIANT = $(lastword $(ECO_CHAIN))
-FINAL_RESULTS = $(WORK_HOME)/results/$(ECO_BASE_DIR)/$(FINAL_VARIANT)
-EXTRACT_OUT   = build/extract
+# it (signoff run --only parasitics, in a folder of its own). Only the pass
+# on the base mends the clock tree. Each mend copies a tree buffer from its
+# input net, which then spreads in turn, so a further pass split those nets
+# again and hung the copies in chains. In eco-06 the new chains cost 28 hold
+# endpoints up to 0.059 ns, which its repair did not see because it
+# estimated the new clock nets from placement.
+#
+# The first pass's extraction also runs sign-off's slack, electrical,
+# antenna and clock checks, and the closure stops there when they pass;
+# otherwise a second pass follows. FINAL_FILE names the variant that the
+# views and sign-off take.
+ECO_CHAIN      = base eco eco2
+EXTRACT_OUT    = build/extract
+EXTRACT_CHECKS = parasitics
+EXTRACT_CHECKS_eco = parasitics,slack,electrical,antenna,clocks
+JUDGED_CHECKS  = slack,electrical,antenna,clocks
+FINAL_FILE     = $(WORK_HOME)/final_variant
+FINAL_VARIANT  = $(shell cat $(FINAL_FILE) 2>/dev/null || echo $(lastword $(ECO_CHAIN)))
+FINAL_RESULTS  = $(WORK_HOME)/results/$(ECO_BASE_DIR)/$(FINAL_VARIANT)
 
+# The run's verdict may fail on the judged checks; only its extraction must pass
 extract-%:
 	@mkdir -p $(EXTRACT_OUT)/$*
-	@STAGE_KEY=$* $(STAGE) extract-$* $(WORK_HOME)/stamps/$*/extract.stamp \
+	@STAGE_KEY="$* $(or $(EXTRACT_CHECKS_$*),$(EXTRACT_CHECKS))" $(STAGE) extract-$* $(WORK_HOME)/stamps/$*/extract.stamp \
 	    $(EXTRACT_OUT)/$*/grodno_pimc/parasitics/slow_1p08V_125C.spef \
 	    $(WORK_HOME)/results/$(ECO_BASE_DIR)/$*/6_final.odb signoff/grodno_pimc.toml signoff/grodno_pimc.limits.toml -- \
-	    sh -c 'signoff run signoff/grodno_pimc.toml --only parasitics -j $(NUM_CORES) -D variant=$* \
-	        --out $(EXTRACT_OUT)/$*/grodno_pimc > $(EXTRACT_OUT)/$*/signoff.log 2>&1 \
+	    sh -c 'signoff run signoff/grodno_pimc.toml --only $(or $(EXTRACT_CHECKS_$*),$(EXTRACT_CHECKS)) -j $(NUM_CORES) -D variant=$* \
+	        --out $(EXTRACT_OUT)/$*/grodno_pimc > $(EXTRACT_OUT)/$*/signoff.log 2>&1; \
+	        $(PYTHON_EXE) scripts/eco_judge.py $(EXTRACT_OUT)/$*/grodno_pimc/report.json --checks parasitics \
 	        || { tail -n 20 $(EXTRACT_OUT)/$*/signoff.log; exit 1; }'
 
 closure: final
+	@rm -f $(FINAL_FILE)
 	@$(MAKE) --no-print-directory extract-base
 	@$(MAKE) --no-print-directory eco ECO_FROM=base ECO_VARIANT=eco ECO_PARASITICS=$(EXTRACT_OUT)/base/grodno_pimc/parasitics
 	@$(MAKE) --no-print-directory extract-eco
-	@$(MAKE) --no-print-directory eco ECO_FROM=eco ECO_VARIANT=eco2 ECO_PARASITICS=$(EXTRACT_OUT)/eco/grodno_pimc/parasitics
+	@if $(PYTHON_EXE) scripts/eco_judge.py $(EXTRACT_OUT)/eco/grodno_pimc/report.json --checks $(JUDGED_CHECKS); then \
+	    echo "closure: the first ECO pass passes, eco is the final variant"; echo eco > $(FINAL_FILE); \
+	else \
+	    $(MAKE) --no-print-directory eco ECO_FROM=eco ECO_VARIANT=eco2 ECO_PARASITICS=$(EXTRACT_OUT)/eco/grodno_pimc/parasitics \
+	        && echo eco2 > $(FINAL_FILE); \
+	fi
+	@test -f $(FINAL_FILE)
 
 # ----------------------------------------------------------------------------
 # Sign-off: the command on the final block, then the project's own checks
@@ -196,7 +213,11 @@ OWN_CHECKS  = check-withdrawn check-fourstate check-fourstate-gates check-layout
 SIGNOFF_CORES = 14
 
 signoff:
-	@$(MAKE) --no-print-directory closure views NUM_CORES=$(SIGNOFF_CORES)
+	@$(MAKE) --no-print-directory closure NUM_CORES=$(SIGNOFF_CORES)
+	@$(MAKE) --no-print-directory signoff-final NUM_CORES=$(SIGNOFF_CORES)
+
+# The final variant is read again here, once the closure has chosen it
+signoff-final: views
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
 	signoff run signoff/grodno_pimc.toml -j $(SIGNOFF_CORES) -D variant=$(SIGNOFF_VARIANT) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/grodno_pimc > $(SIGNOFF_OUT)/signoff.log 2>&1 \

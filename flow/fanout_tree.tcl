@@ -4,8 +4,9 @@
 # The timing-driven placer's repair strings long chains of small buffers on
 # the selects, the reset and scan_en (run signoff-07: 3.5 ns of one path in
 # eight buffers). Each such net gets a tree here instead, built level by
-# level from clusters of at most eight pins, and the tree is kept from later
-# repair by dont_touch, so it must be electrically sound on its own.
+# level from clusters of at most eight pins. The trees are dont_touch through
+# the placement's repair, so they must be electrically sound on their own,
+# and the tree step releases them.
 
 set ::fanout_limit    [expr {[info exists ::env(FANOUT_TREE_LIMIT)] ? $::env(FANOUT_TREE_LIMIT) : 64}]
 set ::fanout_cluster  8

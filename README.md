@@ -101,25 +101,29 @@ The flow runs by stage, each stage again only when the content of its inputs
 changed (paths count from the checkout's root): `make synth`, `floorplan`,
 `place`, `cts`, `grt`, `route` and `final` (database and GDS). Placement gives
 every signal net of over 64 sinks a balanced tree of buffers in place of the
-placer's repair buffers (`flow/fanout_tree.tcl`), kept from later repair.
-`make closure`
-then runs the timing ECO twice on the routed block: `make extract-base` runs
-`signoff run --only parasitics` on the base variant in `build/extract/base`,
-`make eco` repairs against that extraction as the variant `eco`, and the
-same again from `eco` gives `eco2`, the block that is signed off and handed
-off. The flow's tree step mends the clock tree (a buffer at a clock gate far
-from its branch, tree nets over 400 um split), and the first ECO pass
-applies the same mends to the routed tree (`ECO_CLOCK_EDITS=1`); the second
-pass repairs timing only. Each pass also buffers weak drivers on long nets
-of near-critical paths before the repair. `make views` writes the hand-off views of
-`eco2` (abstract, Liberty and SPEF by corner, SDC by mode, netlists and pin
-order). The pin order is also committed in `views/`, and sign-off compares
-it with the one built, so a change of pins fails there until `make
-pin-order` copies the new order in. `make layer-rc` fits the flow's per-layer wire parasitics
+placer's repair buffers (`flow/fanout_tree.tcl`), kept from the placement's
+repair. `make closure` then runs timing ECO passes on the routed block:
+`make extract-base` runs `signoff run --only parasitics` on the base variant
+in `build/extract/base`, and `make eco` repairs against that extraction as
+the variant `eco`. The extraction of `eco` also runs sign-off's slack,
+electrical, antenna and clock checks; when they pass, `eco` is the final
+variant, and otherwise a second pass from `eco` gives `eco2`. The closure
+writes the final variant's name to `build/flow/final_variant`. The flow's
+tree step mends the clock tree (a buffer at a clock gate far from its
+branch, tree nets over 400 um split), and the first ECO pass applies the
+same mends to the routed tree (`ECO_CLOCK_EDITS=1`); a second pass repairs
+timing only. Each pass buffers weak drivers on long nets of near-critical
+paths, repairs against a setup margin of 0.3 ns, times the legalized result
+again and repairs once more, and gives every net that gets a diode a new
+route. `make views` writes the hand-off views of the final variant
+(abstract, Liberty and SPEF by corner, SDC by mode, netlists and pin order).
+The pin order is also committed in `views/`, and sign-off compares it with
+the one built, so a change of pins fails there until `make pin-order`
+copies the new order in. `make layer-rc` fits the flow's per-layer wire parasitics
 (`flow/layer_rc.tcl`) to the base variant's extraction; the file is
 committed and names the run it comes from. `make signoff` builds the block
-to GDS, closes it and writes its views, runs the sign-off command on `eco2`
-(`-j` at the pinned thread count; `SIGNOFF_ARGS=--record` renews
+to GDS, closes it and writes its views, runs the sign-off command on the
+final variant (`-j` at the pinned thread count; `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`) and then the project's own checks:
 
 | Target | What it checks |
