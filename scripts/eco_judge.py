@@ -20,11 +20,18 @@ def main():
         print(f"eco_judge: cannot read {args.report}: {error}")
         return 2
 
+    # A check that passes under a pending row fails only on that row's item
+    # ("nothing fails under the pending row"), which does not count here
     passed = True
     for name in args.checks.split(","):
-        status = checks.get(name, {}).get("status", "not run")
-        print(f"eco_judge: {name}: {status}")
-        passed = passed and status == "pass"
+        check = checks.get(name, {})
+        status = check.get("status", "not run")
+        items = check.get("items", [])
+        misses = [item["name"] for item in items
+                  if item.get("status") != "pass" and not item.get("name", "").startswith("pending/")]
+        clean = status == "pass" or (status in ("fail", "open") and items and not misses)
+        print(f"eco_judge: {name}: {status}" + ("" if status == "pass" else f", misses: {', '.join(misses) or 'none'}"))
+        passed = passed and clean
     return 0 if passed else 1
 
 
