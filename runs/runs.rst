@@ -67,4 +67,8 @@ eco-07      2026-12-21  analysis of     -0.114    -0.114     not run    not run 
 grt-08      2026-12-21  global route    -0.031    -0.0       -0.035     0         not    not          grt-08.rst (balanced trees on the 71
                                                                                   run    measured     nets of over 64 sinks in place of the
                                                                                                       placer's chains; flow's figures)
+eco-08      2026-12-22  sign-off of     -0.059    -0.06      -0.081     0         0      not          eco-08.rst (revised ECO pass on
+                        the ECO                                                           measured    signoff-07's base; slack, electrical,
+                        (partial)                                                                     antenna and clocks; electrical,
+                                                                                                      antenna and clocks pass)
 ==========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================
