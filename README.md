@@ -43,6 +43,18 @@ Antenna and electrical failed, and slack missed:
 - antenna: two nets over the cumulative Metal3 ratio of 200 (234.1 and
   213.9), left by the second pass's antenna rounds.
 
+Since `signoff-07`, three changes have landed that no whole run has yet
+measured together. Placement builds balanced buffer trees on the nets of
+over 64 sinks (run `grt-08`: the reset select from 3.45 to 1.51 ns, the
+snapshot selects from about 6.1 to 1.7-1.9 ns, `rst_n` from 5.58 to 3.40 ns
+at global route). The ECO pass estimates the nets it changes again on their
+legal places and repairs against a 0.3 ns margin (run `eco-08`, one pass on
+`signoff-07`'s base: setup -0.059 ns on 1 endpoint and hold -0.081 ns on 4
+at sign-off, with recovery, electrical, antenna and clocks passing, where
+`signoff-07` ended two passes at -0.396 ns with three failing checks). The
+closure stops after the first pass when sign-off's slack, electrical,
+antenna and clock checks pass on it.
+
 The earlier passes (`signoff-03` to `signoff-06`, with the ECO passes
 `eco-03` to `eco-06`) are in `runs/`. The table gives each target of the
 specification against the latest measured figure and the run that made it.
@@ -68,7 +80,7 @@ Known misses stand in `signoff/pending` with their figures.
 | Output rate per path | >= 7.675 Msps | 7.6805 Msps | `signoff-07` (bench `workload`) |
 | Outputs bit-exact to the model | every run | 15 of 15 bench items pass | `signoff-07` |
 | Coverage | 90% of lines and branches | 99.61% of lines, 99.28% of branches | `signoff-07` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff-07` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the four survivors are proved to change nothing that the specification fixes (`make check-mutant-proofs`, verification record) | `signoff-07`; proofs on f7968a3 |
 | Utilization over the L | 52% | 52.44% (1.775 mm2 of cells; `make check-layout`) | `signoff-07` |
 | Cells | about 31,000 estimated | 109,967 instances, 11,771 register clock pins | `signoff-07` |
 | Global-route overflow | 0 | 0 | `signoff-07` |
