@@ -71,4 +71,8 @@ eco-08      2026-12-22  sign-off of     -0.059    -0.06      -0.081     0       
                         the ECO                                                           measured    signoff-07's base; slack, electrical,
                         (partial)                                                                     antenna and clocks; electrical,
                                                                                                       antenna and clocks pass)
+route-08    2026-12-22  sign-off of     -2.355    -52.7      -0.033     0         0      not          route-08.rst (grt-08's base routed,
+                        the base                                                          measured    before any ECO pass; shift recovery
+                        (partial)                                                                     and clocks pass, 2 antenna nets,
+                                                                                                      12 slew and 4 capacitance pins)
 ==========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================
