@@ -502,11 +502,11 @@ prefetch registers, basis pipeline and RLS engine. Their test enable is
 ``scan_en``, so every gate is open in shift mode.
 
 Every flop is a scan flop. There are eight chains, balanced within a few
-flops. A chain that passes from ring-domain flops to main-domain flops does so
+flops. A chain that passes from main-domain flops to ring-domain flops does so
 once, through a lockup latch. No chain ends on a synchronizer's first stage.
 The chains are stitched by placement before the clock tree. The ring-domain
-flops head one chain, so that chain's scan input is timed against
-``ring_clk`` in functional mode.
+flops end one chain, so that chain's scan output is timed against
+``ring_clk`` in shift mode.
 
 11. Units
 =========

@@ -73,7 +73,7 @@ reason = "scan chains are stitched after placement; scan_in and scan_out stand i
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "the lockup latch where the chain with the ring-domain flops passes to main-domain flops"
+reason = "the lockup latch where the chain with the ring-domain flops passes from main-domain to ring-domain flops"
 
 # ----------------------------------------------------------------------------
 # Port budgets that the specification leaves to the implementation
