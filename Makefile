@@ -31,9 +31,9 @@ OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 # Settings that reach a stage other than through its files
 export STAGE_KEY = $(BLOCK_WIDTH) $(RTL)
 
-.PHONY: all platform synth floorplan place cts grt route final eco closure views signoff signoff-final \
+.PHONY: all platform synth floorplan place place-global cts grt route final eco closure views signoff signoff-final \
         check-floorplan check-withdrawn check-fourstate check-layout check-scan check-mutant-proofs \
-        clock-report fanout-report power-sources layer-rc image ci clean
+        clock-report fanout-report power-sources layer-rc image ci ci-own clean
 
 all: place
 
@@ -81,6 +81,12 @@ place: floorplan
 	@$(STAGE) place $(STAMPS)/place.stamp $(RESULTS)/3_place.odb \
 	    $(STAMPS)/floorplan.stamp flow/layout.mk flow/layer_rc.tcl flow/global_place.tcl flow/fanout_tree.tcl flow/detail_place.tcl flow/checks.tcl -- \
 	    $(ORFS) $(PLACE_STEPS)
+
+# Global placement alone, with its fanout trees and checks, as CI runs it
+place-global: floorplan
+	@$(STAGE) place-global $(STAMPS)/place_global.stamp $(RESULTS)/3_3_place_gp.odb \
+	    $(STAMPS)/floorplan.stamp flow/layout.mk flow/layer_rc.tcl flow/global_place.tcl flow/fanout_tree.tcl flow/checks.tcl -- \
+	    $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # ----------------------------------------------------------------------------
 # Clock tree: chains restitched by placement, tree, port budgets, repair
@@ -337,25 +343,69 @@ image:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Sign-off's source checks (lint of design.json, the testbench on the RTL,
-# coverage and mutants) run beside the flow through placement on eight
-# threads; then the floorplan and memory checks, the memory check on its bad
-# input, and the early sign-off of the placed block
+# The flow runs through placement on eight threads in two calls, global
+# placement and then resizing and detailed placement from its database. The
+# early sign-off of the globally placed block and the memory and four-state
+# checks run beside the second call, and sign-off's source checks (lint of
+# design.json, the testbench on the RTL, coverage and mutants) beside the
+# whole flow. The floorplan check waits for the legal placement, because
+# global placement leaves cells across the notch's edges. A failing job does
+# not stop the others, each keeps its log in CI_OUT, and the logs are printed
+# in turn.
+#
+# The second call is told that the floorplan is up to date (-o), since
+# otherwise every stage before it is hashed and the constraint checks of
+# synthesis run again.
 CI_OUT = build/ci
+CI_EARLY_DB = $(RESULTS)/3_3_place_gp.odb
+CI_DETAIL_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 ci:
 	@mkdir -p $(CI_OUT)
-	@signoff run signoff/grodno_pimc.toml --only lock,design,bench,coverage,mutants \
+	@failed=""; \
+	signoff run signoff/grodno_pimc.toml --only lock,design,bench,coverage,mutants \
 	    --out $(CI_OUT)/function > $(CI_OUT)/function.log 2>&1 & function=$$!; \
-	$(MAKE) place NUM_CORES=8; placed=$$?; \
-	wait $$function; checked=$$?; \
+	$(MAKE) --no-print-directory place-global NUM_CORES=8 || failed="$$failed place-global"; \
+	$(MAKE) --no-print-directory ci-own > $(CI_OUT)/own.log 2>&1 & own=$$!; \
+	if [ -z "$$failed" ]; then \
+	    signoff run signoff/grodno_pimc.toml --early $(CI_EARLY_DB) --out $(CI_OUT)/early \
+	        > $(CI_OUT)/early.log 2>&1 & early=$$!; \
+	    $(MAKE) --no-print-directory place -o floorplan NUM_CORES=8 PLACE_STEPS="$(CI_DETAIL_STEPS)" \
+	        || failed="$$failed place"; \
+	    if [ -z "$$failed" ]; then \
+	        $(MAKE) --no-print-directory check-floorplan 2>&1 | tee $(CI_OUT)/floorplan.log; \
+	        test $${PIPESTATUS[0]} -eq 0 || failed="$$failed check-floorplan"; \
+	    else \
+	        echo "check-floorplan did not run: no legal placement"; failed="$$failed check-floorplan"; \
+	    fi; \
+	    wait $$early || failed="$$failed early"; \
+	    cat $(CI_OUT)/early.log; \
+	else \
+	    echo "check-floorplan and the early sign-off did not run: no placed block"; \
+	    failed="$$failed check-floorplan early"; \
+	fi; \
+	wait $$own || failed="$$failed own-checks"; \
+	cat $(CI_OUT)/own.log; \
+	wait $$function || failed="$$failed function"; \
 	cat $(CI_OUT)/function.log; \
-	test $$placed -eq 0 && test $$checked -eq 0
-	$(MAKE) check-floorplan check-withdrawn check-fourstate
-	@if $(PYTHON_EXE) scripts/check_withdrawn.py tests/cases/withdrawn_macro.v > $(CI_OUT)/withdrawn_case.log 2>&1; then \
-	    echo "check_withdrawn.py passed its bad input"; exit 1; \
-	else echo "check_withdrawn.py fails on tests/cases/withdrawn_macro.v, as it should"; fi
-	signoff run signoff/grodno_pimc.toml --early $(RESULTS)/3_place.odb --out $(CI_OUT)/early
+	test -z "$$failed" || { echo "make ci: failed:$$failed"; exit 1; }
+
+# The memory check, also on its bad input, and the four-state simulation
+ci-own:
+	@mkdir -p $(CI_OUT)
+	@failed=""; \
+	$(MAKE) --no-print-directory check-withdrawn > $(CI_OUT)/withdrawn.log 2>&1 || failed="$$failed check-withdrawn"; \
+	cat $(CI_OUT)/withdrawn.log; \
+	$(PYTHON_EXE) scripts/check_withdrawn.py tests/cases/withdrawn_macro.v > $(CI_OUT)/withdrawn_case.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q "withdrawn macro" $(CI_OUT)/withdrawn_case.log; then \
+	    echo "check_withdrawn.py fails on tests/cases/withdrawn_macro.v, as it should"; \
+	else \
+	    cat $(CI_OUT)/withdrawn_case.log; echo "check_withdrawn.py did not find the macro in its bad input"; \
+	    failed="$$failed withdrawn-case"; \
+	fi; \
+	$(MAKE) --no-print-directory check-fourstate > $(CI_OUT)/fourstate.log 2>&1 || failed="$$failed check-fourstate"; \
+	cat $(CI_OUT)/fourstate.log; \
+	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
 
 clean:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(STAMPS) \

@@ -19,10 +19,13 @@ set notch_y    [expr {$die_height / 2}]
 # ----------------------------------------------------------------------------
 set sram $::env(SRAM)
 
+# The master's name is read once, since a read of ::env is slow under the
+# flow's make and the loop visits every instance
 proc banks_under {hierarchy} {
+    set sram $::env(SRAM)
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne $::env(SRAM)} {
+        if {[[$inst getMaster] getName] ne $sram} {
             continue
         }
         if {[regexp "\\m${hierarchy}\\M" [$inst getName]]} {
