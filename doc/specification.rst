@@ -680,7 +680,7 @@ within 3% per rail.
 ---------------------------------------
 
 The tree is built after placement with clusters of at most 8 sinks and a
-buffer every 100 um. The banks obstruct every routing layer, so a tree net
+buffer every 200 um. The banks obstruct every routing layer, so a tree net
 whose driver and sinks lie on opposite sides of a bank is routed round the
 bank's end. After the tree a script finds such nets: a buffer cut off from
 all its sinks is moved to them, and a group of cut-off sinks gets its own
@@ -693,6 +693,16 @@ sinks cut in two across the box's longer side until each group spans at most
 400 um, each group away from the driver getting a copy of the driver, as long
 as a buffer drives the driver's input and that input stays within the fanout
 of 8 (a clock gate's output is left alone).
+
+The tree builder drives the registers' tree and the tree of the clock gates
+and banks separately from the port, and balances the registers' tree with a
+chain of delay buffers. That chain is fed from the output of the other
+tree's root buffer instead, so that paths between the two trees share the
+port's wire and that buffer, and the derates on the shared part cancel.
+Each gated branch is then balanced to the registers' mean insertion delay
+(slow corner). A late gate's clock pin is moved up the tree to the net that
+brings its branch nearest the mean, within the fanout of 8, and an early
+gate gets sg13g2_buf_16 cells in series ahead of it.
 
 The banks are clocked 0.4 ns ahead of the registers' mean insertion delay
 (slow corner). Their read paths bind while their inputs' setup has over 3 ns
@@ -717,3 +727,58 @@ twice, each pass on the extraction of the database before it, and the second
 pass's database is the block that is signed off and handed off. Only the
 first pass applies the clock mends, so that the second repairs hold against
 extracted clock nets.
+
+12.6 Clock insertion delay and skew
+-----------------------------------
+
+The clock enters at ``clk`` on the south edge at x = 1681.4 um, and the tree
+builder places its root buffer near the middle of the die, at (1528.6,
+1041.4) um in run ``route-08``. The farthest register clock pin lies 3,496
+um from the port and 2,302 um from the root (Manhattan distance), in the
+north-west region of the west column. A sg13g2_buf_16 repeated on the tree's
+wire (the flow's fitted clock-wire values, 0.44 ohm and 0.177 fF per um)
+takes 0.103 ns a stage at a pitch of 100 um and 0.114 ns at 200 um at the
+slow corner (run ``clock-09``). With the 5% late derate that is 1.08 and
+0.60 ps per um. The insertion delay of the farthest register at the slow
+corner, with the tree's pitch of 200 um, adds up as the following table
+shows (delays of ``route-08`` as read in run ``clock-09``).
+
+====================================  ==========  ============
+Part                                  Delay (ns)  Run
+====================================  ==========  ============
+Port to the root buffer's output      1.03        ``route-08``
+2,302 um at 0.60 ps per um            1.38        ``clock-09``
+Clock gate (sg13g2_slgcp_1)           0.21        ``route-08``
+Last level of a sink cluster          0.16        ``route-08``
+Sum                                   2.78
+====================================  ==========  ============
+
+The insertion delay target is therefore 2.8 ns at every register clock pin
+of ``clk`` (slow corner, late arrival). The banks are left out of it, since
+they are clocked 0.4 ns ahead (section 12.5).
+
+The skew target follows from hold. At the fast corner the scan links, the
+shortest register paths, keep 0.17 ns of hold slack when launch and capture
+clocks arrive together (run ``clock-09`` on the extraction of
+``route-08``, after the 0.05 ns hold uncertainty). The tree's arrivals
+spread about half as far at the fast corner as at the slow corner (0.49
+against 0.95 ns in ``route-08``). A spread of 0.30 ns at the slow corner,
+0.15 ns at the fast corner, therefore leaves every such link with hold slack
+before any repair. It is also 3.5% of the 8.68 ns period, near the 0.26 ns
+setup uncertainty. The skew target is a spread of the late arrivals over
+all register clock pins of ``clk`` of at most 0.30 ns at the slow corner
+and 0.15 ns at the fast corner. Note that a path between branches that
+share no clock cell also loses 10% of its insertion delay to the 5%
+derates, which the target does not cover.
+
+The tree of the current flow, routed and extracted in run ``route-08``,
+meets neither target, as the following table shows (arrivals with the
+sign-off extraction, run ``clock-09``).
+
+=================================  ========  ============  ===
+Figure                             Target    ``route-08``  Met
+=================================  ========  ============  ===
+Latest register, slow (ns)         2.8       4.29          no
+Register spread, slow (ns)         0.30      0.95          no
+Register spread, fast (ns)         0.15      0.49          no
+=================================  ========  ============  ===

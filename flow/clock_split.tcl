@@ -374,6 +374,45 @@ proc clock_spread {limit_um fanout_limit} {
     return $moved
 }
 
+# A buffer between a pin and the net it was on, placed for the legalizer.
+# The pin moves to a new net, which the buffer drives for an input pin and
+# is driven by for an output pin.
+proc clock_insert_buffer {master prefix iterm location} {
+    set block [ord::get_db_block]
+    set index 0
+    while {[$block findInst "${prefix}_$index"] ne "NULL"} {
+        incr index
+    }
+    set name "${prefix}_$index"
+    set old [$iterm getNet]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $net
+    if {[$iterm isOutputSignal]} {
+        set input $net
+        set output $old
+    } else {
+        set input $old
+        set output $net
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            [$buffer findITerm [$mterm getName]] connect $input
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+            [$buffer findITerm [$mterm getName]] connect $output
+        }
+    }
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    lappend ::clock_edit_nets [$net getName] [$old getName]
+    return $buffer
+}
+
 # ----------------------------------------------------------------------------
 # Clock gates far from their branch
 # ----------------------------------------------------------------------------
@@ -409,34 +448,48 @@ proc clock_gate_buffer {far_um master_name} {
         if {$distance <= $far} {
             continue
         }
-        set index 0
-        while {[$block findInst "clkgatebuf_$index"] ne "NULL"} {
-            incr index
-        }
-        set name "clkgatebuf_$index"
-        set buffer [odb::dbInst_create $block $master $name]
-        set gate_net [odb::dbNet_create $block "${name}_net"]
-        $gate_net setSigType CLOCK
-        $output disconnect
-        $output connect $gate_net
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ne "SIGNAL"} {
-                continue
-            }
-            if {[$mterm getIoType] eq "INPUT"} {
-                [$buffer findITerm [$mterm getName]] connect $gate_net
-            } elseif {[$mterm getIoType] eq "OUTPUT"} {
-                [$buffer findITerm [$mterm getName]] connect $net
-            }
-        }
-        $buffer setLocation {*}$origin
-        $buffer setPlacementStatus PLACED
-        lappend ::clock_edit_nets [$gate_net getName] [$net getName]
+        clock_insert_buffer $master clkgatebuf $output $origin
         incr buffers
     }
     global_connect
     puts "Clock gates buffered at their output: $buffers"
     return $buffers
+}
+
+# ----------------------------------------------------------------------------
+# Delay buffers left without a load
+# ----------------------------------------------------------------------------
+# Removes the delay buffer that drives the net when nothing else is on it,
+# and so on up the chain. Returns the number removed.
+proc clock_drop_unloaded {net} {
+    set removed 0
+    while {$net ne "" && [$net getBTerms] eq "" && [llength [$net getITerms]] == 1} {
+        set buffer [[lindex [$net getITerms] 0] getInst]
+        if {![string match delaybuf_* [$buffer getName]]} {
+            break
+        }
+        set next ""
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set next [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr removed
+        set net $next
+    }
+    return $removed
+}
+
+# A clock pin moved to another net of the tree, with the delay buffers that
+# drive nothing afterwards. Returns the number of buffers removed.
+proc clock_move_pin {iterm net} {
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    lappend ::clock_edit_nets [$old getName] [$net getName]
+    return [clock_drop_unloaded $old]
 }
 
 # ----------------------------------------------------------------------------
@@ -531,33 +584,275 @@ proc clock_bank_lead {lead_ns} {
         if {$choice eq "" || $before <= $target} {
             continue
         }
-        set old [$clock getNet]
-        $clock disconnect
-        $clock connect $choice
-        lappend ::clock_edit_nets [$old getName] [$choice getName]
+        set old [[$clock getNet] getName]
+        incr removed [clock_move_pin $clock $choice]
         incr moved
-        puts [format "Bank %s: clock pin from %s (%.3f ns) to %s" [$inst getName] [$old getName] $before [$choice getName]]
-        # Delay buffers that drive nothing now
-        set net $old
-        while {$net ne "" && [llength [$net getITerms]] == 1} {
-            set driver [lindex [$net getITerms] 0]
-            set buffer [$driver getInst]
-            if {![string match delaybuf_* [$buffer getName]]} {
-                break
-            }
-            set next ""
-            foreach iterm [$buffer getITerms] {
-                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                    set next [$iterm getNet]
-                }
-            }
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $net
-            incr removed
-            set net $next
-        }
+        puts [format "Bank %s: clock pin from %s (%.3f ns) to %s" [$inst getName] $old $before [$choice getName]]
     }
     puts [format "Banks clocked ahead of the registers' mean (%.3f ns) by up to %.2f ns: %d moved, %d delay buffers removed" \
         $mean $lead_ns $moved $removed]
     return $moved
+}
+
+# ----------------------------------------------------------------------------
+# Gated branches balanced to the registers' mean
+# ----------------------------------------------------------------------------
+# The tree builder balances the gated branches against each other only
+# coarsely: on the sign-off extraction of route-08 (run clock-09, slow corner)
+# the branches' mean arrivals spread from 3.39 to 4.10 ns while the registers
+# within one branch spread by 18 ps (median). The lanes' pipeline branches
+# came earliest, the weight and accumulator branches latest. A late gate's
+# clock pin is therefore moved up the tree to the net that brings its branch
+# mean nearest the registers' mean (slow corner, placement parasitics), among
+# nets that stay within the fanout limit, and an early gate gets tree buffers
+# in series ahead of it. Needs propagated clocks and estimated parasitics.
+# Returns the number of gates changed.
+
+proc clock_pin_arrival {iterm} {
+    get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+proc clock_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Register clock pins under a gate, through tree buffers
+proc clock_branch_sinks {gate} {
+    set sinks {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] && ![$master isBlock] && [$iterm isClocked]} {
+                lappend sinks $iterm
+            } elseif {[string match *buf* [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+proc clock_branch_balance {master_name fanout_limit} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        utl::error FLW 989 "No cell $master_name for the branch balance"
+    }
+
+    # Registers' mean and the stage delay of the tree's own delay buffers
+    set arrivals {}
+    set gates {}
+    set stages {}
+    foreach inst [$block getInsts] {
+        set cell [$inst getMaster]
+        if {[string match *lgcp* [$cell getName]]} {
+            lappend gates $inst
+        } elseif {[string match delaybuf_* [$inst getName]]} {
+            set input ""
+            set output ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    set input $iterm
+                } elseif {[$iterm isOutputSignal]} {
+                    set output $iterm
+                }
+            }
+            if {$input ne "" && $output ne ""} {
+                lappend stages [expr {[clock_pin_arrival $output] - [clock_pin_arrival $input]}]
+            }
+        } elseif {[$cell isSequential] && ![$cell isBlock]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isClocked] && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                    && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    lappend arrivals [clock_pin_arrival $iterm]
+                }
+            }
+        }
+    }
+    if {[llength $arrivals] == 0 || [llength $stages] == 0} {
+        utl::error FLW 990 "No register clock arrival or delay buffer found for the branch balance"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set stage [lindex [lsort -real $stages] [expr {[llength $stages] / 2}]]
+
+    set earlier 0
+    set later 0
+    set added 0
+    set removed 0
+    foreach gate $gates {
+        set sinks [clock_branch_sinks $gate]
+        if {[llength $sinks] == 0} {
+            continue
+        }
+        set sum 0.0
+        foreach iterm $sinks {
+            set sum [expr {$sum + [clock_pin_arrival $iterm]}]
+        }
+        set offset [expr {$sum / [llength $sinks] - $mean}]
+        set clock [$gate findITerm CLK]
+        set before [clock_pin_arrival $clock]
+
+        # Late: the net up the tree nearest the mean
+        if {$offset > $stage / 2} {
+            set choice ""
+            set best $offset
+            set net [$clock getNet]
+            while {1} {
+                set driver [clock_net_driver $net]
+                if {$driver eq ""} {
+                    break
+                }
+                if {![string match *buf* [[[$driver getInst] getMaster] getName]]} {
+                    break
+                }
+                set input ""
+                foreach iterm [[$driver getInst] getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                        set input $iterm
+                    }
+                }
+                if {$input eq ""} {
+                    break
+                }
+                set net [$input getNet]
+                set shift [expr {$offset - ($before - [clock_pin_arrival $input])}]
+                if {[llength [$net getITerms]] - 1 < $fanout_limit && abs($shift) < abs($best)} {
+                    set best $shift
+                    set choice $net
+                }
+            }
+            if {$choice eq ""} {
+                continue
+            }
+            incr removed [clock_move_pin $clock $choice]
+            incr earlier
+            continue
+        }
+
+        # Early: buffers in series ahead of the gate, beside it
+        set count [expr {int(round(-$offset / $stage))}]
+        if {$count < 1} {
+            continue
+        }
+        set location [$gate getLocation]
+        for {set step 0} {$step < $count} {incr step} {
+            clock_insert_buffer $master clkbalance $clock $location
+            incr added
+        }
+        incr later
+    }
+    global_connect
+    puts [format "Gated branches balanced to the registers' mean (%.3f ns, delay buffer %.3f ns):\
+        %d moved up the tree (%d delay buffers removed), %d delayed by %d buffers" \
+        $mean $stage $earlier $removed $later $added]
+    return [expr {$earlier + $later}]
+}
+
+# ----------------------------------------------------------------------------
+# One root for the register tree and the gate and bank tree
+# ----------------------------------------------------------------------------
+# The tree builder gives the clock gates and banks one tree and the registers
+# another, both driven from the port, and balances the register tree through a
+# chain of delay buffers from the port. Paths between the two trees then share
+# no clock cell, so the 5% derates apply to their whole insertion without any
+# pessimism removed: on the sign-off extraction of route-08 (run clock-09)
+# that was 87 of the 95 worst register paths at the slow corner, and cost them
+# 0.34 ns on average. The chain is fed instead from the output of the other
+# tree's root buffer, at the delay buffer whose input arrival is nearest that
+# output's (slow corner, placement parasitics), and the delay buffers above it
+# are removed. Both trees then share the port's wire and that buffer. Returns
+# the number of delay buffers removed.
+proc clock_common_root {port_name} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $port_name]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        utl::error FLW 991 "No clock port $port_name for the common root"
+    }
+    set root ""
+    set heads {}
+    foreach iterm [[$port getNet] getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[string match delaybuf_* $name]} {
+            lappend heads [$iterm getInst]
+        } elseif {[string match clkbuf_* $name]} {
+            set root [$iterm getInst]
+        }
+    }
+    if {$root eq "" || [llength $heads] == 0} {
+        puts "Common clock root for $port_name: no delay chain beside the root buffer"
+        return 0
+    }
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set root_output $iterm
+        }
+    }
+    set target [clock_pin_arrival $root_output]
+
+    set removed 0
+    foreach head $heads {
+        # The chain from the port down, nearest the port first
+        set chain {}
+        set buffer $head
+        while {1} {
+            lappend chain $buffer
+            set output ""
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set output $iterm
+                }
+            }
+            set loads {}
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength $loads] != 1} {
+                break
+            }
+            set buffer [[lindex $loads 0] getInst]
+            if {![string match delaybuf_* [$buffer getName]]} {
+                break
+            }
+        }
+
+        # The buffer whose input arrives nearest the root's output
+        set choice ""
+        set best ""
+        foreach buffer $chain {
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    set gap [expr {abs([clock_pin_arrival $iterm] - $target)}]
+                    if {$best eq "" || $gap < $best} {
+                        set best $gap
+                        set choice $iterm
+                    }
+                }
+            }
+        }
+        incr removed [clock_move_pin $choice [$root_output getNet]]
+        puts [format "Common clock root for %s: delay chain fed from %s (%.3f ns) at %s" \
+            $port_name [[$root_output getNet] getName] $target [[$choice getInst] getName]]
+    }
+    global_connect
+    return $removed
 }

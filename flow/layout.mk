@@ -76,8 +76,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/flow/detail_place.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# A sg13g2_buf_16 on the tree's wire takes 0.103 ns a stage at a 100 um
+# pitch and 0.114 ns at 200 um (slow corner, run clock-09), so the wider
+# pitch nearly halves the delay per distance. A trunk net that branches two
+# ways at 200 um stays within the 400 um span that the spread mend splits.
 export CTS_CLUSTER_SIZE    = 8
-export CTS_BUF_DISTANCE    = 100
+export CTS_BUF_DISTANCE    = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(FLOW_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN   = 0.05

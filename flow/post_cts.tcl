@@ -16,6 +16,13 @@ clock_gate_buffer 100 sg13g2_buf_16
 clock_spread 400 $::env(CTS_CLUSTER_SIZE)
 estimate_parasitics -placement
 
+# One root for the register tree and the gate and bank tree, then the gated
+# branches balanced to the registers' mean
+clock_common_root clk
+estimate_parasitics -placement
+clock_branch_balance sg13g2_buf_16 $::env(CTS_CLUSTER_SIZE)
+estimate_parasitics -placement
+
 # The banks clocked 0.4 ns ahead of the registers' mean, for their read paths
 # and their inputs' hold
 clock_bank_lead 0.4
