@@ -75,4 +75,16 @@ route-08    2026-12-22  sign-off of     -2.355    -52.7      -0.033     0       
                         the base                                                          measured    before any ECO pass; shift recovery
                         (partial)                                                                     and clocks pass, 2 antenna nets,
                                                                                                       12 slew and 4 capacitance pins)
+clock-09    2026-12-22  global route    +0.006    0          +0.046     0         not    not          clock-09.rst (skew of route-08 by region
+                                                                                  run    measured     and on the worst paths; 200 um buffer
+                                                                                                      pitch, common root and branch balance:
+                                                                                                      spread 0.80 to 0.44 ns; flow's figures)
+signoff-08  2026-12-22  ECO pass 1,     -2.487    -56.8      -0.116     0         32     not          signoff-08.rst (clean checkout of the
+                        stopped                                                          measured     new flow, 14 threads; base routed to 0
+                                                                                                      markers, 1 antenna net at a bank pin;
+                                                                                                      the ECO's routing left 32 markers;
+                                                                                                      ECO start figures; no sign-off)
+antenna-09  2026-12-22  antenna trial   not run   not run    not run    not run   not    not          antenna-09.rst (the bank write-data
+                        on route-08                                               run    measured     pin: a Metal2 trunk that the antenna
+                                                                                                      round keeps; a pin buffer mends it)
 ==========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================

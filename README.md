@@ -43,17 +43,34 @@ Antenna and electrical failed, and slack missed:
 - antenna: two nets over the cumulative Metal3 ratio of 200 (234.1 and
   213.9), left by the second pass's antenna rounds.
 
-Since `signoff-07`, three changes have landed that no whole run has yet
-measured together. Placement builds balanced buffer trees on the nets of
+Since `signoff-07`, placement builds balanced buffer trees on the nets of
 over 64 sinks (run `grt-08`: the reset select from 3.45 to 1.51 ns, the
 snapshot selects from about 6.1 to 1.7-1.9 ns, `rst_n` from 5.58 to 3.40 ns
-at global route). The ECO pass estimates the nets it changes again on their
-legal places and repairs against a 0.3 ns margin (run `eco-08`, one pass on
-`signoff-07`'s base: setup -0.059 ns on 1 endpoint and hold -0.081 ns on 4
-at sign-off, with recovery, electrical, antenna and clocks passing, where
-`signoff-07` ended two passes at -0.396 ns with three failing checks). The
-closure stops after the first pass when sign-off's slack, electrical,
-antenna and clock checks pass on it.
+at global route), and the ECO pass estimates the nets it changes again on
+their legal places and repairs against a 0.3 ns margin (run `eco-08`, one
+pass on `signoff-07`'s base: setup -0.059 ns on 1 endpoint and hold -0.081
+ns on 4 at sign-off, with recovery, electrical, antenna and clocks
+passing). The closure stops after the first pass when sign-off's slack,
+electrical, antenna and clock checks pass on it.
+
+Run `signoff-08`, `make signoff` from a clean checkout of commit 38007a1 with
+both changes, was stopped by hand 5 h 13 min in, during its first ECO pass,
+because its closure could not end within the working session. Its base
+routed to 0 markers with one antenna net left at a bank's write-data pin,
+and the ECO's routing ended its twelve iterations at 32 markers. The sign-off
+command did not run, so the table and `signoff/pending` still give
+`signoff-07`. Run `antenna-09` shows that the bank-pin antenna comes from a
+Metal2 trunk between the two facing banks of a pair, which the antenna
+rounds lay again unchanged.
+
+The clock tree step has since changed (run `clock-09`, judged at global
+route only): one root buffer for the register tree and the gate and bank
+tree, every gated branch balanced to the registers' mean, and a buffer every
+200 um. At global route the register spread fell from 0.80 to 0.44 ns at the
+slow corner and from 0.32 to 0.20 ns at the fast corner, with setup +0.006
+ns and hold +0.046 ns after the stage's repair. The specification now
+derives a target of at most 2.8 ns insertion and 0.30 ns (slow) and 0.15 ns
+(fast) register spread, which no routed run has yet been measured against.
 
 The earlier passes (`signoff-03` to `signoff-06`, with the ECO passes
 `eco-03` to `eco-06`) are in `runs/`. The table gives each target of the
@@ -102,12 +119,18 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs `signoff run signoff/grodno_pimc.toml --only lock,design,bench,coverage,mutants`
-beside synthesis and placement on eight threads, then checks the placed design
-against the floorplan and scan targets (`make check-floorplan`), checks that
-the withdrawn macro is absent (`make check-withdrawn`, also on its bad input),
-runs the four-state simulation (`make check-fourstate`), and runs
-`signoff run --early` on the placed database.
+It runs the flow through placement on eight threads in two calls, global
+placement (`make place-global`) and then resizing and detailed placement from
+its database. Beside the second call, `signoff run --early` runs on the
+globally placed database (`3_3_place_gp.odb`), together with the check that
+the withdrawn macro is absent (`make check-withdrawn`, also on its bad input)
+and the four-state simulation (`make check-fourstate`).
+`signoff run signoff/grodno_pimc.toml --only lock,design,bench,coverage,mutants`
+runs beside the whole flow. The legally placed design is then checked against
+the floorplan and scan targets (`make check-floorplan`). Global placement
+leaves cells across the notch's edges, so that check waits for the legal
+placement. A failing check does not stop the others, each keeps its log in
+`build/ci`, and the test command fails when any check fails or cannot run.
 
 The flow runs by stage, each stage again only when the content of its inputs
 changed (paths count from the checkout's root): `make synth`, `floorplan`,
