@@ -87,4 +87,8 @@ signoff-08  2026-12-22  ECO pass 1,     -2.487    -56.8      -0.116     0       
 antenna-09  2026-12-22  antenna trial   not run   not run    not run    not run   not    not          antenna-09.rst (the bank write-data
                         on route-08                                               run    measured     pin: a Metal2 trunk that the antenna
                                                                                                       round keeps; a pin buffer mends it)
+signoff-10  2026-12-22  make signoff,   +0.222    0          +0.006     0         0      not          signoff-10.rst (clean checkout of
+                        eco2                                                             measured     b2708d3 with the clock-09 tree, 2 h
+                                                                                                      46 min; slack and antenna pass; 2
+                                                                                                      capacitance pins open)
 ==========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================

@@ -58,8 +58,8 @@ both changes, was stopped by hand 5 h 13 min in, during its first ECO pass,
 because its closure could not end within the working session. Its base
 routed to 0 markers with one antenna net left at a bank's write-data pin,
 and the ECO's routing ended its twelve iterations at 32 markers. The sign-off
-command did not run, so the table and `signoff/pending` still give
-`signoff-07`. Run `antenna-09` shows that the bank-pin antenna comes from a
+command did not run, so that run renewed neither the table nor
+`signoff/pending`. Run `antenna-09` shows that the bank-pin antenna comes from a
 Metal2 trunk between the two facing banks of a pair, which the antenna
 rounds lay again unchanged.
 
@@ -72,6 +72,17 @@ ns and hold +0.046 ns after the stage's repair. The specification now
 derives a target of at most 2.8 ns insertion and 0.30 ns (slow) and 0.15 ns
 (fast) register spread, which no routed run has yet been measured against.
 
+Run `signoff-10` is the latest whole pass: `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit b2708d3 (the tree of
+`clock-09`), 14 threads, 2 h 46 min. Verdict: SIGNOFF FAIL, not signed off.
+After its second ECO pass, setup is +0.222 ns and hold +0.006 ns, and the
+slack and antenna checks have no failing item, so their pending rows are
+removed. One check stays open: electrical, where `place39458/X` drives
+350.7 fF and `place43702/X` 309.3 fF at the slow corner against 300 fF.
+Its figures are in `runs/signoff.csv` and `runs/signoff-10.rst`. The rows of
+the table below that name `signoff-07` have not yet been renewed from
+`signoff-10`; the five rows that name `signoff-10` have been.
+
 The earlier passes (`signoff-03` to `signoff-06`, with the ECO passes
 `eco-03` to `eco-06`) are in `runs/`. The table gives each target of the
 specification against the latest measured figure and the run that made it.
@@ -79,17 +90,17 @@ Known misses stand in `signoff/pending` with their figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow-corner setup | WNS >= 0 | -0.396 ns, 2 of 24,285 endpoints (0.533 ns in all), the weight read-back | `signoff-07` |
-| Recovery and removal | >= 0 | shift mode, slow corner: recovery -0.161 ns on 86 of 3,291 endpoints from `rst_n`; function mode passes | `signoff-07` |
-| Hold, every corner | >= 0 | +0.135 ns slow, +0.080 ns typical, +0.032 ns fast; both modes | `signoff-07` |
-| Slew, capacitance, fanout | Liberty's limits, the SDC's 64 fF at bank outputs, fanout 8 | one capacitance miss: `fanout47685` drives 367.1 fF (limit 300 fF); no slew or fanout miss | `signoff-07` |
+| Clock, slow-corner setup | WNS >= 0 | +0.222 ns (the command's `setup_slack_ns`) | `signoff-10` |
+| Recovery and removal | >= 0 | no failing item in either mode (slack check) | `signoff-10` |
+| Hold, every corner | >= 0 | +0.006 ns at worst over corners and modes (the command's `hold_slack_ns`) | `signoff-10` |
+| Slew, capacitance, fanout | Liberty's limits, the SDC's 64 fF at bank outputs, fanout 8 | two capacitance misses: `place39458/X` 350.7 fF, `place43702/X` 309.3 fF (limit 300 fF); no slew or fanout miss | `signoff-10` |
 | Clock slew at registers | <= 150 ps at typical | 72.4 ps at most | `signoff-07` |
 | Skew at port registers | <= 0.5 ns | 0.417 ns (slow corner) | `signoff-07` |
 | Clock-domain crossings | every crossing listed | 8 of 8 | `signoff-07` |
 | Static IR drop | <= 3% per rail | 0.076% VSS, 0.075% VDD, fed at the chip's TopMetal2 crossings | `signoff-07` |
 | DRC | clean | 0 markers on the 590 rules of the kit's main deck; the kit's extra rules are left out, as a release of over 10,000 cells leaves them out, and density is not run (no metal fill) | `signoff-07` |
 | LVS | clean | clean (10 of 10): 804,784 instances, 110,244 nets, 438 ports | `signoff-07` |
-| Antennas | none | 2 nets over the cumulative Metal3 ratio of 200 (234.1, 213.9) | `signoff-07` |
+| Antennas | none | none | `signoff-10` |
 | Equivalence | final netlist to synthesis and RTL | 6 of 6 to synthesis; to RTL 7 of 7 (11 of 11,954 register next states by 64 random runs of 20,000 cycles) | `signoff-07` |
 | Gate-level simulation | random and all-ones starts | 22 of 22 runs pass | `signoff-07` |
 | Receive latency | <= 4 cycles | 3 cycles | `signoff-07` (bench on RTL) |
