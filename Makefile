@@ -148,7 +148,7 @@ eco:
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(WORK_HOME)/logs/$(ECO_BASE_DIR)/$(ECO_VARIANT)
 	@STAGE_KEY="$(STAGE_KEY) $(ECO_FROM) $(ECO_CLOCK_EDITS) $$(sha256sum $(ECO_PARASITICS)/*.spef | cut -c1-64)" \
 	    $(STAGE) eco $(ECO_STAMPS)/eco.stamp $(ECO_RESULTS)/6_1_fill.odb \
-	    $(WORK_HOME)/stamps/$(ECO_FROM)/final.stamp flow/eco.tcl flow/clock_split.tcl scripts/spef_drop_nets.py constraints -- \
+	    $(WORK_HOME)/stamps/$(ECO_FROM)/final.stamp flow/eco.tcl flow/eco_cap.tcl flow/clock_split.tcl scripts/spef_drop_nets.py constraints -- \
 	    env ECO_SOURCE=$(ECO_SOURCE) ECO_SOURCE_DRC=$(ECO_SOURCE_DRC) ECO_CLOCK_EDITS=$(ECO_CLOCK_EDITS) ECO_SPEF_SLOW=$(ECO_PARASITICS)/slow_1p08V_125C.spef \
 	        ECO_SPEF_FAST=$(ECO_PARASITICS)/fast_1p32V_m40C.spef \
 	        $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco

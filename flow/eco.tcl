@@ -138,9 +138,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 global_route -start_incremental
 
+# Capacitance against the extracted loads. In signoff-10 two placement-repair
+# buffers (sg13g2_buf_1) drove 350.7 and 309.3 fF against 300 fF after both
+# ECO passes, though each pass began with repair_design on the extraction
+# that showed them; that database was not kept, so why repair_design left
+# them is not known. Each pass now lists the drivers over the limit before
+# and after repair_design, with what could keep repair_design from them, and
+# resizes what is left itself (eco_cap_repair, below).
+source $::env(FLOW_DIR)/flow/eco_cap.tcl
+eco_cap_report 0.0 "on the extraction, before repair_design"
+
 # Slew, capacitance and fanout first: the extracted loads are heavier than
 # the global router's estimate, which the flow repaired against
 repair_design -verbose
+eco_cap_report 0.0 "after repair_design"
 
 # Weak drivers on long nets. On the routed block the resizer's buffering
 # builds its trees from global routes and fails on these nets (RSZ-0075,
@@ -270,6 +281,18 @@ repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 0.03 -verbos
 set unchanged [eco_legalize $masters]
 puts "Nets estimated again: [eco_estimate_changed $unchanged]"
 puts "After the second repair and legalization: [eco_figures]"
+
+# Every driver over the limit less the flow's capacitance margin, on the
+# extraction of unchanged nets and the estimate of changed ones, gets the
+# smallest size of its cell that carries its load within the margin, or a
+# buffer where its cell has no such size. The margin covers the rerouting
+# of its net, since a resized cell's nets are routed afresh.
+if {[eco_cap_repair [expr {$::env(CAP_MARGIN) / 100.0}]] > 0} {
+    set unchanged [eco_legalize $masters]
+    puts "Nets estimated again: [eco_estimate_changed $unchanged]"
+}
+eco_cap_report 0.0 "before routing"
+puts "After the capacitance repair: [eco_figures]"
 
 # The nets of every new, resized or moved cell are routed afresh
 set rerouted 0

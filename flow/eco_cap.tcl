@@ -1,0 +1,133 @@
+# ============================================================================
+# eco_cap.tcl : output capacitance against the Liberty limits, in the ECO
+# ============================================================================
+# The limits are read from the slow Liberty of the standard cells, the
+# corner where the loads are heaviest; the loads from the slow corner's
+# parasitics as loaded (the sign-off extraction, or the estimate of a net
+# that the ECO changed). Outputs of the banks are not judged here: they are
+# not resized, and the constraints give them their own limit.
+
+# Cell -> output pin -> max_capacitance in pF, from the Liberty text, read
+# once a session
+proc eco_cap_limits {} {
+    if {[info exists ::eco_cap_limits_read]} {
+        return $::eco_cap_limits_read
+    }
+    set limits [dict create]
+    foreach lib $::env(SLOW_LIB_FILES) {
+        set handle [open $lib]
+        set cell ""
+        set pin  ""
+        while {[gets $handle line] >= 0} {
+            if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line - cell]} {
+                set pin ""
+            } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line - pin]} {
+            } elseif {$pin ne "" && [string match sg13g2_* $cell]
+                      && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line - value]} {
+                dict set limits $cell $pin $value
+            }
+        }
+        close $handle
+    }
+    if {[dict size $limits] == 0} {
+        utl::error FLW 931 "eco_cap: no max_capacitance read from $::env(SLOW_LIB_FILES)"
+    }
+    set ::eco_cap_limits_read $limits
+    return $limits
+}
+
+# Drivers whose load exceeds the limit less MARGIN (a fraction): a list of
+# {iterm load_pF limit_pF}
+proc eco_cap_scan {limits margin} {
+    set scene [sta::find_scene slow]
+    set over {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $limits $master]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]
+                || ![dict exists $limits $master $pin]} {
+                continue
+            }
+            set load [expr {[[sta::find_net [$net getName]] capacitance $scene max] * 1e12}]
+            set limit [dict get $limits $master $pin]
+            if {$load > $limit * (1.0 - $margin)} {
+                lappend over [list $iterm $load $limit]
+            }
+        }
+    }
+    return $over
+}
+
+# Lists the drivers over the limit less MARGIN, with what could keep
+# repair_design from them: the net's signal type and dont_touch flags
+proc eco_cap_report {margin label} {
+    set over [eco_cap_scan [eco_cap_limits] $margin]
+    puts "Capacitance $label: [llength $over] drivers over the limit less [expr {$margin * 100}]%"
+    foreach item $over {
+        lassign $item iterm load limit
+        set inst [$iterm getInst]
+        set net  [$iterm getNet]
+        puts [format "  %s/%s (%s) drives %.1f fF, limit %.1f fF; net %s, %s, %d pins, net dont_touch %d, cell dont_touch %d, %s" \
+                  [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                  [expr {$load * 1000}] [expr {$limit * 1000}] [$net getName] [$net getSigType] \
+                  [llength [$net getITerms]] [$net isDoNotTouch] [$inst isDoNotTouch] [$inst getPlacementStatus]]
+    }
+    return [llength $over]
+}
+
+# The smallest size of the driver's cell whose limit less MARGIN carries the
+# load; where there is none, a buffer at the driver takes the load. Returns
+# the number of drivers mended.
+proc eco_cap_repair {margin} {
+    set limits [eco_cap_limits]
+    set dont_use $::env(DONT_USE_CELLS)
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set mended 0
+    foreach item [eco_cap_scan $limits $margin] {
+        lassign $item iterm load limit
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin    [[$iterm getMTerm] getName]
+        set choice ""
+        if {[regexp {^(.*)_(\d+)$} $master - base -]} {
+            set sizes {}
+            foreach {cell pins} $limits {
+                if {[regexp "^[string map {. \\.} $base]_\\d+\$" $cell] && [dict exists $pins $pin]
+                    && [lsearch -glob $dont_use $cell] < 0 && [$db findMaster $cell] ne "NULL"} {
+                    lappend sizes [list $cell [dict get $pins $pin]]
+                }
+            }
+            foreach size [lsort -real -index 1 $sizes] {
+                lassign $size cell cell_limit
+                if {$cell_limit * (1.0 - $margin) >= $load} {
+                    set choice $cell
+                    break
+                }
+            }
+        }
+        if {$choice ne ""} {
+            replace_cell [$inst getName] $choice
+            puts [format "Capacitance: %s (%s, %.1f fF, limit %.1f fF) resized to %s" \
+                      [$inst getName] $master [expr {$load * 1000}] [expr {$limit * 1000}] $choice]
+        } else {
+            set location [$inst getLocation]
+            set name eco_cap_$::env(FLOW_VARIANT)_$mended
+            insert_buffer -net [get_nets [[$iterm getNet] getName]] -buffer_cell sg13g2_buf_4 \
+                -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+                -buffer_name $name -net_name ${name}_net
+            puts [format "Capacitance: %s (%s, %.1f fF, limit %.1f fF) has no larger size; buffer %s added" \
+                      [$inst getName] $master [expr {$load * 1000}] [expr {$limit * 1000}] $name]
+        }
+        incr mended
+    }
+    sta::delays_invalid
+    puts "Capacitance repair at a margin of [expr {$margin * 100}]%: $mended drivers"
+    return $mended
+}
