@@ -91,4 +91,8 @@ signoff-10  2026-12-22  make signoff,   +0.222    0          +0.006     0       
                         eco2                                                             measured     b2708d3 with the clock-09 tree, 2 h
                                                                                                       46 min; slack and antenna pass; 2
                                                                                                       capacitance pins open)
+signoff-11  2026-12-22  make signoff,   +0.205    0          +0.024     0         0      1.778        signoff-11.rst (clean checkout of
+                        eco2                                                                          0c36061 with the ECO's capacitance
+                                                                                                      step; SIGNOFF PASS, 30 checks; 5 h
+                                                                                                      30 min to the verdict, slower machine)
 ==========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================

@@ -3,16 +3,16 @@ grodno_pimc,bench_cycles,41603
 grodno_pimc,bench_output_msps,7.6805
 grodno_pimc,bench_ref_latency_cycles,18
 grodno_pimc,bench_rx_latency_cycles,3
-grodno_pimc,cell_area_um2,1.77863e+06
+grodno_pimc,cell_area_um2,1.77781e+06
 grodno_pimc,core_area_um2,7.56583e+06
 grodno_pimc,die_area_um2,7.56583e+06
 grodno_pimc,excepted_endpoints,6954
 grodno_pimc,exceptions,17
-grodno_pimc,hold_slack_ns,0.006112
+grodno_pimc,hold_slack_ns,0.024301
 grodno_pimc,max_delays_ns,8
 grodno_pimc,period_ns,8.68
-grodno_pimc,power_mw,83.6859
-grodno_pimc,setup_slack_ns,0.221902
+grodno_pimc,power_mw,83.6767
+grodno_pimc,setup_slack_ns,0.205397
 grodno_pimc,synth_cells,169504
 grodno_pimc,timed_endpoints,55448
-grodno_pimc,wire_length_um,7.00844e+06
+grodno_pimc,wire_length_um,7.00994e+06

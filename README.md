@@ -11,118 +11,92 @@ and a register-ring node gives the chip's control ring access to the
 registers. It is one flat block, `grodno_pimc`, on IHP SG13G2 at 115.2 MHz,
 with eight `RM_IHPSG13_1P_512x64_c2_bm_bist` banks.
 
-![Routed block](runs/signoff-07.png)
+![Routed block](runs/signoff-11.png)
 
-The picture shows the routed block of run `signoff-07` (the flow's final
+The picture shows the routed block of run `signoff-11` (the flow's final
 report of the second ECO pass, scaled down): the L outline with the
 north-east notch left to the band-2 channelizer, the six banks of the west column, the band-2 history pair
 at the east end of the south arm, and the routing over the standard cells.
 
 ## Status
 
-The block is not signed off. RTL is frozen at commit 9ecf7e5, and the outline
-is fixed at 3369.60 x 2245.32 um, which gives 52% over the L after the clock
-tree (the freeze record in `runs/` derives it). From RTL freeze on, an RTL
-change cites a run report, a review finding or a failing test, and coverage
-runs in CI.
+The block is signed off: run `signoff-11`, `make signoff` from a clean
+checkout, gave SIGNOFF PASS. Release 1.0 has not been made yet: the
+command's `--release` run on those results has not been run. RTL is frozen at commit 9ecf7e5, and the
+outline is fixed at 3369.60 x 2245.32 um (the freeze record in `runs/`
+derives it). From RTL freeze on, an RTL change cites a run report, a review
+finding or a failing test, and coverage runs in CI.
 
-Run `signoff-07` is the latest whole pass: `make signoff` from a clean
-checkout (commit b1aebd3, 14 threads) through both ECO passes to GDS and
-hand-off views, and the whole sign-off command on the second pass (`eco2`)
-in both modes at every corner, with `--record`, which wrote
-`runs/signoff.csv`, the figures that later runs are compared with. Hold,
-the clock checks, IR, DRC, LVS, routing and every function check passed.
-Antenna and electrical failed, and slack missed:
+Run `signoff-11` is the latest: `make signoff SIGNOFF_ARGS=--record` from
+a clean checkout of commit 0c36061 on the 14 pinned threads (on a machine
+about twice as slow as `signoff-10`'s). Its ECO passes now resize every
+driver over the Liberty capacitance limit less 20%, which cleared the two
+capacitance misses of `signoff-10` in the first pass. On the second pass
+(`eco2`), the final variant, the sign-off command's slack, electrical,
+antenna, clocks and parasitics checks all pass (run with `--only`): setup
++0.205 ns, hold +0.024 ns. The whole sign-off command then ran on `eco2`
+in both modes at every corner, from the checkout moved on to commit cc4599e
+(which only empties `signoff/pending`), and gave `SIGNOFF PASS
+grodno_pimc: 30 passed; not applicable: frozen, levels, faults, record`,
+with `--record` renewing `runs/signoff.csv`. Its record is
+`runs/signoff-11.rst`.
 
-- slack: setup -0.396 ns on 2 endpoints (the register interface's weight
-  read-back, through a chain of eight small placed buffers on the read
-  select), and in shift mode recovery -0.161 ns on 86 endpoints from
-  `rst_n` through the reset tree;
-- electrical: one `sg13g2_buf_1` that the first ECO pass inserted drives
-  367.1 fF (limit 300 fF);
-- antenna: two nets over the cumulative Metal3 ratio of 200 (234.1 and
-  213.9), left by the second pass's antenna rounds.
-
-Since `signoff-07`, placement builds balanced buffer trees on the nets of
-over 64 sinks (run `grt-08`: the reset select from 3.45 to 1.51 ns, the
-snapshot selects from about 6.1 to 1.7-1.9 ns, `rst_n` from 5.58 to 3.40 ns
-at global route), and the ECO pass estimates the nets it changes again on
-their legal places and repairs against a 0.3 ns margin (run `eco-08`, one
-pass on `signoff-07`'s base: setup -0.059 ns on 1 endpoint and hold -0.081
-ns on 4 at sign-off, with recovery, electrical, antenna and clocks
-passing). The closure stops after the first pass when sign-off's slack,
-electrical, antenna and clock checks pass on it.
-
-Run `signoff-08`, `make signoff` from a clean checkout of commit 38007a1 with
-both changes, was stopped by hand 5 h 13 min in, during its first ECO pass,
-because its closure could not end within the working session. Its base
-routed to 0 markers with one antenna net left at a bank's write-data pin,
-and the ECO's routing ended its twelve iterations at 32 markers. The sign-off
-command did not run, so that run renewed neither the table nor
-`signoff/pending`. Run `antenna-09` shows that the bank-pin antenna comes from a
-Metal2 trunk between the two facing banks of a pair, which the antenna
-rounds lay again unchanged.
-
-The clock tree step has since changed (run `clock-09`, judged at global
-route only): one root buffer for the register tree and the gate and bank
-tree, every gated branch balanced to the registers' mean, and a buffer every
-200 um. At global route the register spread fell from 0.80 to 0.44 ns at the
-slow corner and from 0.32 to 0.20 ns at the fast corner, with setup +0.006
-ns and hold +0.046 ns after the stage's repair. The specification now
-derives a target of at most 2.8 ns insertion and 0.30 ns (slow) and 0.15 ns
-(fast) register spread, which no routed run has yet been measured against.
-
-Run `signoff-10` is the latest whole pass: `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit b2708d3 (the tree of
-`clock-09`), 14 threads, 2 h 46 min. Verdict: SIGNOFF FAIL, not signed off.
-After its second ECO pass, setup is +0.222 ns and hold +0.006 ns, and the
-slack and antenna checks have no failing item, so their pending rows are
-removed. One check stays open: electrical, where `place39458/X` drives
-350.7 fF and `place43702/X` 309.3 fF at the slow corner against 300 fF.
-Its figures are in `runs/signoff.csv` and `runs/signoff-10.rst`. The rows of
-the table below that name `signoff-07` have not yet been renewed from
-`signoff-10`; the five rows that name `signoff-10` have been.
-
-The earlier passes (`signoff-03` to `signoff-06`, with the ECO passes
-`eco-03` to `eco-06`) are in `runs/`. The table gives each target of the
-specification against the latest measured figure and the run that made it.
-Known misses stand in `signoff/pending` with their figures.
+The table gives each target of the specification against the latest
+measured figure and the run that made it; rows that name `signoff-11` come from its whole sign-off on `eco2` unless
+they say `--only`. Known misses stand in
+`signoff/pending` with their figures, and `runs/runs.rst` lists every run
+with its record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow-corner setup | WNS >= 0 | +0.222 ns (the command's `setup_slack_ns`) | `signoff-10` |
-| Recovery and removal | >= 0 | no failing item in either mode (slack check) | `signoff-10` |
-| Hold, every corner | >= 0 | +0.006 ns at worst over corners and modes (the command's `hold_slack_ns`) | `signoff-10` |
-| Slew, capacitance, fanout | Liberty's limits, the SDC's 64 fF at bank outputs, fanout 8 | two capacitance misses: `place39458/X` 350.7 fF, `place43702/X` 309.3 fF (limit 300 fF); no slew or fanout miss | `signoff-10` |
-| Clock slew at registers | <= 150 ps at typical | 72.4 ps at most | `signoff-07` |
-| Skew at port registers | <= 0.5 ns | 0.417 ns (slow corner) | `signoff-07` |
-| Clock-domain crossings | every crossing listed | 8 of 8 | `signoff-07` |
-| Static IR drop | <= 3% per rail | 0.076% VSS, 0.075% VDD, fed at the chip's TopMetal2 crossings | `signoff-07` |
-| DRC | clean | 0 markers on the 590 rules of the kit's main deck; the kit's extra rules are left out, as a release of over 10,000 cells leaves them out, and density is not run (no metal fill) | `signoff-07` |
-| LVS | clean | clean (10 of 10): 804,784 instances, 110,244 nets, 438 ports | `signoff-07` |
-| Antennas | none | none | `signoff-10` |
-| Equivalence | final netlist to synthesis and RTL | 6 of 6 to synthesis; to RTL 7 of 7 (11 of 11,954 register next states by 64 random runs of 20,000 cycles) | `signoff-07` |
-| Gate-level simulation | random and all-ones starts | 22 of 22 runs pass | `signoff-07` |
-| Receive latency | <= 4 cycles | 3 cycles | `signoff-07` (bench on RTL) |
-| Reference latency beyond 15 D | <= 25 cycles | 18 cycles | `signoff-07` (bench `impulse`) |
-| Output rate per path | >= 7.675 Msps | 7.6805 Msps | `signoff-07` (bench `workload`) |
-| Outputs bit-exact to the model | every run | 15 of 15 bench items pass | `signoff-07` |
-| Coverage | 90% of lines and branches | 99.61% of lines, 99.28% of branches | `signoff-07` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the four survivors are proved to change nothing that the specification fixes (`make check-mutant-proofs`, verification record) | `signoff-07`; proofs on f7968a3 |
-| Utilization over the L | 52% | 52.44% (1.775 mm2 of cells; `make check-layout`) | `signoff-07` |
-| Cells | about 31,000 estimated | 109,967 instances, 11,771 register clock pins | `signoff-07` |
-| Global-route overflow | 0 | 0 | `signoff-07` |
-| Router DRC markers | 0 | 3 after the base's routing (one short), 0 after each ECO pass's routing | `signoff-07` |
+| Clock, slow-corner setup | WNS >= 0 | +0.205 ns (the command's `setup_slack_ns`; +0.415 ns in shift mode) | `signoff-11` (0c36061), checks run with `--only` |
+| Recovery and removal | >= 0 | recovery +3.181 ns, removal +0.778 ns (slow corner, function mode); no failing item in either mode | `signoff-11` (0c36061), `--only` |
+| Hold, every corner | >= 0 | +0.024 ns at worst over corners and modes (the command's `hold_slack_ns`) | `signoff-11` (0c36061), `--only` |
+| Slew, capacitance, fanout | Liberty's limits, the SDC's 64 fF at bank outputs, fanout 8 | no pin over; worst slew 0.487 of 0.595 ns, capacitance 62.1 of 64 fF (bank output), fanout 8 of 8 | `signoff-11` (0c36061), `--only` |
+| Clock slew at registers | <= 150 ps at typical | 95.6 ps at most | `signoff-11` (0c36061), `--only` |
+| Skew at port registers | <= 0.5 ns | 0.205 ns (slow corner) | `signoff-11` (0c36061), `--only` |
+| Clock-domain crossings | every crossing listed | 8 of 8 | `signoff-11` (0c36061) |
+| Static IR drop | <= 3% per rail | 0.087% VSS, 0.110% VDD, fed at the chip's TopMetal2 crossings | `signoff-11` (0c36061) |
+| DRC | clean | 0 markers on the 590 rules of the kit's main deck; the kit's extra rules are left out, as a release of over 10,000 cells leaves them out, and density is not run (no metal fill) | `signoff-11` (0c36061) |
+| LVS | clean | clean (10 of 10): 802,036 instances, 108,609 nets, 438 ports | `signoff-11` (0c36061) |
+| Antennas | none | none | `signoff-11` (0c36061), `--only` |
+| Equivalence | final netlist to synthesis and RTL | 6 of 6 to synthesis (141 outputs, 11,770 registers); to RTL 7 of 7 | `signoff-11` (0c36061) |
+| Gate-level simulation | random and all-ones starts | 22 of 22 runs pass | `signoff-11` (0c36061) |
+| Receive latency | <= 4 cycles | 3 cycles | `signoff-11` (0c36061, goals) |
+| Reference latency beyond 15 D | <= 25 cycles | 18 cycles | `signoff-11` (0c36061, goals) |
+| Output rate per path | >= 7.675 Msps | 7.6805 Msps | `signoff-11` (0c36061, goals) |
+| Outputs bit-exact to the model | every run | 15 of 15 bench items pass | `signoff-11` (0c36061) |
+| Coverage | 90% of lines and branches | 99.61% of lines, 99.28% of branches | `signoff-11` (0c36061) |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the four survivors are proved to change nothing that the specification fixes (`make check-mutant-proofs`, verification record) | `signoff-11` (0c36061); proofs on f7968a3 |
+| Utilization over the L | 52% | 52.49% (1.778 mm2 of cells; `make check-layout`) | `signoff-11` (0c36061), run by hand on its final database |
+| Cells | about 31,000 estimated | 108,249 standard-cell instances; 82,426 cells without buffers and ties (limit 93,000) | `signoff-11` (0c36061) |
+| Global-route overflow | 0 | 0 | `signoff-11` (0c36061) |
+| Router DRC markers | 0 | 0 after the base's routing (12 iterations) and its two antenna rounds, 0 after each ECO pass's routing | `signoff-11` (0c36061) |
 | Scan | 8 chains, lockup latch, no chain ending on a first stage | the chain check and the shift simulation through every chain pass on the final database and netlist, and fail on their bad inputs (`make check-scan`) | `signoff-07` |
-| Withdrawn macro in netlist or GDS | none | none (`make check-withdrawn`) | `signoff-07` |
+| Withdrawn macro in netlist or GDS | none | none (`make check-withdrawn`) | `signoff-11` (0c36061) |
 
-## Tools
+## Closed and open
 
-The project needs the tools that the machine image provides: Yosys (with
-`read_slang`), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator,
-Icarus Verilog, KLayout, the IHP SG13G2 PDK as installed (`$PDK_ROOT`), and
-`signoff`, the sign-off command that judges the block. `.ci/run` installs the
-ordinary Debian packages that the scripts call.
+Closed, each by the run named:
+
+- setup and hold at every corner in both modes, recovery and removal,
+  slew, capacitance and fanout, antennas and the clock checks: every item
+  passes on the final variant of `signoff-11` (the command's checks run
+  with `--only` on `eco2`); the two capacitance misses of `signoff-10` are
+  gone, and `signoff/pending` is empty;
+- every check of the sign-off command, in the whole run of `signoff-11`
+  (SIGNOFF PASS): routing, DRC of the kit's main deck, LVS, IR,
+  crossings, equivalence, gate-level simulation, bench, coverage, mutants,
+  power and the goals among them.
+
+Open:
+
+- the project's own checks after the sign-off of `signoff-11`: the
+  memory check and both four-state checks passed there; the run's record
+  gives the others as far as they had run when this was written;
+- release 1.0, which needs a whole run that passes, then
+  `signoff run signoff/grodno_pimc.toml --release` on its results, and the
+  integration notes' figures from that run (they are still `signoff-07`'s).
 
 ## Use
 
@@ -192,6 +166,14 @@ and their counterexamples are in the verification record). `make
 signoff` runs every stage on 14 threads (`SIGNOFF_CORES`), so that its runs
 repeat exactly; the stage targets alone use `NUM_CORES` (8). Build products go to
 `build/`, which should be a link to a folder outside the checkout.
+
+## Tools
+
+The project needs the tools that the machine image provides: Yosys (with
+`read_slang`), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator,
+Icarus Verilog, KLayout, the IHP SG13G2 PDK as installed (`$PDK_ROOT`), and
+`signoff`, the sign-off command that judges the block. `.ci/run` installs the
+ordinary Debian packages that the scripts call.
 
 ## Layout of the repository
 
