@@ -199,8 +199,11 @@ setup +0.205 ns, hold +0.024 ns, cell area 1,777,811 um2, wire length
   7.6805 Msps, die area 7,565,831 um2.
 
 The project's own checks after it: ``check-withdrawn``, ``check-fourstate``
-and ``check-fourstate-gates`` passed, and ``check-layout`` passed; the
-rest are given below as they ended.
+and ``check-fourstate-gates``, ``check-layout``, ``check-scan`` (chain
+check and shift simulation, each also failing on its bad inputs) and
+``clock-report`` passed. ``check-mutant-proofs`` was still running when
+this record was written (its first proof, ``solver_reset``, had passed), so
+its result in this run is not known.
 
 ``make check-layout`` run by hand on the same final database, beside the
 sign-off step, gave utilization over the L of 52.49% (1,777,811 um2 of

@@ -91,9 +91,9 @@ Closed, each by the run named:
 
 Open:
 
-- the project's own checks after the sign-off of `signoff-11`: the
-  memory check and both four-state checks passed there; the run's record
-  gives the others as far as they had run when this was written;
+- the project's own checks after the sign-off of `signoff-11`: all passed
+  but `check-mutant-proofs`, which was still running when the record was
+  written;
 - release 1.0, which needs a whole run that passes, then
   `signoff run signoff/grodno_pimc.toml --release` on its results, and the
   integration notes' figures from that run (they are still `signoff-07`'s).
