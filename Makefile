@@ -33,7 +33,7 @@ export STAGE_KEY = $(BLOCK_WIDTH) $(RTL)
 
 .PHONY: all platform synth floorplan place place-global cts grt route final eco closure views signoff signoff-final \
         check-floorplan check-withdrawn check-fourstate check-layout check-scan check-mutant-proofs \
-        clock-report fanout-report power-sources layer-rc image ci ci-own clean
+        clock-report fanout-report integration-figures power-sources layer-rc image ci ci-own clean
 
 all: place
 
@@ -308,6 +308,37 @@ fanout-report:
 	    $(OPENROAD) scripts/fanout_report.tcl | tee build/checks/fanout_report.log; test $${PIPESTATUS[0]} -eq 0
 
 # ----------------------------------------------------------------------------
+# Figures of the integration notes from a whole sign-off run
+# ----------------------------------------------------------------------------
+# The worst slack through each group of ports at each corner, with the
+# parasitics that the sign-off command extracted (FIGURES_FROM names its
+# folder), the antenna diodes on the nets that reach a pin, the power
+# check's figures by part of the block, and the final GDS's shapes past the
+# outline. One session a corner.
+FIGURES_FROM    ?= $(SIGNOFF_OUT)/grodno_pimc
+FIGURES_OUT      = build/figures
+FIGURES_CORNERS  = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+integration-figures:
+	@mkdir -p $(FIGURES_OUT)
+	@test -f $(FIGURES_FROM)/layout/final.odb || { echo "no final database in $(FIGURES_FROM)"; exit 1; }
+	@for pair in $(FIGURES_CORNERS); do \
+	    corner=$${pair%%:*}; name=$${pair#*:}; \
+	    case $$corner in slow) libs="$(SLOW_LIB_FILES)";; typ) libs="$(TYP_LIB_FILES)";; fast) libs="$(FAST_LIB_FILES)";; esac; \
+	    PORT_SLACK_DB=$(FIGURES_FROM)/layout/final.odb PORT_SLACK_LIBS="$$libs" \
+	    PORT_SLACK_SPEF=$(FIGURES_FROM)/parasitics/$$name.spef PORT_SLACK_SDC=constraints/func.sdc \
+	    PORT_SLACK_CORNER=$$corner openroad -no_splash -no_init -threads 1 -exit scripts/port_slack.tcl \
+	        > $(FIGURES_OUT)/port_slack_$$corner.log 2>&1 \
+	        || { tail -n 20 $(FIGURES_OUT)/port_slack_$$corner.log; exit 1; }; \
+	    grep -E '^(slow|typ|fast) ' $(FIGURES_OUT)/port_slack_$$corner.log; \
+	done
+	@BOUNDARY_DB=$(FIGURES_FROM)/layout/final.odb openroad -no_splash -no_init -threads 1 -exit \
+	    scripts/boundary_diodes.tcl | tee $(FIGURES_OUT)/boundary_diodes.log; test $${PIPESTATUS[0]} -eq 0
+	@$(PYTHON_EXE) scripts/power_breakdown.py $(FIGURES_FROM) | tee $(FIGURES_OUT)/power_breakdown.log; test $${PIPESTATUS[0]} -eq 0
+	@$(PYTHON_EXE) scripts/gds_overhang.py $(VIEWS_GDS) $(DIE_WIDTH) $(DIE_HEIGHT) \
+	    | tee $(FIGURES_OUT)/gds_overhang.log; test $${PIPESTATUS[0]} -eq 0
+
+# ----------------------------------------------------------------------------
 # IR feed points for sign-off, from the floorplan's TopMetal1 straps
 # ----------------------------------------------------------------------------
 power-sources: floorplan
@@ -390,7 +421,8 @@ ci:
 	cat $(CI_OUT)/function.log; \
 	test -z "$$failed" || { echo "make ci: failed:$$failed"; exit 1; }
 
-# The memory check, also on its bad input, and the four-state simulation
+# The memory check, also on its bad input, the four-state simulation, and
+# the view checks on their bad inputs
 ci-own:
 	@mkdir -p $(CI_OUT)
 	@failed=""; \
@@ -405,6 +437,9 @@ ci-own:
 	fi; \
 	$(MAKE) --no-print-directory check-fourstate > $(CI_OUT)/fourstate.log 2>&1 || failed="$$failed check-fourstate"; \
 	cat $(CI_OUT)/fourstate.log; \
+	$(MAKE) --no-print-directory views-lef-case views-checks-case > $(CI_OUT)/views_cases.log 2>&1 \
+	    || failed="$$failed views-cases"; \
+	cat $(CI_OUT)/views_cases.log; \
 	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
 
 clean:

@@ -268,6 +268,15 @@ def check(path, macro_name, die, free_layers):
     return macro, faults, obstructed
 
 
+def print_faults(subject, faults, limit):
+    """Print the first faults and a count of the rest; true if there are any."""
+    for fault in faults[:limit]:
+        print(f"FAIL {subject}: {fault}")
+    if len(faults) > limit:
+        print(f"FAIL {subject}: {len(faults) - limit} more faults")
+    return bool(faults)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check that an abstract leaves the notch free.")
     parser.add_argument("lef")
@@ -288,11 +297,7 @@ def main():
         return 2
 
     width, height = macro["size"]
-    for fault in faults[:20]:
-        print(f"FAIL {arguments.lef}: {fault}")
-    if len(faults) > 20:
-        print(f"FAIL {arguments.lef}: {len(faults) - 20} more faults")
-    if faults:
+    if print_faults(arguments.lef, faults, 20):
         return 1
     print(f"ok   {arguments.lef}: {len(macro['pins'])} pins, {len(macro['shapes'])} shapes, "
           f"OBS on {' '.join(obstructed) or 'no layer'}; nothing outside the L, "
