@@ -15,15 +15,16 @@ export VIEWS_WORK     ?= $(FLOW_DIR)/build/views
 VIEWS_GDS             ?= $(FINAL_RESULTS)/6_final.gds
 VIEWS_THREADS         ?= 2
 
-# RC factor of each corner's SPEF against the kit's one nominal model
-export VIEWS_RC_SCALE ?= slow 1.0 typ 1.0 fast 1.0
+# Capacitance factor of each corner's SPEF against the kit's one nominal
+# model: the sign-off command's maximum and minimum RC corners
+export VIEWS_CAP_SCALE ?= slow 1.12 typ 1.0 fast 0.88
 
 VIEWS_CORNERS  = slow typ fast
 VIEWS_MODES    = func shift
 VIEWS_NAME     = $(VIEWS_OUT)/$(DESIGN_NAME)
 VIEWS_STAMPS   = $(VIEWS_WORK)/stamps
 VIEWS_LOGS     = $(VIEWS_WORK)/logs
-VIEWS_KEY      = $(VIEWS_STAGE) $(VIEWS_DB) $(VIEWS_OUT) $(VIEWS_RC_SCALE)
+VIEWS_KEY      = $(VIEWS_STAGE) $(VIEWS_DB) $(VIEWS_OUT) $(VIEWS_CAP_SCALE)
 VIEWS_SPEF     = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).spef)
 VIEWS_OPENROAD = openroad -no_splash -threads $(VIEWS_THREADS) -exit
 

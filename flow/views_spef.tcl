@@ -45,8 +45,9 @@ if {$::env(VIEWS_STAGE) eq "placed"} {
     }
 
     # The kit's rules hold one model, the nominal one. Each corner's file is
-    # that extraction scaled by the corner's factor from VIEWS_RC_SCALE.
-    # A missing rules file crashes the extractor instead of stopping it
+    # that extraction with its capacitance scaled by the corner's factor from
+    # VIEWS_CAP_SCALE, as the sign-off corners are made from it. A missing
+    # rules file crashes the extractor instead of stopping it
     set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
     if {![file readable $rules]} {
         utl::error FLW 987 "No extraction rules at $rules"
@@ -56,13 +57,13 @@ if {$::env(VIEWS_STAGE) eq "placed"} {
 
     set applied 1.0
     foreach corner $corners {
-        set factor [dict get $::env(VIEWS_RC_SCALE) $corner]
+        set factor [dict get $::env(VIEWS_CAP_SCALE) $corner]
         if {$factor != $applied} {
             set step [expr {$factor / $applied}]
-            adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
+            adjust_rc -res_factor 1.0 -cc_factor $step -gndc_factor $step
             set applied $factor
         }
-        puts "Parasitics of the $corner corner: nominal RC times $factor"
+        puts "Parasitics of the $corner corner: nominal capacitance times $factor"
         write_spef $out/${design}_$corner.spef
     }
 }
