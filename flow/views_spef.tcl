@@ -55,14 +55,10 @@ if {$::env(VIEWS_STAGE) eq "placed"} {
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $rules
 
-    set applied 1.0
+    # adjust_rc scales the extracted values, not the last adjusted ones
     foreach corner $corners {
         set factor [dict get $::env(VIEWS_CAP_SCALE) $corner]
-        if {$factor != $applied} {
-            set step [expr {$factor / $applied}]
-            adjust_rc -res_factor 1.0 -cc_factor $step -gndc_factor $step
-            set applied $factor
-        }
+        adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
         puts "Parasitics of the $corner corner: nominal capacitance times $factor"
         write_spef $out/${design}_$corner.spef
     }
