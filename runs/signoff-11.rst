@@ -201,9 +201,11 @@ setup +0.205 ns, hold +0.024 ns, cell area 1,777,811 um2, wire length
 The project's own checks after it: ``check-withdrawn``, ``check-fourstate``
 and ``check-fourstate-gates``, ``check-layout``, ``check-scan`` (chain
 check and shift simulation, each also failing on its bad inputs) and
-``clock-report`` passed. ``check-mutant-proofs`` was still running when
-this record was written (its first proof, ``solver_reset``, had passed), so
-its result in this run is not known.
+``clock-report`` passed. ``check-mutant-proofs`` ended after this record
+was first written: its four proofs passed (``frame_reset`` in 68 s,
+``solver_reset`` 25 s, ``weight_gate`` 147 s, ``ring_reset`` 14 s), and
+``make signoff`` exited with status 0 after 20,903 s, so every own check
+passed.
 
 ``make check-layout`` run by hand on the same final database, beside the
 sign-off step, gave utilization over the L of 52.49% (1,777,811 um2 of
