@@ -16,19 +16,36 @@ on IHP SG13G2 at 115.2 MHz, with its eight
 registers are given in the specification (Grodno-PIMC cross-band PIM
 canceller) and the interface document (Grodno-PIMC interface).
 
-The block is not signed off. The views and figures below are those of the
-run named in the following table, and section 11 lists its misses. A
-release run will renew them, so each figure stands in a table with the run
-that made it, and that run's row here gives its commit.
+The block is signed off, and this is release 1.0. The views and figures
+below are those of the runs named in the following table. Each figure
+stands in a table with the run that made it, and that run's row here gives
+its commit.
 
-==========  ==========  ========================================================
-Run         Commit      What it made
-==========  ==========  ========================================================
-signoff-07  b1aebd3     the routed block from a clean checkout (RTL frozen at
-                        9ecf7e5), both timing ECO passes, the hand-off views of
-                        the second pass (``eco2``), and the whole sign-off of
-                        ``eco2`` in both modes at every corner (2026-12-21)
-==========  ==========  ========================================================
+=============  ==========  =====================================================
+Run            Commit      What it made
+=============  ==========  =====================================================
+signoff-11     0c36061     ``make signoff SIGNOFF_ARGS=--record`` from a clean
+                           checkout (RTL frozen at 9ecf7e5): the routed block,
+                           both timing ECO passes, the hand-off views of the
+                           second pass (``eco2``), the whole sign-off of
+                           ``eco2`` in both modes at every corner (SIGNOFF
+                           PASS, from the checkout moved on to cc4599e, which
+                           only empties the pending list), and the project's
+                           own checks (2026-12-22)
+release-1.0    5e005dc     ``make views`` again in that checkout, which wrote
+                           the views anew with the sign-off corners'
+                           capacitance and ran the view checks of section 10,
+                           then ``signoff run signoff/grodno_pimc.toml
+                           --release`` on the results of ``signoff-11``, and
+                           ``make integration-figures`` on that run's folder
+                           (2026-12-23)
+=============  ==========  =====================================================
+
+Commit 5e005dc differs from 0c36061 in the pending list, the run records,
+the README, the views' corner capacitance and their checks, and the
+scripts and make targets that give this document's figures. The stages up
+to the final database read none of them, so both runs judge the same
+design and layout.
 
 2. Outline and layers
 =====================
@@ -41,16 +58,34 @@ freeze. The following table gives its figures.
 ============================  ==========================================  ==========
 Figure                        Value                                       Run
 ============================  ==========================================  ==========
-Rectangle                     3369.60 x 2245.32 um                        signoff-07
-Notch                         (1684.80, 1122.66) to (3369.60, 2245.32)    signoff-07
-L                             5.674 mm2                                   signoff-07
-Banks                         8, 1.201 mm2                                signoff-07
-Standard cells                109,967 instances, 1.775 mm2                signoff-07
-Utilization over the L        52.44%                                      signoff-07
+Rectangle                     3369.60 x 2245.32 um                        signoff-11
+Notch                         (1684.80, 1122.66) to (3369.60, 2245.32)    signoff-11
+L                             5.674 mm2                                   signoff-11
+Banks                         8, 1.201 mm2                                signoff-11
+Standard cells                108,249 instances, 1.778 mm2                signoff-11
+Utilization over the L        52.49%                                      signoff-11
 ============================  ==========================================  ==========
 
 Nothing of the block is drawn in the notch. The GDS was checked for shapes
-there on all 36 of its layers (``make check-layout``, run ``signoff-07``).
+there on all 36 of its layers (``make check-layout``, run ``signoff-11``).
+
+The GDS reaches past the rectangle's outer edges, which the abstract does
+not show. The outermost rows' cells and the ends of the supply straps sit
+on the die's edge. The following table gives the largest overhang by edge,
+measured on the final GDS by ``make integration-figures`` (run
+``release-1.0``). Nothing reaches past the notch's edges. The chip must
+keep its own shapes on these layers at the kit's spacing from the
+overhang, so another block cannot abut the block's outer edges.
+
+=====================================  ==========================================================
+Edges                                  Overhang
+=====================================  ==========================================================
+South, and north west of the notch     TopMetal1 0.63 um, Metal5 0.31 um, Metal1 0.22 um,
+                                       TopVia1 0.21 um, pSD 0.18 um, Activ 0.15 um, Metal2 and
+                                       Metal4 0.145 um, Metal3 0.10 um, Via1 to Via4 0.095 um,
+                                       Cont 0.08 um
+West, and east below the notch         NWell 0.24 um, pSD 0.07 um
+=====================================  ==========================================================
 
 The abstract is a ``CLASS BLOCK`` macro of the rectangle's size. It covers
 the L, and only the L, with obstructions on Metal1 to TopMetal1, and draws
@@ -79,7 +114,7 @@ Every signal pin lies on an edge of the L, in a stretch that no bank
 blocks. Within a group the ``tvalid`` or ``valid`` pin comes first, then the
 data bits from bit 0 upward. Pins are counted from south to north on a
 vertical edge and from west to east on a horizontal one. The following table
-gives each group's place as built in run ``signoff-07`` (first and last pin
+gives each group's place as built in run ``signoff-11`` (first and last pin
 centre along the edge).
 
 =====================================  ========================  ========  =========  ==================
@@ -135,8 +170,8 @@ it. The following table gives the straps.
 ====  =========  =======  =======  ==============================  ======  ==========
 Rail  Layer      Width    Pitch    Centres                         Count   Run
 ====  =========  =======  =======  ==============================  ======  ==========
-VDD   TopMetal1  3.2 um   75 um    x = 56.25 um + k x 75 um         45      signoff-07
-VSS   TopMetal1  3.2 um   75 um    x = 18.75 um + k x 75 um         45      signoff-07
+VDD   TopMetal1  3.2 um   75 um    x = 56.25 um + k x 75 um         45      signoff-11
+VSS   TopMetal1  3.2 um   75 um    x = 18.75 um + k x 75 um         45      signoff-11
 ====  =========  =======  =======  ==============================  ======  ==========
 
 The abstract also marks the Metal1 rails and the banks' Metal5 straps as
@@ -159,11 +194,11 @@ that limit that it uses.
 ====  ======  ========  ======================  ======  ==================  ==========
 Rail  Drop    Drop      Worst point (um)        Limit   Share of the limit  Run
 ====  ======  ========  ======================  ======  ==================  ==========
-VDD   0.075%  0.905 mV  (2358.5, 925.6)         3%      2.5%                signoff-07
-VSS   0.076%  0.908 mV  (807.8, 1338.4)         3%      2.5%                signoff-07
+VDD   0.110%  1.32 mV   (2272.1, 926.6)         3%      3.7%                release-1.0
+VSS   0.087%  1.04 mV   (2248.1, 929.5)         3%      2.9%                release-1.0
 ====  ======  ========  ======================  ======  ==================  ==========
 
-The chip's grid may therefore drop up to 2.92% of the supply down to the
+The chip's grid may therefore drop up to 2.89% of the supply down to the
 crossings. A chip grid with sparser TopMetal2 straps was not analysed.
 
 4.3 Power
@@ -171,18 +206,22 @@ crossings. A chip grid with sparser TopMetal2 straps was not analysed.
 
 The following table gives the power on the testbench's sustained workload
 at the typical corner. The activity comes from a simulation without cell
-delays, so glitch power is left out.
+delays, so glitch power is left out. The parts are the sign-off command's
+power by instance, summed by ``make integration-figures``: the clock
+network is the tree's buffers and loads and the 138 clock gates, the
+registers are the 11,770 flops and the lockup latch with their clock pins,
+and the combinational logic includes the repair and port buffers.
 
-==========================  ==========  ==========
+==========================  ==========  ===========
 Part                        Power       Run
-==========================  ==========  ==========
-Clock network               36.64 mW    signoff-07
-Registers                   28.55 mW    signoff-07
-Combinational logic         17.57 mW    signoff-07
-Banks                       3.13 mW     signoff-07
-Total                       85.88 mW    signoff-07
-Leakage, in the total       0.03 mW     signoff-07
-==========================  ==========  ==========
+==========================  ==========  ===========
+Clock network               31.94 mW    release-1.0
+Registers                   28.58 mW    release-1.0
+Combinational logic         20.03 mW    release-1.0
+Banks                       3.13 mW     release-1.0
+Total                       83.68 mW    release-1.0
+Leakage, in the total       0.03 mW     release-1.0
+==========================  ==========  ===========
 
 5. Clocks and resets
 ====================
@@ -195,14 +234,14 @@ the tester drives both from one source at 25 MHz. The following table gives
 the clocks and the mean insertion delay from each clock pin to the block's
 registers.
 
-=============  ========  ========  ===========  =====================  ==========
+=============  ========  ========  ===========  =====================  ===========
 Clock          Function  Shift     Uncertainty  Mean arrival at the    Run
                                    (setup)      registers, slow, typ,
                                                 fast (ns)
-=============  ========  ========  ===========  =====================  ==========
-``clk``        8.68 ns   40 ns     0.26 ns      3.538, 2.244, 1.521    signoff-07
-``ring_clk``   50 ns     40 ns     1.5 ns       0.898, 0.558, 0.361    signoff-07
-=============  ========  ========  ===========  =====================  ==========
+=============  ========  ========  ===========  =====================  ===========
+``clk``        8.68 ns   40 ns     0.26 ns      3.243, 2.051, 1.377    release-1.0
+``ring_clk``   50 ns     40 ns     1.5 ns       0.954, 0.599, 0.393    release-1.0
+=============  ========  ========  ===========  =====================  ===========
 
 The hold uncertainty is 0.05 ns on both clocks. The port budgets of
 section 6 count from these mean arrivals, not from the clock pins. The
@@ -210,9 +249,9 @@ chip's registers that talk to the block must therefore be clocked at the
 block's mean arrival, which means that its tree reaches the block's clock
 pin earlier by the delay in the table. The timing models in the views hold
 that insertion delay and no source latency. The skew between the registers
-on port paths was 0.417 ns at the slow corner (limit 0.5 ns), and
-the clock slew at the registers at most 72.4 ps at the typical corner
-(run ``signoff-07``).
+on port paths was 0.205 ns at the slow corner (limit 0.5 ns), and
+the clock slew at the registers at most 95.6 ps at the typical corner
+(run ``release-1.0``).
 
 5.2 Resets
 ----------
@@ -250,7 +289,7 @@ the node then drops every frame until the next ring reset. A main reset is
 also released only by ``clk`` edges. The testbench run ``resets`` applies
 each reset alone in mid-traffic and mid-transaction, with an access in the
 first cycle after it ends. It passed on the RTL and on the synthesized and
-final netlists in run ``signoff-07``. No run covers a stopped ``clk``.
+final netlists in run ``release-1.0``. No run covers a stopped ``clk``.
 
 6. Port timing
 ==============
@@ -290,22 +329,27 @@ The following table gives the worst slack of the paths through each group
 of ports in the functional mode, setup at the slow corner and hold at the
 fast corner, where each was worst.
 
-======================================  ===============  ===============  ==========
+======================================  ===============  ===============  ===========
 Ports                                   Setup (ns)       Hold (ns)        Run
-======================================  ===============  ===============  ==========
-``rx1_*``                               +2.538           +0.089           signoff-07
-``rx2_*``                               +3.022           +0.139           signoff-07
-``ref*``                                +2.304           +0.200           signoff-07
-``out*``                                +1.742           +0.203           signoff-07
-``ring_in_*``                           +25.069          +0.187           signoff-07
-``ring_out_*``                          +27.050          +0.239           signoff-07
-``scan_in``                             +1.994           +0.207           signoff-07
-``scan_out``                            +2.409           +0.205           signoff-07
-``rst_n`` (recovery)                    +2.736                            signoff-07
-``ring_rst_n`` (recovery)               +6.072                            signoff-07
-======================================  ===============  ===============  ==========
+======================================  ===============  ===============  ===========
+``rx1_*``                               +2.456           +0.049           release-1.0
+``rx2_*``                               +3.175           +0.085           release-1.0
+``ref*``                                +2.310           +0.052           release-1.0
+``out*``                                +1.854           +0.196           release-1.0
+``ring_in_*``                           +24.968          +0.174           release-1.0
+``ring_out_*``                          +27.309          +0.242           release-1.0
+``scan_in``                             +2.070           +0.217           release-1.0
+``scan_out``                            +2.443           +0.163           release-1.0
+``rst_n`` (recovery)                    +3.181                            release-1.0
+``ring_rst_n`` (recovery)               +6.042                            release-1.0
+======================================  ===============  ===============  ===========
 
-In the shift mode ``rst_n`` misses recovery at the slow corner (section 11).
+In the shift mode, where ``rst_n`` reaches every reset pin of the main
+domain through the bypass, its worst recovery slack is +0.851 ns at the
+slow corner (run ``release-1.0``). The figures of the table come from
+``make integration-figures`` on the sign-off command's folder of that run:
+its final database and its extraction of each corner, with the functional
+constraints, one session a corner.
 
 7. Scan
 =======
@@ -327,18 +371,18 @@ Pin                        Functional mode               Shift mode
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The following table
 gives the chains as built.
 
-=====  =======  =====================  ==================  ===========  ==========
-Chain  Flops    Domains, in order      Lockup latch        Length (um)  Run
-=====  =======  =====================  ==================  ===========  ==========
-0      1,472    ``clk``                                    37,182       signoff-07
-1      1,472    ``clk``                                    32,741       signoff-07
-2      1,471    ``clk``                                    28,671       signoff-07
-3      1,471    ``clk``                                    28,524       signoff-07
-4      1,471    ``clk``                                    30,784       signoff-07
-5      1,471    ``clk``                                    29,893       signoff-07
-6      1,471    ``clk``, ``ring_clk``  ``scan_lockup_6``   29,965       signoff-07
-7      1,471    ``clk``                                    25,842       signoff-07
-=====  =======  =====================  ==================  ===========  ==========
+=====  =======  =====================  ==================  ==========
+Chain  Flops    Domains, in order      Lockup latch        Run
+=====  =======  =====================  ==================  ==========
+0      1,472    ``clk``                                    signoff-11
+1      1,472    ``clk``                                    signoff-11
+2      1,471    ``clk``                                    signoff-11
+3      1,471    ``clk``                                    signoff-11
+4      1,471    ``clk``                                    signoff-11
+5      1,471    ``clk``                                    signoff-11
+6      1,471    ``clk``, ``ring_clk``  ``scan_lockup_6``   signoff-11
+7      1,471    ``clk``                                    signoff-11
+=====  =======  =====================  ==================  ==========
 
 The chains hold 11,770 flops. Chain 6 passes once from main-domain flops to
 ring-domain flops, through the lockup latch, and ends on a ring-domain flop,
@@ -347,7 +391,9 @@ ends on the first stage of a synchronizer. The order of the flops in each
 chain follows the placement and changes with every layout run, so test
 patterns must be made from the final netlist of the release. The chain check
 and a shift simulation through every chain passed on the final database and
-netlist (``make check-scan``, run ``signoff-07``). No test patterns were
+netlist (``make check-scan``, run ``signoff-11``), and each fails on its
+bad inputs (a skipped flop, a chain that ends on a synchronizer's first
+stage, a missing lockup latch, ``test_mode`` low). No test patterns were
 generated, and capture with ``test_mode`` high was not timed.
 
 8. Register ring
@@ -373,18 +419,20 @@ inside the block. Every input pin drives a buffer inside the block, and
 every output pin is driven by one. The following table gives the state of
 the nets that reach a pin.
 
-==============================================  ================================================  ==========
+==============================================  ================================================  ===========
 Item                                            State                                             Run
-==============================================  ================================================  ==========
-Pin nets with antenna diodes inside the block   84 of 436 (95 diodes): 32 each on                 signoff-07
-                                                ``rx1_dl`` and ``rx1_ul``, 7 on ``ring_in``,
-                                                7 on ``rx2_ul``, 3 on ``ref2_ul``, one each
-                                                on ``rx2_dl``, ``ring_rst_n`` and ``test_mode``
-Pin nets over the antenna limit                 none                                              signoff-07
-Nets over the antenna limit                     2, both inside the block (section 11)             signoff-07
-==============================================  ================================================  ==========
+==============================================  ================================================  ===========
+Pin nets with antenna diodes inside the block   87 of 436 (97 diodes): 31 nets of ``rx1_dl``      release-1.0
+                                                (34 diodes), 33 of ``rx1_ul`` (34), 8 of
+                                                ``rx2_ul`` (13), 6 of ``ring_in`` (6), 4 of
+                                                ``ref2_ul`` (4), 3 of ``rx2_dl`` (3),
+                                                ``test_mode`` (2) and ``ring_rst_n`` (1)
+Pin nets over the antenna limit                 none                                              release-1.0
+Nets over the antenna limit                     none                                              release-1.0
+==============================================  ================================================  ===========
 
-The diodes were counted in the final database of run ``signoff-07``. The
+The diodes were counted in the final database of run ``signoff-11`` by
+``make integration-figures`` (run ``release-1.0``). The
 chip's wire on a pin net adds to the antenna ratio of the gate behind the
 pin, and no run has checked that sum. The nets that cross the block's edge
 must be checked in the chip's merged layout, or protected on the chip's
@@ -393,70 +441,72 @@ side.
 10. Views
 =========
 
-The views are written from the final database by ``make views`` and are
-checked as given in the following table. The GDS view has the same SHA-256
-checksum as the GDS that sign-off read.
+The views are written from the final database by ``make views``, which
+checks each as it is built, as given in the following table. The GDS view
+has the same SHA-256 checksum as the GDS that sign-off read.
 
-=============================  ======================================  ===============================================  ==========
+=============================  ======================================  ===============================================  ===========
 View                           Contents                                Checks                                           Run
-=============================  ======================================  ===============================================  ==========
-``grodno_pimc.gds``            final layout                            DRC (the kit's main deck, 590 rules, 0           signoff-07
+=============================  ======================================  ===============================================  ===========
+``grodno_pimc.gds``            final layout                            DRC (the kit's main deck, 590 rules, 0           release-1.0
                                                                        markers), LVS clean, nothing in the notch,
-                                                                       no withdrawn macro
-``grodno_pimc.lef``            abstract                                nothing outside the L or in the notch, nothing   signoff-07
-                                                                       on TopMetal2, not compared with the GDS
-``grodno_pimc.v``              netlist without fill and decap cells    no withdrawn macro, and its database passed      signoff-07
+                                                                       no withdrawn macro, and against the abstract:
+                                                                       the die equals its size, all 436 signal pins
+                                                                       lie at their places with their labels, and
+                                                                       metal covers all 793 supply pin shapes
+``grodno_pimc.lef``            abstract                                nothing outside the L or in the notch, nothing   release-1.0
+                                                                       on TopMetal2, and against the GDS and the pin
+                                                                       order view as above and below
+``grodno_pimc.v``              netlist without fill and decap cells    no withdrawn macro, read with each mode's view   release-1.0
+                                                                       SDC without a warning, and its database passed
                                                                        equivalence to the synthesized netlist and
                                                                        gate-level simulation (22 of 22), but the file
                                                                        itself was not simulated
 ``grodno_pimc_pg.v``           netlist with supplies, all cells        not checked
-``grodno_pimc_CORNER.spef``    parasitics at slow, typ and fast        not compared with sign-off's extraction, and
-                                                                       the three files are one extraction with the
-                                                                       kit's nominal rules
+``grodno_pimc_CORNER.spef``    parasitics at slow, typ and fast        the kit's extraction, with capacitance times     release-1.0
+                                                                       1.12 at slow and 0.88 at fast as in sign-off's
+                                                                       corners, and not compared with sign-off's
+                                                                       files
 ``grodno_pimc_CORNER.lib``     timing models, functional mode          not compared with the block's flat timing
-``grodno_pimc_MODE.sdc``       constraints of ``func`` and ``shift``,  the functional copy was read when the models
-                               one file each                           were written, and sign-off read the project's
-                                                                       own constraints
-``grodno_pimc_pins.txt``       pin order                               compared at sign-off with the committed copy,
-                                                                       from the next whole run on
-memory-list script             the kit's memory list without the       no withdrawn macro in the synthesized netlist    signoff-07
+``grodno_pimc_MODE.sdc``       constraints of ``func`` and ``shift``,  each read back in a new timing session with      release-1.0
+                               one file each                           the view netlist and slow parasitics: no
+                                                                       warning, both clocks, no unconstrained
+                                                                       endpoint, no path of the build machine and no
+                                                                       file sourced, and in ``func`` setup +0.205 ns
+                                                                       and hold +0.043 ns at the slow corner, as
+                                                                       sign-off gives there
+``grodno_pimc_pins.txt``       pin order                               every pin at its place in the abstract, and      release-1.0
+                                                                       equal at sign-off to the committed copy
+memory-list script             the kit's memory list without the       no withdrawn macro in the synthesized netlist    release-1.0
                                1024x64 macro                           or the GDS
-=============================  ======================================  ===============================================  ==========
+=============================  ======================================  ===============================================  ===========
 
-The parasitics of every corner are therefore nominal, and the models built
-on them are estimates. Sign-off extracts each corner with its own rules, so
-the mean clock arrival in the views' constraints (3.425 ns at the slow
-corner) differs from sign-off's (3.538 ns), both in run ``signoff-07``.
+The views' constraints give the mean clock arrival at each corner in
+their header, 3.243, 2.051 and 1.377 ns at the slow, typical and fast
+corners for ``clk``, equal to sign-off's within 1 ps. The constraints leave the
+clocks ideal, as the block's own do, so a timing session that reads them
+must propagate the clocks. The timing models were not compared with the
+block's flat timing.
 
 11. What was run and what was not
 =================================
 
-Run ``signoff-07`` ran every check of the sign-off command on the final
-database and the project's own checks. The checks that failed, and the
-slack that missed, are given in the following table. They stand in the
-pending list with the same figures.
-
-==========================  ===================================================================  ==========
-Item                        Miss                                                                 Run
-==========================  ===================================================================  ==========
-Setup, functional mode      -0.396 ns at the slow corner on 2 of 24,285 endpoints, the           signoff-07
-                            register file's weight read-back, inside the block
-Recovery, shift mode        -0.161 ns at the slow corner on 86 of 3,291 endpoints, from          signoff-07
-                            ``rst_n`` through the reset tree
-Capacitance                 one buffer drives 367.1 fF (the limit is 300 fF), inside the block   signoff-07
-Antennas                    2 nets over the ratio of 200 on Metal3 (234.1 and 213.9), inside     signoff-07
-                            the block
-==========================  ===================================================================  ==========
-
-Hold passed at every corner in both modes, as did the clock checks, IR, DRC
-of the kit's main deck and LVS. The following were not run:
+Run ``release-1.0`` ran every check of the sign-off command on the final
+database with the release's bars, and every check passed. Run
+``signoff-11`` ran the same checks on the same database, and the project's
+own checks after them (``make signoff``), which all passed. The pending list
+is empty. Setup passed at every corner in both modes with +0.205 ns at
+worst, and hold with +0.024 ns at worst. The following were not run:
 
 - timing of the block in the chip, flat or with the views
 - the chip's IR drop with the block's grid
 - an antenna check of the nets that cross the block's edge
-- the kit's extra DRC rules and the density rules (the block has no metal
-  fill)
-- a comparison of the views' parasitics and timing models with sign-off's
+- the kit's extra DRC rules, which a release of over 10,000 cells leaves
+  out, and the density rules (the block has no metal fill)
+- a check of the chip's shapes against the block's overhang past the
+  outline (section 2)
+- a comparison of the views' timing models with the block's flat timing,
+  and of their parasitics file by file with sign-off's
 - test pattern generation and capture timing
 - a stopped ``clk`` during register access, and a ring master that breaks
   the one-frame rule

@@ -13,86 +13,92 @@ standard-cell area without the eight banks (1.201 mm2). Figures before the
 clock tree use ideal clocks and placement parasitics, and DRC counts the
 detailed router's markers. Each run has a record in this folder.
 
-==========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================
-Run         Date        Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Area (mm2)   Record
-==========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================
-place-01    2026-12-20  placement       -0.913    -63.3      -0.227     not run   not    0.39         stand-in netlist of the ports and banks
-                                                                                  run                 (flow bring-up only, see place-02)
-place-02    2026-12-20  placement       -3.594    -452.5     -0.268     0         not    1.547        place-02.rst
-                                                                                  run
-place-03    2026-12-20  placement       -2.572    -171.5     -0.278     not run   not    1.539        place-03.rst
-                                                                                  run
-place-04    2026-12-20  placement       -1.490    -92.2      -0.274     not run   not    1.545        place-04.rst
-                                                                                  run
-place-05    2026-12-20  placement       -0.031    -0.031     -0.267     not run   not    1.569        place-05.rst (after setup repair;
-                                                                                  run                 -0.870 and -27.0 before it)
-route-01    2026-12-20  detailed route  -0.752    -4.6       +0.030     0         1      1.761        route-01.rst (flow timing at global
-                        (not written)                                                                 route; the routed database was not
-                                                                                                      written, see the record)
-signoff-01  2026-12-20  sign-off        -1.794    -61.3      -0.098     0         2      1.769        signoff-01.rst (sign-off's figures;
-                                                                                                      the ECO's repair was not routed)
-signoff-02  2026-12-20  sign-off of     -1.945    -31.6      -0.014     0         0      1.772        signoff-02.rst (ECO on signoff-01's
-                        the ECO                                                                       database; its new nets had no
-                                                                                                      parasitics)
-signoff-03  2026-12-20  sign-off        -0.564    -5.45      -0.120     0         0      1.763        signoff-03.rst (clean checkout in one
-                                                                                                      go, fitted parasitics)
-eco-03      2026-12-21  sign-off of     -0.272    -2.00      -0.010     0         0      not          signoff-03.rst, section 4 (ECO on
-                        the ECO                                                           measured    signoff-03's database; slack,
-                        (partial)                                                                     electrical, clocks, antenna and
-                                                                                                      routing only)
-grt-04      2026-12-21  global route    -0.047    -0.1       +0.007     0         not    not          grt-04.rst (tree-step clock mends from
-                                                                                  run    measured     signoff-03's placement; no register
-                                                                                                      clock pin over 150 ps, estimated)
-eco-04t     2026-12-21  sign-off of     -0.213    -0.84      -0.004     0         0      not          eco-04.rst (second ECO pass, timing
-                        the ECO                                                           measured    only; signoff-04t, whole run)
-eco-04      2026-12-21  sign-off of     -0.222    -0.63      -0.276     0         0      1.774        eco-04.rst (second ECO pass with the
-                        the ECO                                                                       clock mends; signoff-04, killed by
-                                                                                                      the machine's memory after 23 checks)
-eco-05      2026-12-21  sign-off of     -0.201    -0.56      -0.047     0         0      not          eco-04.rst, section 4 (third pass,
-                        the ECO                                                           measured    timing only, on eco-04; slack, clocks
-                        (partial)                                                                     and electrical only; clocks pass)
-eco-06      2026-12-21  sign-off of     +0.041    0          -0.059     0         0      not          eco-06.rst (fourth pass, on eco-05,
-                        the ECO                                                           measured    weak drivers buffered; slack, clocks
-                        (partial)                                                                     and electrical only)
-signoff-07  2026-12-21  sign-off        -0.396    -0.53      +0.032     0         0      1.775        signoff-07.rst (clean checkout with
-                                                                                                      both ECO passes, 14 threads; shift
-                                                                                                      recovery -0.161, 2 antenna nets,
-                                                                                                      1 capacitance miss)
-units-01    2026-12-21  synthesis,      not run   not run    not run    not run   not    not          units-01.rst (cell counts by unit at
-                        modules kept                                                run    placed       the first synthesis and at freeze)
-eco-07      2026-12-21  analysis of     -0.114    -0.114     not run    not run   not    not          eco-07.rst (the ECO's view of
-                        signoff-07's                                              run    measured     signoff-07's eco2: the extraction of
-                        eco2                                                                          eco and placement estimates on the
-                                                                                                      226 nets the pass made or changed)
-grt-08      2026-12-21  global route    -0.031    -0.0       -0.035     0         not    not          grt-08.rst (balanced trees on the 71
-                                                                                  run    measured     nets of over 64 sinks in place of the
-                                                                                                      placer's chains; flow's figures)
-eco-08      2026-12-22  sign-off of     -0.059    -0.06      -0.081     0         0      not          eco-08.rst (revised ECO pass on
-                        the ECO                                                           measured    signoff-07's base; slack, electrical,
-                        (partial)                                                                     antenna and clocks; electrical,
-                                                                                                      antenna and clocks pass)
-route-08    2026-12-22  sign-off of     -2.355    -52.7      -0.033     0         0      not          route-08.rst (grt-08's base routed,
-                        the base                                                          measured    before any ECO pass; shift recovery
-                        (partial)                                                                     and clocks pass, 2 antenna nets,
-                                                                                                      12 slew and 4 capacitance pins)
-clock-09    2026-12-22  global route    +0.006    0          +0.046     0         not    not          clock-09.rst (skew of route-08 by region
-                                                                                  run    measured     and on the worst paths; 200 um buffer
-                                                                                                      pitch, common root and branch balance:
-                                                                                                      spread 0.80 to 0.44 ns; flow's figures)
-signoff-08  2026-12-22  ECO pass 1,     -2.487    -56.8      -0.116     0         32     not          signoff-08.rst (clean checkout of the
-                        stopped                                                          measured     new flow, 14 threads; base routed to 0
-                                                                                                      markers, 1 antenna net at a bank pin;
-                                                                                                      the ECO's routing left 32 markers;
-                                                                                                      ECO start figures; no sign-off)
-antenna-09  2026-12-22  antenna trial   not run   not run    not run    not run   not    not          antenna-09.rst (the bank write-data
-                        on route-08                                               run    measured     pin: a Metal2 trunk that the antenna
-                                                                                                      round keeps; a pin buffer mends it)
-signoff-10  2026-12-22  make signoff,   +0.222    0          +0.006     0         0      not          signoff-10.rst (clean checkout of
-                        eco2                                                             measured     b2708d3 with the clock-09 tree, 2 h
-                                                                                                      46 min; slack and antenna pass; 2
-                                                                                                      capacitance pins open)
-signoff-11  2026-12-22  make signoff,   +0.205    0          +0.024     0         0      1.778        signoff-11.rst (clean checkout of
-                        eco2                                                                          0c36061 with the ECO's capacitance
-                                                                                                      step; SIGNOFF PASS, 30 checks; 5 h
-                                                                                                      30 min to the verdict, slower machine)
-==========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================
+===========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================
+Run          Date        Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Area (mm2)   Record
+===========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================
+place-01     2026-12-20  placement       -0.913    -63.3      -0.227     not run   not    0.39         stand-in netlist of the ports and banks
+                                                                                   run                 (flow bring-up only, see place-02)
+place-02     2026-12-20  placement       -3.594    -452.5     -0.268     0         not    1.547        place-02.rst
+                                                                                   run
+place-03     2026-12-20  placement       -2.572    -171.5     -0.278     not run   not    1.539        place-03.rst
+                                                                                   run
+place-04     2026-12-20  placement       -1.490    -92.2      -0.274     not run   not    1.545        place-04.rst
+                                                                                   run
+place-05     2026-12-20  placement       -0.031    -0.031     -0.267     not run   not    1.569        place-05.rst (after setup repair;
+                                                                                   run                 -0.870 and -27.0 before it)
+route-01     2026-12-20  detailed route  -0.752    -4.6       +0.030     0         1      1.761        route-01.rst (flow timing at global
+                         (not written)                                                                 route; the routed database was not
+                                                                                                       written, see the record)
+signoff-01   2026-12-20  sign-off        -1.794    -61.3      -0.098     0         2      1.769        signoff-01.rst (sign-off's figures;
+                                                                                                       the ECO's repair was not routed)
+signoff-02   2026-12-20  sign-off of     -1.945    -31.6      -0.014     0         0      1.772        signoff-02.rst (ECO on signoff-01's
+                         the ECO                                                                       database; its new nets had no
+                                                                                                       parasitics)
+signoff-03   2026-12-20  sign-off        -0.564    -5.45      -0.120     0         0      1.763        signoff-03.rst (clean checkout in one
+                                                                                                       go, fitted parasitics)
+eco-03       2026-12-21  sign-off of     -0.272    -2.00      -0.010     0         0      not          signoff-03.rst, section 4 (ECO on
+                         the ECO                                                           measured    signoff-03's database; slack,
+                         (partial)                                                                     electrical, clocks, antenna and
+                                                                                                       routing only)
+grt-04       2026-12-21  global route    -0.047    -0.1       +0.007     0         not    not          grt-04.rst (tree-step clock mends from
+                                                                                   run    measured     signoff-03's placement; no register
+                                                                                                       clock pin over 150 ps, estimated)
+eco-04t      2026-12-21  sign-off of     -0.213    -0.84      -0.004     0         0      not          eco-04.rst (second ECO pass, timing
+                         the ECO                                                           measured    only; signoff-04t, whole run)
+eco-04       2026-12-21  sign-off of     -0.222    -0.63      -0.276     0         0      1.774        eco-04.rst (second ECO pass with the
+                         the ECO                                                                       clock mends; signoff-04, killed by
+                                                                                                       the machine's memory after 23 checks)
+eco-05       2026-12-21  sign-off of     -0.201    -0.56      -0.047     0         0      not          eco-04.rst, section 4 (third pass,
+                         the ECO                                                           measured    timing only, on eco-04; slack, clocks
+                         (partial)                                                                     and electrical only; clocks pass)
+eco-06       2026-12-21  sign-off of     +0.041    0          -0.059     0         0      not          eco-06.rst (fourth pass, on eco-05,
+                         the ECO                                                           measured    weak drivers buffered; slack, clocks
+                         (partial)                                                                     and electrical only)
+signoff-07   2026-12-21  sign-off        -0.396    -0.53      +0.032     0         0      1.775        signoff-07.rst (clean checkout with
+                                                                                                       both ECO passes, 14 threads; shift
+                                                                                                       recovery -0.161, 2 antenna nets,
+                                                                                                       1 capacitance miss)
+units-01     2026-12-21  synthesis,      not run   not run    not run    not run   not    not          units-01.rst (cell counts by unit at
+                         modules kept                                                run    placed       the first synthesis and at freeze)
+eco-07       2026-12-21  analysis of     -0.114    -0.114     not run    not run   not    not          eco-07.rst (the ECO's view of
+                         signoff-07's                                              run    measured     signoff-07's eco2: the extraction of
+                         eco2                                                                          eco and placement estimates on the
+                                                                                                       226 nets the pass made or changed)
+grt-08       2026-12-21  global route    -0.031    -0.0       -0.035     0         not    not          grt-08.rst (balanced trees on the 71
+                                                                                   run    measured     nets of over 64 sinks in place of the
+                                                                                                       placer's chains; flow's figures)
+eco-08       2026-12-22  sign-off of     -0.059    -0.06      -0.081     0         0      not          eco-08.rst (revised ECO pass on
+                         the ECO                                                           measured    signoff-07's base; slack, electrical,
+                         (partial)                                                                     antenna and clocks; electrical,
+                                                                                                       antenna and clocks pass)
+route-08     2026-12-22  sign-off of     -2.355    -52.7      -0.033     0         0      not          route-08.rst (grt-08's base routed,
+                         the base                                                          measured    before any ECO pass; shift recovery
+                         (partial)                                                                     and clocks pass, 2 antenna nets,
+                                                                                                       12 slew and 4 capacitance pins)
+clock-09     2026-12-22  global route    +0.006    0          +0.046     0         not    not          clock-09.rst (skew of route-08 by region
+                                                                                   run    measured     and on the worst paths; 200 um buffer
+                                                                                                       pitch, common root and branch balance:
+                                                                                                       spread 0.80 to 0.44 ns; flow's figures)
+signoff-08   2026-12-22  ECO pass 1,     -2.487    -56.8      -0.116     0         32     not          signoff-08.rst (clean checkout of the
+                         stopped                                                          measured     new flow, 14 threads; base routed to 0
+                                                                                                       markers, 1 antenna net at a bank pin;
+                                                                                                       the ECO's routing left 32 markers;
+                                                                                                       ECO start figures; no sign-off)
+antenna-09   2026-12-22  antenna trial   not run   not run    not run    not run   not    not          antenna-09.rst (the bank write-data
+                         on route-08                                               run    measured     pin: a Metal2 trunk that the antenna
+                                                                                                       round keeps; a pin buffer mends it)
+signoff-10   2026-12-22  make signoff,   +0.222    0          +0.006     0         0      not          signoff-10.rst (clean checkout of
+                         eco2                                                             measured     b2708d3 with the clock-09 tree, 2 h
+                                                                                                       46 min; slack and antenna pass; 2
+                                                                                                       capacitance pins open)
+signoff-11   2026-12-22  make signoff,   +0.205    0          +0.024     0         0      1.778        signoff-11.rst (clean checkout of
+                         eco2                                                                          0c36061 with the ECO's capacitance
+                                                                                                       step; SIGNOFF PASS, 30 checks; 5 h
+                                                                                                       30 min to the verdict, slower machine)
+release-01   2026-12-23  --release on    +0.205    0          +0.024     0         0      1.778        release-1.0.rst (1bba6f0, first
+                         signoff-11                                                                    --release run: SIGNOFF PASS, 31
+                                                                                                       checks, 47 min)
+release-1.0  2026-12-23  --release on    +0.205    0          +0.024     0         0      1.778        release-1.0.rst (5e005dc, views
+                         signoff-11                                                                    checked again: SIGNOFF PASS,
+                                                                                                       31 checks, 56 min)
+===========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================

@@ -20,83 +20,83 @@ at the east end of the south arm, and the routing over the standard cells.
 
 ## Status
 
-The block is signed off: run `signoff-11`, `make signoff` from a clean
-checkout, gave SIGNOFF PASS. Release 1.0 has not been made yet: the
-command's `--release` run on those results has not been run. RTL is frozen at commit 9ecf7e5, and the
-outline is fixed at 3369.60 x 2245.32 um (the freeze record in `runs/`
-derives it). From RTL freeze on, an RTL change cites a run report, a review
-finding or a failing test, and coverage runs in CI.
+The block is signed off, and this is release 1.0, commit 5e005dc. Run
+`release-1.0`, `signoff run signoff/grodno_pimc.toml --release` on the
+results of run `signoff-11`, gave `SIGNOFF PASS grodno_pimc: 31 passed;
+not applicable: frozen, levels, faults`. Run `signoff-11` was `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 0c36061 on the 14
+pinned threads. It gave SIGNOFF PASS with 30 checks passing, and every own
+check passed after it. The commits between 0c36061 and 5e005dc change only
+records, documents, the views' corner capacitance and their checks, and the
+scripts that give the integration notes' figures, none of which the stages
+up to the final database read. The release record is
+`runs/release-1.0.rst`, and the integration notes (`doc/integration.rst`)
+give the chip team the block's figures from these runs. RTL is frozen at
+commit 9ecf7e5, and the outline is fixed at 3369.60 x 2245.32 um (the
+freeze record in `runs/` derives it). From RTL freeze on, an RTL change
+cites a run report, a review finding or a failing test, and coverage runs
+in CI.
 
-Run `signoff-11` is the latest: `make signoff SIGNOFF_ARGS=--record` from
-a clean checkout of commit 0c36061 on the 14 pinned threads (on a machine
-about twice as slow as `signoff-10`'s). Its ECO passes now resize every
-driver over the Liberty capacitance limit less 20%, which cleared the two
-capacitance misses of `signoff-10` in the first pass. On the second pass
-(`eco2`), the final variant, the sign-off command's slack, electrical,
-antenna, clocks and parasitics checks all pass (run with `--only`): setup
-+0.205 ns, hold +0.024 ns. The whole sign-off command then ran on `eco2`
-in both modes at every corner, from the checkout moved on to commit cc4599e
-(which only empties `signoff/pending`), and gave `SIGNOFF PASS
-grodno_pimc: 30 passed; not applicable: frozen, levels, faults, record`,
-with `--record` renewing `runs/signoff.csv`. Its record is
-`runs/signoff-11.rst`.
-
-The table gives each target of the specification against the latest
-measured figure and the run that made it; rows that name `signoff-11` come from its whole sign-off on `eco2` unless
-they say `--only`. Known misses stand in
-`signoff/pending` with their figures, and `runs/runs.rst` lists every run
-with its record.
+The table gives each target of the specification against the release
+run's figure, or the own check's of `signoff-11` on the same database.
+`runs/runs.rst` lists every run with its record, and `signoff/pending` is
+empty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow-corner setup | WNS >= 0 | +0.205 ns (the command's `setup_slack_ns`; +0.415 ns in shift mode) | `signoff-11` (0c36061), checks run with `--only` |
-| Recovery and removal | >= 0 | recovery +3.181 ns, removal +0.778 ns (slow corner, function mode); no failing item in either mode | `signoff-11` (0c36061), `--only` |
-| Hold, every corner | >= 0 | +0.024 ns at worst over corners and modes (the command's `hold_slack_ns`) | `signoff-11` (0c36061), `--only` |
-| Slew, capacitance, fanout | Liberty's limits, the SDC's 64 fF at bank outputs, fanout 8 | no pin over; worst slew 0.487 of 0.595 ns, capacitance 62.1 of 64 fF (bank output), fanout 8 of 8 | `signoff-11` (0c36061), `--only` |
-| Clock slew at registers | <= 150 ps at typical | 95.6 ps at most | `signoff-11` (0c36061), `--only` |
-| Skew at port registers | <= 0.5 ns | 0.205 ns (slow corner) | `signoff-11` (0c36061), `--only` |
-| Clock-domain crossings | every crossing listed | 8 of 8 | `signoff-11` (0c36061) |
-| Static IR drop | <= 3% per rail | 0.087% VSS, 0.110% VDD, fed at the chip's TopMetal2 crossings | `signoff-11` (0c36061) |
-| DRC | clean | 0 markers on the 590 rules of the kit's main deck; the kit's extra rules are left out, as a release of over 10,000 cells leaves them out, and density is not run (no metal fill) | `signoff-11` (0c36061) |
-| LVS | clean | clean (10 of 10): 802,036 instances, 108,609 nets, 438 ports | `signoff-11` (0c36061) |
-| Antennas | none | none | `signoff-11` (0c36061), `--only` |
-| Equivalence | final netlist to synthesis and RTL | 6 of 6 to synthesis (141 outputs, 11,770 registers); to RTL 7 of 7 | `signoff-11` (0c36061) |
-| Gate-level simulation | random and all-ones starts | 22 of 22 runs pass | `signoff-11` (0c36061) |
-| Receive latency | <= 4 cycles | 3 cycles | `signoff-11` (0c36061, goals) |
-| Reference latency beyond 15 D | <= 25 cycles | 18 cycles | `signoff-11` (0c36061, goals) |
-| Output rate per path | >= 7.675 Msps | 7.6805 Msps | `signoff-11` (0c36061, goals) |
-| Outputs bit-exact to the model | every run | 15 of 15 bench items pass | `signoff-11` (0c36061) |
-| Coverage | 90% of lines and branches | 99.61% of lines, 99.28% of branches | `signoff-11` (0c36061) |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the four survivors are proved to change nothing that the specification fixes (`make check-mutant-proofs`, verification record) | `signoff-11` (0c36061); proofs on f7968a3 |
-| Utilization over the L | 52% | 52.49% (1.778 mm2 of cells; `make check-layout`) | `signoff-11` (0c36061), run by hand on its final database |
-| Cells | about 31,000 estimated | 108,249 standard-cell instances; 82,426 cells without buffers and ties (limit 93,000) | `signoff-11` (0c36061) |
-| Global-route overflow | 0 | 0 | `signoff-11` (0c36061) |
-| Router DRC markers | 0 | 0 after the base's routing (12 iterations) and its two antenna rounds, 0 after each ECO pass's routing | `signoff-11` (0c36061) |
-| Scan | 8 chains, lockup latch, no chain ending on a first stage | the chain check and the shift simulation through every chain pass on the final database and netlist, and fail on their bad inputs (`make check-scan`) | `signoff-07` |
-| Withdrawn macro in netlist or GDS | none | none (`make check-withdrawn`) | `signoff-11` (0c36061) |
+| Clock, slow-corner setup | WNS >= 0 | +0.205 ns (the command's `setup_slack_ns`; +0.415 ns in shift mode) | `release-1.0` (5e005dc) |
+| Recovery and removal | >= 0 | recovery +3.181 ns, removal +0.778 ns (slow corner, function mode); no failing item in either mode | `release-1.0` (5e005dc) |
+| Hold, every corner | >= 0 | +0.024 ns at worst over corners and modes (the command's `hold_slack_ns`) | `release-1.0` (5e005dc) |
+| Slew, capacitance, fanout | Liberty's limits, the SDC's 64 fF at bank outputs, fanout 8 | no pin over; worst slew 0.487 of 0.595 ns, capacitance 62.1 of 64 fF (bank output), fanout 8 of 8 | `release-1.0` (5e005dc) |
+| Clock slew at registers | <= 150 ps at typical | 95.6 ps at most | `release-1.0` (5e005dc) |
+| Skew at port registers | <= 0.5 ns | 0.205 ns (slow corner) | `release-1.0` (5e005dc) |
+| Clock-domain crossings | every crossing listed | 8 of 8 | `release-1.0` (5e005dc) |
+| Static IR drop | <= 3% per rail | 0.087% VSS, 0.110% VDD, fed at the chip's TopMetal2 crossings | `release-1.0` (5e005dc) |
+| DRC | clean | 0 markers on the 590 rules of the kit's main deck; the kit's extra rules are left out, as a release of over 10,000 cells leaves them out, and density is not run (no metal fill) | `release-1.0` (5e005dc) |
+| LVS | clean | clean (10 of 10): 802,036 instances, 108,609 nets, 438 ports | `release-1.0` (5e005dc) |
+| Antennas | none | none | `release-1.0` (5e005dc) |
+| Equivalence | final netlist to synthesis and RTL | 6 of 6 to synthesis (141 outputs, 11,770 registers); to RTL 7 of 7 | `release-1.0` (5e005dc) |
+| Gate-level simulation | random and all-ones starts | 22 of 22 runs pass | `release-1.0` (5e005dc) |
+| Receive latency | <= 4 cycles | 3 cycles | `release-1.0` (5e005dc, goals) |
+| Reference latency beyond 15 D | <= 25 cycles | 18 cycles | `release-1.0` (5e005dc, goals) |
+| Output rate per path | >= 7.675 Msps | 7.6805 Msps | `release-1.0` (5e005dc, goals) |
+| Outputs bit-exact to the model | every run | 15 of 15 bench items pass | `release-1.0` (5e005dc) |
+| Coverage | 90% of lines and branches | 99.61% of lines, 99.28% of branches | `release-1.0` (5e005dc) |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the four survivors are proved to change nothing that the specification fixes (`make check-mutant-proofs`, verification record) | `release-1.0` (5e005dc); proofs in `signoff-11` (0c36061) |
+| Utilization over the L | 52% | 52.49% (1.778 mm2 of cells; `make check-layout`) | `signoff-11` (0c36061), `make check-layout` in its `make signoff` |
+| Cells | about 31,000 estimated | 108,249 standard-cell instances; 82,426 cells without buffers and ties (limit 93,000) | `release-1.0` (5e005dc) |
+| Global-route overflow | 0 | 0 | `signoff-11` (0c36061), the flow |
+| Router DRC markers | 0 | 0 after the base's routing (12 iterations) and its two antenna rounds, 0 after each ECO pass's routing | `signoff-11` (0c36061), the flow |
+| Scan | 8 chains, lockup latch, no chain ending on a first stage | the chain check and the shift simulation through every chain pass on the final database and netlist, and fail on their bad inputs (`make check-scan`) | `signoff-11` (0c36061), `make check-scan` in its `make signoff` |
+| Withdrawn macro in netlist or GDS | none | none (`make check-withdrawn`) | `signoff-11` (0c36061), `make check-withdrawn`; `make views` in `release-1.0` |
 
 ## Closed and open
 
 Closed, each by the run named:
 
-- setup and hold at every corner in both modes, recovery and removal,
-  slew, capacitance and fanout, antennas and the clock checks: every item
-  passes on the final variant of `signoff-11` (the command's checks run
-  with `--only` on `eco2`); the two capacitance misses of `signoff-10` are
-  gone, and `signoff/pending` is empty;
-- every check of the sign-off command, in the whole run of `signoff-11`
-  (SIGNOFF PASS): routing, DRC of the kit's main deck, LVS, IR,
-  crossings, equivalence, gate-level simulation, bench, coverage, mutants,
-  power and the goals among them.
+- every check of the sign-off command at the release's bars, in run
+  `release-1.0`: setup, hold, recovery and removal at every corner in both
+  modes, slew, capacitance and fanout, antennas, the clock checks,
+  routing, DRC of the kit's main deck, LVS, IR, crossings, equivalence,
+  gate-level simulation, bench, coverage, mutants, power, the goals and
+  the record of `runs/signoff.csv`;
+- every own check after the sign-off of `signoff-11`, the four mutant
+  proofs among them;
+- the hand-off views, each checked as `make views` builds it, and the
+  integration notes with the figures of `release-1.0`.
 
-Open:
+Open, each with its figure and cause in the release record:
 
-- the project's own checks after the sign-off of `signoff-11`: all passed
-  but `check-mutant-proofs`, which was still running when the record was
-  written;
-- release 1.0, which needs a whole run that passes, then
-  `signoff run signoff/grodno_pimc.toml --release` on its results, and the
-  integration notes' figures from that run (they are still `signoff-07`'s).
+- the GDS reaches past the outline by up to 0.63 um (TopMetal1, south and
+  north edges), which the abstract does not show, so the chip must keep
+  clear of it;
+- the views' timing models were not compared with the block's flat
+  timing;
+- the flow repeats only on one machine at one thread count;
+- not run at the block: the kit's extra DRC rules and the density rules,
+  timing and IR in the chip, an antenna check across the edge, test
+  patterns, a stopped `clk` and a ring master that breaks the one-frame
+  rule.
 
 ## Use
 
@@ -108,8 +108,9 @@ It runs the flow through placement on eight threads in two calls, global
 placement (`make place-global`) and then resizing and detailed placement from
 its database. Beside the second call, `signoff run --early` runs on the
 globally placed database (`3_3_place_gp.odb`), together with the check that
-the withdrawn macro is absent (`make check-withdrawn`, also on its bad input)
-and the four-state simulation (`make check-fourstate`).
+the withdrawn macro is absent (`make check-withdrawn`, also on its bad input),
+the four-state simulation (`make check-fourstate`) and the view checks on
+their bad inputs (`make views-lef-case views-checks-case`).
 `signoff run signoff/grodno_pimc.toml --only lock,design,bench,coverage,mutants`
 runs beside the whole flow. The legally placed design is then checked against
 the floorplan and scan targets (`make check-floorplan`). Global placement
@@ -136,7 +137,10 @@ timing only. Each pass buffers weak drivers on long nets of near-critical
 paths, repairs against a setup margin of 0.3 ns, times the legalized result
 again and repairs once more, and gives every net that gets a diode a new
 route. `make views` writes the hand-off views of the final variant
-(abstract, Liberty and SPEF by corner, SDC by mode, netlists and pin order).
+(abstract, Liberty and SPEF by corner, SDC by mode, netlists and pin order)
+and checks them: the abstract against the outline and the GDS, the pin
+order against the abstract, and each mode's SDC read back in a new timing
+session (`make views-checks-case` runs these checks on their bad inputs).
 The pin order is also committed in `views/`, and sign-off compares it with
 the one built, so a change of pins fails there until `make pin-order`
 copies the new order in. `make layer-rc` fits the flow's per-layer wire parasitics
@@ -155,6 +159,11 @@ final variant (`-j` at the pinned thread count; `SIGNOFF_ARGS=--record` renews
 | `check-scan` | eight chains by their rules, and a shift simulation through every chain of the stitched netlist |
 | `clock-report` | insertion delay and skew of each clock at the registers and the banks |
 | `check-mutant-proofs` | formal proofs that the four surviving mutants change nothing that the specification fixes (`tests/formal/`) |
+
+`make integration-figures FIGURES_FROM=FOLDER` gives the integration
+notes' figures from a whole sign-off run's folder: slack through each group
+of ports at each corner, antenna diodes on pin nets, power by part and the
+GDS's shapes past the outline.
 
 `make fanout-report` lists the signal nets of over 64 sinks through their
 buffers (sinks, buffers, depth and delay at the slow corner) and the resets'
