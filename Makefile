@@ -33,7 +33,7 @@ export STAGE_KEY = $(BLOCK_WIDTH) $(RTL)
 
 .PHONY: all platform synth floorplan place place-global cts grt route final eco closure views signoff signoff-final \
         check-floorplan check-withdrawn check-fourstate check-layout check-scan check-mutant-proofs \
-        clock-report fanout-report integration-figures power-sources layer-rc image ci ci-own clean
+        clock-report fanout-report integration-figures model-compare power-sources layer-rc image ci ci-own clean
 
 all: place
 
@@ -313,8 +313,9 @@ fanout-report:
 # The worst slack through each group of ports at each corner, with the
 # parasitics that the sign-off command extracted (FIGURES_FROM names its
 # folder), the antenna diodes on the nets that reach a pin, the power
-# check's figures by part of the block, and the final GDS's shapes past the
-# outline. One session a corner.
+# check's figures by part of the block, the final GDS's shapes past the
+# outline, and the views' timing models against flat timing. One session a
+# corner.
 FIGURES_FROM    ?= $(SIGNOFF_OUT)/grodno_pimc
 FIGURES_OUT      = build/figures
 FIGURES_CORNERS  = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
@@ -337,6 +338,28 @@ integration-figures:
 	@$(PYTHON_EXE) scripts/power_breakdown.py $(FIGURES_FROM) | tee $(FIGURES_OUT)/power_breakdown.log; test $${PIPESTATUS[0]} -eq 0
 	@$(PYTHON_EXE) scripts/gds_overhang.py $(VIEWS_GDS) $(DIE_WIDTH) $(DIE_HEIGHT) \
 	    | tee $(FIGURES_OUT)/gds_overhang.log; test $${PIPESTATUS[0]} -eq 0
+	@$(MAKE) --no-print-directory model-compare
+
+# The views' timing models against flat timing of the final database with
+# the views' parasitics, both from the clock pins, one session a side and
+# corner
+MODEL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+model-compare:
+	@mkdir -p $(FIGURES_OUT)
+	@for corner in $(VIEWS_CORNERS); do \
+	    case $$corner in slow) libs="$(SLOW_LIB_FILES)";; typ) libs="$(TYP_LIB_FILES)";; fast) libs="$(FAST_LIB_FILES)";; esac; \
+	    for side in flat model; do \
+	        MODEL_SIDE=$$side MODEL_DB=$(VIEWS_DB) MODEL_VIEWS=$(VIEWS_OUT) MODEL_CORNER=$$corner \
+	        MODEL_LIBS="$$libs" MODEL_LEFS="$(MODEL_LEFS)" MODEL_WORK=$(FIGURES_OUT) \
+	        MODEL_OUT=$(FIGURES_OUT)/model_slack_$${side}_$$corner.txt \
+	            openroad -no_splash -no_init -threads 1 -exit scripts/model_slack.tcl \
+	            > $(FIGURES_OUT)/model_slack_$${side}_$$corner.log 2>&1 \
+	            || { tail -n 20 $(FIGURES_OUT)/model_slack_$${side}_$$corner.log; exit 1; }; \
+	    done; \
+	    $(PYTHON_EXE) scripts/model_compare.py $$corner $(FIGURES_OUT)/model_slack_flat_$$corner.txt \
+	        $(FIGURES_OUT)/model_slack_model_$$corner.txt || exit 1; \
+	done | tee $(FIGURES_OUT)/model_compare.log; test $${PIPESTATUS[0]} -eq 0
 
 # ----------------------------------------------------------------------------
 # IR feed points for sign-off, from the floorplan's TopMetal1 straps
