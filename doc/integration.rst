@@ -467,7 +467,8 @@ View                           Contents                                Checks   
                                                                        1.12 at slow and 0.88 at fast as in sign-off's
                                                                        corners, and not compared with sign-off's
                                                                        files
-``grodno_pimc_CORNER.lib``     timing models, functional mode          not compared with the block's flat timing
+``grodno_pimc_CORNER.lib``     timing models, functional mode          compared with flat timing after the release      release-1.0
+                                                                       run, as below
 ``grodno_pimc_MODE.sdc``       constraints of ``func`` and ``shift``,  each read back in a new timing session with      release-1.0
                                one file each                           the view netlist and slow parasitics: no
                                                                        warning, both clocks, no unconstrained
@@ -485,8 +486,33 @@ The views' constraints give the mean clock arrival at each corner in
 their header, 3.243, 2.051 and 1.377 ns at the slow, typical and fast
 corners for ``clk``, equal to sign-off's within 1 ps. The constraints leave the
 clocks ideal, as the block's own do, so a timing session that reads them
-must propagate the clocks. The timing models were not compared with the
-block's flat timing.
+must propagate the clocks.
+
+The timing models were compared with flat timing of the final database
+with the views' parasitics, by ``make model-compare`` of commit af1515b on
+the views of run ``release-1.0``, after that run.
+Both were timed in the functional mode from the clock pins, with every
+port delay 0, a ``sg13g2_buf_2`` on each input and 15 fF on each output.
+The following table gives the largest difference in slack, model less
+flat, over the data ports of each direction. A positive figure means that
+the model is optimistic.
+
+=======  ============  ============  =============  =============
+Corner   Input setup   Input hold    Output setup   Output hold
+=======  ============  ============  =============  =============
+slow     -0.918 ns     +0.788 ns     +0.004 ns      +0.794 ns
+typ      -0.526 ns     +0.426 ns     +0.004 ns      +0.487 ns
+fast     -0.298 ns     +0.252 ns     +0.005 ns      +0.334 ns
+=======  ============  ============  =============  =============
+
+The models give setup at the outputs as flat timing does, and are
+pessimistic for setup at the inputs. For hold they are optimistic at both
+inputs and outputs, most of all on ports whose registers sit on early
+branches of the tree, such as ``out2_ul_tdata[5]`` behind a clock gate
+(flat 3.58 ns, model 4.37 ns of clock-to-output at the slow corner) and
+``rx2_ul_tdata[28]``. The chip must therefore time hold at the block's
+ports with the netlist and its parasitics, not with the models. The
+``ref*`` and ``ring_*`` ports differ by at most 0.25 ns.
 
 11. What was run and what was not
 =================================
@@ -505,8 +531,9 @@ worst, and hold with +0.024 ns at worst. The following were not run:
   out, and the density rules (the block has no metal fill)
 - a check of the chip's shapes against the block's overhang past the
   outline (section 2)
-- a comparison of the views' timing models with the block's flat timing,
-  and of their parasitics file by file with sign-off's
+- a comparison of the views' parasitics file by file with sign-off's
+- hold at the block's ports with the timing models in the chip, which the
+  models give optimistically (section 10)
 - test pattern generation and capture timing
 - a stopped ``clk`` during register access, and a ring master that breaks
   the one-frame rule

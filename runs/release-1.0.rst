@@ -185,9 +185,16 @@ view was checked and what was not.
   it. The integration notes give the table (section 2), and the chip must
   keep its own shapes clear of it. Moving the rows and straps inward needs
   a new layout.
-- The timing models were not compared with the block's flat timing, and
-  the views' parasitics were not compared file by file with the sign-off
-  command's.
+- The timing models are optimistic for hold at the ports against flat
+  timing with the views' parasitics, by up to 0.794 ns at the outputs and
+  0.788 ns at the inputs at the slow corner (0.334 and 0.252 ns at the
+  fast corner), and pessimistic for setup at the inputs by up to
+  0.918 ns; setup at the outputs agrees within 5 ps (``make
+  model-compare`` of commit af1515b, run on the release's views after the
+  release run). The
+  cause inside ``write_timing_model`` was not found. The chip must time
+  hold at the block's ports with the netlist and parasitics. The views'
+  parasitics were not compared file by file with the sign-off command's.
 - The flow repeats at one thread count on one machine only. The base of
   ``signoff-11`` differs from ``signoff-10``'s with the same inputs.
 - ``make signoff`` reached its verdict in 2 h 46 min on ``signoff-10``'s

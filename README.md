@@ -90,8 +90,9 @@ Open, each with its figure and cause in the release record:
 - the GDS reaches past the outline by up to 0.63 um (TopMetal1, south and
   north edges), which the abstract does not show, so the chip must keep
   clear of it;
-- the views' timing models were not compared with the block's flat
-  timing;
+- the views' timing models are optimistic for hold at the ports by up to
+  0.79 ns against flat timing (`make model-compare`), so the chip must
+  time hold at the block's ports with the netlist and parasitics;
 - the flow repeats only on one machine at one thread count;
 - not run at the block: the kit's extra DRC rules and the density rules,
   timing and IR in the chip, an antenna check across the edge, test
@@ -162,8 +163,9 @@ final variant (`-j` at the pinned thread count; `SIGNOFF_ARGS=--record` renews
 
 `make integration-figures FIGURES_FROM=FOLDER` gives the integration
 notes' figures from a whole sign-off run's folder: slack through each group
-of ports at each corner, antenna diodes on pin nets, power by part and the
-GDS's shapes past the outline.
+of ports at each corner, antenna diodes on pin nets, power by part, the
+GDS's shapes past the outline, and the views' timing models against flat
+timing (`make model-compare`).
 
 `make fanout-report` lists the signal nets of over 64 sinks through their
 buffers (sinks, buffers, depth and delay at the slow corner) and the resets'
