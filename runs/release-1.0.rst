@@ -196,7 +196,40 @@ view was checked and what was not.
   hold at the block's ports with the netlist and parasitics. The views'
   parasitics were not compared file by file with the sign-off command's.
 - The flow repeats at one thread count on one machine only. The base of
-  ``signoff-11`` differs from ``signoff-10``'s with the same inputs.
+  ``signoff-11`` differs from ``signoff-10``'s with the same inputs. A
+  rebuild of commit 765e85f on another machine of the pool (``make
+  signoff`` from a clean checkout, 14 pinned threads, empty build folder,
+  3 h 0 min) failed the record check, as section 6 gives.
+
+6. Rebuild on another machine
+=============================
+
+``make signoff`` from a clean checkout of commit 765e85f, on another
+machine of the pool at the 14 pinned threads with an empty build folder,
+gave ``SIGNOFF FAIL grodno_pimc (not signed off): 30 passed; failed:
+record; not applicable: frozen, levels, faults`` after 3 h 0 min. Its one
+failing item was ``excepted_endpoints: 6958, recorded as 6954``. Every
+other check of the command passed, and every own check passed. So release
+1.0 does not repeat to its record on every machine, although the command
+signed it off on the machine that built it.
+
+The following table gives the rebuild's main figures against
+``runs/signoff.csv``.
+
+=======================================  ==============  ==============
+Figure                                   Rebuild         Recorded
+=======================================  ==============  ==============
+Timed endpoints                          55,450          55,448
+Excepted endpoints                       6,958           6,954
+Setup slack                              +0.159 ns       +0.205 ns
+Hold slack                               +0.019 ns       +0.024 ns
+Standard cells                           108,309         108,249
+Utilization over the L                   52.51%          52.49%
+=======================================  ==============  ==============
+
+The stage databases of the rebuild equal those of ``signoff-11`` up to
+detailed placement (``3_5_place_dp.odb``) and differ from the clock-tree
+stage on (``4_1_cts.odb``).
 - ``make signoff`` reached its verdict in 2 h 46 min on ``signoff-10``'s
   machine and in 5 h 30 min on ``signoff-11``'s, which was about twice as
   slow.

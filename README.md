@@ -93,7 +93,14 @@ Open, each with its figure and cause in the release record:
 - the views' timing models are optimistic for hold at the ports by up to
   0.79 ns against flat timing (`make model-compare`), so the chip must
   time hold at the block's ports with the netlist and parasitics;
-- the flow repeats only on one machine at one thread count;
+- the flow does not repeat across machines: `make signoff` from a clean
+  checkout of 765e85f on another machine of the pool (14 pinned threads,
+  3 h 0 min) gave `SIGNOFF FAIL grodno_pimc (not signed off): 30 passed;
+  failed: record`, with 6,958 excepted endpoints against the recorded
+  6,954, setup +0.159 ns (+0.205 recorded), hold +0.019 ns (+0.024),
+  55,450 timed endpoints (55,448), 108,309 standard cells (108,249) and
+  52.51% utilization over the L (52.49%); every other check and every own
+  check passed (release record, section 6);
 - not run at the block: the kit's extra DRC rules and the density rules,
   timing and IR in the chip, an antenna check across the edge, test
   patterns, a stopped `clk` and a ring master that breaks the one-frame
