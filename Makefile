@@ -240,8 +240,29 @@ include flow/views.mk
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+# The check also runs on its two bad floorplans, beside the real one, and
+# must find their faults
+FLOORPLAN_CASES = floorplan_bank_in_notch:in.the.notch floorplan_row_on_edge:within.the.inset
+
 check-floorplan:
-	@$(OPENROAD) tests/floorplan/check_floorplan.tcl
+	@mkdir -p build/checks
+	@pids=""; \
+	for case in $(FLOORPLAN_CASES); do \
+	    FLOORPLAN_CASE=tests/cases/$${case%%:*}.tcl $(OPENROAD) tests/floorplan/check_floorplan.tcl \
+	        > build/checks/$${case%%:*}.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	$(OPENROAD) tests/floorplan/check_floorplan.tcl; status=$$?; \
+	set -- $$pids; \
+	for case in $(FLOORPLAN_CASES); do \
+	    wait $$1; case_status=$$?; shift; \
+	    if [ $$case_status -eq 1 ] && grep -q "^FAIL .*$${case##*:}" build/checks/$${case%%:*}.log; then \
+	        echo "check_floorplan.tcl fails on tests/cases/$${case%%:*}.tcl, as it should"; \
+	    else \
+	        tail -n 20 build/checks/$${case%%:*}.log; \
+	        echo "check_floorplan.tcl did not find the fault of tests/cases/$${case%%:*}.tcl"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 check-withdrawn:
 	@$(PYTHON_EXE) scripts/check_withdrawn.py $(RESULTS)/1_2_yosys.v \
@@ -287,6 +308,9 @@ check-layout:
 	@$(PYTHON_EXE) scripts/check_layout.py --case tests/cases/layout_shape_in_notch.py \
 	    --work build/checks/layout_case $(LAYOUT_DB) $(LAYOUT_GDS) > build/checks/layout_case.log 2>&1; \
 	test $$? -eq 1 || { cat build/checks/layout_case.log; echo "check_layout.py passed its bad input"; exit 1; }
+	@$(PYTHON_EXE) scripts/check_layout.py --case tests/cases/layout_shape_past_outline.py \
+	    --work build/checks/outline_case $(LAYOUT_DB) $(LAYOUT_GDS) > build/checks/outline_case.log 2>&1; \
+	test $$? -eq 1 || { cat build/checks/outline_case.log; echo "check_layout.py passed its bad input"; exit 1; }
 
 # Clock tree insertion delay and skew (the final variant's 6_final.odb if
 # present, else the base's 4_cts.odb), and the report on its bad input

@@ -8,13 +8,23 @@
 # One number sizes the block: the 3:2 rectangle's width that gives 52%
 # utilization over the L with the frozen netlist's cells after scan, the
 # clock tree and the hold repair (run record freeze). The width is rounded to an even
-# number of sites and the height to an even number of rows, so that the rows
-# fill the die and the notch's corner falls on the site and row grid.
+# number of sites and the height to an even number of rows, so that the
+# notch's corner falls on the site and row grid.
 export BLOCK_WIDTH         ?= 3370
 export DIE_WIDTH           := $(shell awk 'BEGIN { printf "%.2f", int($(BLOCK_WIDTH) / 0.96 + 0.5) * 0.96 }')
 export DIE_HEIGHT          := $(shell awk 'BEGIN { printf "%.2f", 2 * int($(DIE_WIDTH) / 3 / 3.78 + 0.5) * 3.78 }')
 export DIE_AREA            = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
-export CORE_AREA           = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+
+# The kit's cells draw NWell 0.24 um past their sides and their rails' Activ,
+# pSD and Metal1 up to 0.22 um past their top and bottom, and the straps' via
+# stacks on an edge rail reach 0.63 um further on TopMetal1. The rows stand
+# one site in from the west and east edges and one row in from the south and
+# north edges, so that nothing is drawn past the outline and the notch's
+# corner stays on the site and row grid.
+export CORE_INSET_X        = 0.48
+export CORE_INSET_Y        = 3.78
+export CORE_AREA           = $(CORE_INSET_X) $(CORE_INSET_Y) \
+                             $(shell awk 'BEGIN { printf "%.2f %.2f", $(DIE_WIDTH) - $(CORE_INSET_X), $(DIE_HEIGHT) - $(CORE_INSET_Y) }')
 
 # Utilization over the L. Before the clock tree the placed cell area is
 # raised by TREE_ALLOWANCE percent for the tree and the hold buffers; the

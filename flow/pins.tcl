@@ -218,11 +218,12 @@ source $::env(FLOW_DIR)/flow/snap_pins.tcl
 # ----------------------------------------------------------------------------
 # Keep-outs under the pins
 # ----------------------------------------------------------------------------
-# The core fills the die, so a pin reaches 0.72 um into the row at its edge,
-# and a cell placed under it left a Metal2 short that detailed routing could
-# not clear. Each pin gets a placement blockage one row deep (two sites
-# along the edge on both sides), which leaves the pin's access free.
-set row_height [expr {round(3.78 * $::um)}]
+# A pin reaches 0.72 um into the die. On the west edge and the notch's
+# west-facing edge that is past the rows' one-site inset, and a cell placed
+# under such a pin left a Metal2 short that detailed routing could not
+# clear. Each of those pins gets a placement blockage six sites deep and two
+# sites wider than the pin on both sides, which leaves its access free. Pins
+# on the south and north edges end short of the rows, which stand one row in.
 set side       [expr {round(0.96 * $::um)}]
 set keepouts   0
 foreach bterm [$block getBTerms] {
@@ -231,32 +232,19 @@ foreach bterm [$block getBTerms] {
     }
     foreach bpin [$bterm getBPins] {
         set box [$bpin getBBox]
-        set x0 [expr {[$box xMin] - $side}]
-        set y0 [expr {[$box yMin] - $side}]
-        set x1 [expr {[$box xMax] + $side}]
-        set y1 [expr {[$box yMax] + $side}]
-
-        # Extend the box from its edge to one row (horizontal edges) or six
-        # sites (vertical edges) inside the block
         if {[$box dx] < [$box dy]} {
-            if {[$box yMin] == 0} {
-                set y0 0
-                set y1 $row_height
-            } else {
-                set y1 [$box yMax]
-                set y0 [expr {$y1 - $row_height}]
-            }
-        } else {
-            if {[$box xMin] == 0} {
-                set x0 0
-                set x1 [expr {3 * $side}]
-            } else {
-                set x1 [$box xMax]
-                set x0 [expr {$x1 - 3 * $side}]
-            }
+            continue
         }
-        odb::dbBlockage_create $block [expr {max($x0, 0)}] [expr {max($y0, 0)}] \
-            [expr {min($x1, $die_width)}] [expr {min($y1, $die_height)}]
+        set y0 [expr {[$box yMin] - $side}]
+        set y1 [expr {[$box yMax] + $side}]
+        if {[$box xMin] == 0} {
+            set x0 0
+            set x1 [expr {3 * $side}]
+        } else {
+            set x1 [$box xMax]
+            set x0 [expr {$x1 - 3 * $side}]
+        }
+        odb::dbBlockage_create $block $x0 [expr {max($y0, 0)}] $x1 [expr {min($y1, $die_height)}]
         incr keepouts
     }
 }

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_layout.py : utilization over the L, empty notch in GDS
+# check_layout.py : utilization over the L, GDS inside the L
 # ============================================================================
-# Exit status: 0 pass, 1 a shape in the notch, 2 the check could not run.
+# Exit status: 0 pass, 1 a shape in the notch or past the outline, 2 the
+# check could not run.
 import argparse
 import os
 import re
@@ -91,7 +92,7 @@ def database_figures(database, work):
 
 
 # ----------------------------------------------------------------------------
-# Shapes in the notch
+# Shapes in the notch and past the outline
 # ----------------------------------------------------------------------------
 def layer_names():
     path = os.path.join(os.environ.get("PLATFORM_DIR", ""), "sg13g2.lyp")
@@ -103,7 +104,7 @@ def layer_names():
     return {source: name for name, source in pairs}
 
 
-def shapes_in_notch(gds, top_name, die_um, notch_um, case):
+def shapes_outside(gds, top_name, die_um, notch_um, case):
     try:
         import klayout.db as kdb
     except ImportError:
@@ -116,18 +117,19 @@ def shapes_in_notch(gds, top_name, die_um, notch_um, case):
     top = layout.cell(top_name)
     notch = kdb.DBox(*notch_um).to_itype(layout.dbu)
 
-    # The stream must cover the database's die, to within the wells that
-    # cells draw past their outlines
+    # The stream must cover the database's die; how far it reaches past it is
+    # the outline check's
     outline = top.dbbox()
     sides = (outline.left, outline.bottom, outline.right, outline.top)
-    if outline.empty() or any(abs(side - edge) > 1 for side, edge in zip(sides, die_um)):
+    if outline.empty() or any(abs(side - edge) > 10 for side, edge in zip(sides, die_um)):
         fail(f"{gds} spans {outline}, not the database's die {die_um}")
 
     # A bad case edits the layout here
     if case:
         print(f"Case: {case}")
         with open(case, encoding="utf-8") as handle:
-            exec(handle.read(), {"kdb": kdb, "layout": layout, "top": top, "notch": notch})
+            exec(handle.read(), {"kdb": kdb, "layout": layout, "top": top, "notch": notch,
+                                  "die": kdb.DBox(*die_um).to_itype(layout.dbu)})
 
     found = []
     names = layer_names()
@@ -148,6 +150,20 @@ def shapes_in_notch(gds, top_name, die_um, notch_um, case):
             if notch.left < point.x < notch.right and notch.bottom < point.y < notch.top:
                 found.append(f"layer {label}: label '{text.string}'"
                              f" at {point.to_dtype(layout.dbu)}")
+
+    # Past the die's rectangle, each layer's extent against each edge
+    die = kdb.DBox(*die_um)
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        source = f"{info.layer}/{info.datatype}"
+        label = f"{source} ({names[source]})" if source in names else source
+        extent = top.dbbox_per_layer(index)
+        if extent.empty() or die.contains(extent.p1) and die.contains(extent.p2):
+            continue
+        reach = {"west": die.left - extent.left, "south": die.bottom - extent.bottom,
+                 "east": extent.right - die.right, "north": extent.top - die.top}
+        edges = ", ".join(f"{edge} {depth:.3f} um" for edge, depth in reach.items() if depth > 0)
+        found.append(f"past the outline, layer {label}: {edges}")
     return len(layout.layer_indexes()), found
 
 
@@ -155,7 +171,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
     parser.add_argument("gds")
-    parser.add_argument("--case", help="Python file that edits the layout before the notch is checked")
+    parser.add_argument("--case", help="Python file that edits the layout before it is checked")
     parser.add_argument("--work", default="build/checks/layout")
     arguments = parser.parse_args()
 
@@ -195,19 +211,22 @@ def main():
     print(f"Utilization over the L less the macros: {utilization:.2f}%")
 
     # ------------------------------------------------------------------------
-    # Notch
+    # Notch and outline
     # ------------------------------------------------------------------------
     die_um = (x0 / um, y0 / um, x1 / um, y1 / um)
     notch_um = (notch_x / um, notch_y / um, x1 / um, y1 / um)
-    layers, found = shapes_in_notch(arguments.gds, figures["block"], die_um, notch_um, arguments.case)
+    layers, found = shapes_outside(arguments.gds, figures["block"], die_um, notch_um, arguments.case)
     if layers == 0:
         fail(f"{arguments.gds} has no layers")
     for line in found:
-        print(f"FAIL in the notch, {line}")
+        if line.startswith("past the outline"):
+            print(f"FAIL {line}")
+        else:
+            print(f"FAIL in the notch, {line}")
     if found:
-        print(f"check_layout: {len(found)} layers or labels with shapes in the notch")
+        print(f"check_layout: {len(found)} layers or labels in the notch or past the outline")
         return 1
-    print(f"Notch: no shape on any of {layers} layers")
+    print(f"Notch and outline: no shape in the notch or past the die on any of {layers} layers")
     print("check_layout: pass")
     return 0
 

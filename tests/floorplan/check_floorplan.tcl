@@ -52,6 +52,31 @@ if {abs(3 * $height - 2 * $width) > 3 * $row_height} {
 }
 
 # ----------------------------------------------------------------------------
+# Rows and supply wires inside the outline
+# ----------------------------------------------------------------------------
+# Cells draw past their boundaries and the straps' via stacks past the edge
+# rails, so the rows keep their inset from the outer edges
+set inset_x [expr {round($::env(CORE_INSET_X) * $um)}]
+set inset_y [expr {round($::env(CORE_INSET_Y) * $um)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $inset_x || [$box yMin] < $inset_y
+        || [$box xMax] > $width - $inset_x || [$box yMax] > $height - $inset_y} {
+        fault "row [$row getName] within the inset of an outer edge"
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox xMin] < 0 || [$sbox yMin] < 0 || [$sbox xMax] > $width || [$sbox yMax] > $height} {
+                fault "[$net getName] supply shape past the outline"
+                break
+            }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Utilization over the L
 # ----------------------------------------------------------------------------
 set cell_area  0.0
