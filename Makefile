@@ -32,7 +32,7 @@ OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 export STAGE_KEY = $(BLOCK_WIDTH) $(RTL)
 
 .PHONY: all platform synth floorplan place place-global cts grt route final eco closure views signoff signoff-final \
-        check-floorplan check-withdrawn check-fourstate check-layout check-scan check-mutant-proofs \
+        stage-checksums record-checksums check-repeat check-floorplan check-withdrawn check-fourstate check-layout check-scan check-mutant-proofs \
         clock-report fanout-report integration-figures model-compare power-sources layer-rc image ci ci-own clean
 
 all: place
@@ -212,7 +212,8 @@ closure: final
 SIGNOFF_OUT     = build/signoff
 SIGNOFF_VARIANT ?= $(FINAL_VARIANT)
 SIGNOFF_ARGS    ?=
-OWN_CHECKS  = check-withdrawn check-fourstate check-fourstate-gates check-layout check-scan clock-report check-mutant-proofs
+OWN_CHECKS  = check-withdrawn check-fourstate check-fourstate-gates check-layout check-scan clock-report check-mutant-proofs \
+              $(if $(filter --record,$(SIGNOFF_ARGS)),record-checksums,check-repeat)
 
 # Every stage of make signoff runs on SIGNOFF_CORES threads, whatever
 # NUM_CORES says: detailed routing gives other results on other counts.
@@ -263,6 +264,30 @@ check-floorplan:
 	    fi; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Stage checksums against the record of another run
+# ----------------------------------------------------------------------------
+# make signoff SIGNOFF_ARGS=--record renews the record; every other make
+# signoff holds each stage's result to it, and CI the stages it builds. A
+# record of other inputs fails too, until a run of the new ones renews it.
+STAGE_RECORD  = runs/stage_checksums.txt
+RESULTS_ROOT  = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)
+REPEAT_FILES ?=
+RUN          ?= make signoff of commit $(shell git rev-parse --short HEAD 2>/dev/null)
+
+stage-checksums:
+	@$(PYTHON_EXE) scripts/stage_checksums.py table $(RESULTS_ROOT)
+
+record-checksums:
+	@$(PYTHON_EXE) scripts/stage_checksums.py record $(RESULTS_ROOT) $(STAGE_RECORD) --run "$(RUN)"
+
+check-repeat:
+	@mkdir -p build/checks
+	@$(PYTHON_EXE) scripts/stage_checksums.py check $(RESULTS_ROOT) tests/cases/stage_checksums_wrong.txt \
+	    > build/checks/repeat_case.log 2>&1; \
+	test $$? -eq 1 || { cat build/checks/repeat_case.log; echo "stage_checksums.py passed its bad record"; exit 1; }
+	@$(PYTHON_EXE) scripts/stage_checksums.py check $(RESULTS_ROOT) $(STAGE_RECORD) $(if $(REPEAT_FILES),--files $(REPEAT_FILES))
 
 check-withdrawn:
 	@$(PYTHON_EXE) scripts/check_withdrawn.py $(RESULTS)/1_2_yosys.v \
@@ -437,6 +462,7 @@ image:
 CI_OUT = build/ci
 CI_EARLY_DB = $(RESULTS)/3_3_place_gp.odb
 CI_DETAIL_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+CI_REPEAT_FILES = base/1_2_yosys.v,base/1_synth.odb,base/2_1_floorplan.odb,base/2_4_floorplan_pdn.odb,base/3_3_place_gp.odb,base/3_4_place_resized.odb,base/3_5_place_dp.odb
 
 ci:
 	@mkdir -p $(CI_OUT)
@@ -453,8 +479,11 @@ ci:
 	    if [ -z "$$failed" ]; then \
 	        $(MAKE) --no-print-directory check-floorplan 2>&1 | tee $(CI_OUT)/floorplan.log; \
 	        test $${PIPESTATUS[0]} -eq 0 || failed="$$failed check-floorplan"; \
+	        $(MAKE) --no-print-directory check-repeat REPEAT_FILES=$(CI_REPEAT_FILES) 2>&1 | tee $(CI_OUT)/repeat.log; \
+	        test $${PIPESTATUS[0]} -eq 0 || failed="$$failed check-repeat"; \
 	    else \
-	        echo "check-floorplan did not run: no legal placement"; failed="$$failed check-floorplan"; \
+	        echo "check-floorplan and check-repeat did not run: no legal placement"; \
+	        failed="$$failed check-floorplan check-repeat"; \
 	    fi; \
 	    wait $$early || failed="$$failed early"; \
 	    cat $(CI_OUT)/early.log; \

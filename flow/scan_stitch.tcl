@@ -552,10 +552,13 @@ for {set index 0} {$index < $chains} {incr index} {
 # Buffers and tie cells left without loads
 # ----------------------------------------------------------------------------
 # Nothing is created in this loop, so a destroyed net's handle is never
-# reused and can be skipped by name
+# reused and can be skipped by name. The nets are taken in the order of
+# their names: sorted as handles, they followed the memory addresses, so the
+# destroyed nets' database ids came free in another order on every run and
+# the nets made later took other ids.
 set removed 0
 set destroyed [dict create]
-set released [lsort -unique $released]
+set released [lmap name [lsort -unique [lmap net $released { $net getName }]] { $block findNet $name }]
 while {[llength $released]} {
     set net [lindex $released end]
     set released [lrange $released 0 end-1]
