@@ -121,9 +121,12 @@ the four-state simulation (`make check-fourstate`) and the view checks on
 their bad inputs (`make views-lef-case views-checks-case`).
 `signoff run signoff/grodno_pimc.toml --only lock,design,bench,coverage,mutants`
 runs beside the whole flow. The legally placed design is then checked against
-the floorplan and scan targets (`make check-floorplan`). Global placement
-leaves cells across the notch's edges, so that check waits for the legal
-placement. A failing check does not stop the others, each keeps its log in
+the floorplan and scan targets (`make check-floorplan`, which also runs on
+its two bad floorplans), and every stage result that CI builds, from
+synthesis to detailed placement, is held to the checksums recorded in
+`runs/stage_checksums.txt` (`make check-repeat`), so that a machine on
+which the flow gives another database fails. Global placement leaves cells
+across the notch's edges, so those checks wait for the legal placement. A failing check does not stop the others, each keeps its log in
 `build/ci`, and the test command fails when any check fails or cannot run.
 
 The flow runs by stage, each stage again only when the content of its inputs
@@ -163,10 +166,11 @@ final variant (`-j` at the pinned thread count; `SIGNOFF_ARGS=--record` renews
 | `check-withdrawn` | no withdrawn 1024x64 macro in the netlist or the GDS |
 | `check-fourstate` | Icarus four-state simulation of the RTL: no output unknown after reset |
 | `check-fourstate-gates` | the same on the final netlist, with the kit's cell and bank models |
-| `check-layout` | floorplan rules on the final database, utilization over the L, nothing in the notch in the GDS |
+| `check-layout` | floorplan rules on the final database, utilization over the L, no GDS shape in the notch or past the die on any layer |
 | `check-scan` | eight chains by their rules, and a shift simulation through every chain of the stitched netlist |
 | `clock-report` | insertion delay and skew of each clock at the registers and the banks |
 | `check-mutant-proofs` | formal proofs that the four surviving mutants change nothing that the specification fixes (`tests/formal/`) |
+| `check-repeat` | every stage's database and GDS equal to the checksums of `runs/stage_checksums.txt`; with `SIGNOFF_ARGS=--record`, `record-checksums` renews that file instead |
 
 `make integration-figures FIGURES_FROM=FOLDER` gives the integration
 notes' figures from a whole sign-off run's folder: slack through each group
@@ -177,6 +181,10 @@ timing (`make model-compare`).
 `make fanout-report` lists the signal nets of over 64 sinks through their
 buffers (sinks, buffers, depth and delay at the slow corner) and the resets'
 insertion from their ports in shift mode, on the placed database by default.
+
+`make stage-checksums` prints the first 20 digits of the SHA-1 of each
+stage's result in the build, as the flow's elapsed table does, for run
+records.
 
 Each own check was seen to fail on a bad input, and all but
 `check-mutant-proofs` run theirs again each time (the proofs' bad inputs
