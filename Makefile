@@ -31,7 +31,7 @@ OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 # Settings that reach a stage other than through its files
 export STAGE_KEY = $(BLOCK_WIDTH) $(RTL)
 
-.PHONY: all platform synth floorplan place place-global cts grt route final eco closure views signoff signoff-final \
+.PHONY: all platform synth floorplan spare-sites place place-global cts grt route final eco closure views signoff signoff-final \
         check-floorplan check-withdrawn check-fourstate check-layout check-scan check-mutant-proofs \
         clock-report fanout-report integration-figures model-compare power-sources layer-rc image ci ci-own clean
 
@@ -61,13 +61,24 @@ synth: platform
 # Floorplan: outline, notch, scan flops, banks, pins, rows and power grid
 # ----------------------------------------------------------------------------
 FLOORPLAN_TCL = flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/snap_pins.tcl \
-                flow/rows.tcl flow/pdn.tcl flow/post_pdn.tcl flow/tracks.tcl \
-                flow/fastroute.tcl flow/checks.tcl
+                flow/rows.tcl flow/pdn.tcl flow/post_pdn.tcl flow/spares.tcl flow/spare_layout.tcl \
+                flow/spare_sites.txt flow/tracks.tcl flow/fastroute.tcl flow/checks.tcl
 
 floorplan: synth
 	@$(STAGE) floorplan $(STAMPS)/floorplan.stamp $(RESULTS)/2_floorplan.odb \
 	    $(STAMPS)/synth.stamp flow/layout.mk $(FLOORPLAN_TCL) -- \
 	    $(ORFS) do-floorplan
+
+# Spare cell sites by unit, from a placed database. The committed table
+# comes from release 1.0's global placement, and a new one moves every spare
+# cluster, so it is written only on purpose. SPARE_AREA is 1% of release
+# 1.0's standard-cell area (1.778 mm2).
+SPARE_SITES_DB ?= $(RESULTS)/3_3_place_gp.odb
+SPARE_AREA     ?= 17800
+
+spare-sites:
+	@SPARE_SITES_DB=$(SPARE_SITES_DB) SPARE_AREA=$(SPARE_AREA) SPARE_SITES_OUT=flow/spare_sites.txt \
+	    $(OPENROAD) scripts/spare_sites.tcl
 
 # ----------------------------------------------------------------------------
 # Placement through global and detailed placement
