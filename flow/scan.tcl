@@ -6,6 +6,14 @@
 # architect picks, which leaves no scan pin open; ordering by placement and
 # lockup latches between the clock domains come with the clock tree.
 
+# Spare cells come later, with the power grid, so that neither scan
+# replacement nor this stitching sees the spare flops
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        utl::error FLW 902 "Spare cell [$inst getName] exists before scan replacement"
+    }
+}
+
 set_dft_config -max_chains $::env(SCAN_CHAINS) -clock_mixing clock_mix \
     -scan_enable_name_pattern {scan_en} \
     -scan_in_name_pattern {scan_in[{}]} \

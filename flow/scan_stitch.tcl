@@ -182,10 +182,14 @@ proc scan::chain_length {index elements} {
 # ----------------------------------------------------------------------------
 # Chains as the flow left them
 # ----------------------------------------------------------------------------
+# Spare flops keep their scan inputs tied low and stay off the chains
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} {
+    if {[string match sg13g2_sdf* $master] && [string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } elseif {[string match sg13g2_sdf* $master]} {
         lappend flops $inst
     } elseif {[string match sg13g2_df* $master]} {
         utl::error FLW 700 "[$inst getName] ($master) is not a scan flop"
@@ -211,6 +215,7 @@ for {set index 0} {$index < $chains} {incr index} {
         set before [expr {$before + [scan::chain_length $index $elements]}]
     }
 }
+puts "Spare flops left off the chains: $spare_flops"
 puts "Scan flops: $total, chains before stitching: [expr {$before eq "NaN" ? "open" : [format "%.0f um" $before]}]"
 
 # ----------------------------------------------------------------------------
@@ -640,8 +645,8 @@ foreach row [lsort -integer -index 0 $rows] {
     lappend report [format "%-5s %6s %-13s %7s %-14s %9s  %-56s  %s" {*}$row]
 }
 lappend report "" \
-    [format "Scan flops %d, lockup latches %d, synchronizer first stages %d" \
-        $total [dict size $latches] [dict size $first_stage]] \
+    [format "Scan flops %d, lockup latches %d, synchronizer first stages %d, spare flops off the chains %d" \
+        $total [dict size $latches] [dict size $first_stage] $spare_flops] \
     [format "Chain wire length (Manhattan, through the pins) %.0f um, %s before stitching" \
         $after [expr {$before eq "NaN" ? "open" : [format "%.0f um" $before]}]]
 set report [join $report \n]

@@ -106,6 +106,17 @@ proc root_of {iterm} {
     return [list $source $inversions]
 }
 
+# Spare cells are named by the floorplan's spare step
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
+proc tied_low {iterm} {
+    lassign [root_of $iterm] source inversions
+    return [expr {$source ne "" && [string match *dbITerm* $source] && $inversions % 2 == 0
+        && [string match sg13g2_tielo* [master_of [$source getInst]]]}]
+}
+
 proc clock_of {inst pin} {
     set names {}
     foreach clock [get_property [get_pins [$inst getName]/$pin] clocks] {
@@ -117,10 +128,19 @@ proc clock_of {inst pin} {
 # ----------------------------------------------------------------------------
 # Flops, domains and synchronizer first stages
 # ----------------------------------------------------------------------------
-set scan_flops [dict create]
+# Spare flops stay off the chains, with D, SCD and SCE tied low
+set scan_flops  [dict create]
+set spare_flops [dict create]
 foreach inst [$block getInsts] {
     set master [master_of $inst]
-    if {[string match sg13g2_sdf* $master]} {
+    if {[string match sg13g2_sdf* $master] && [is_spare $inst]} {
+        dict set spare_flops $inst 1
+        foreach pin {D SCD SCE} {
+            if {![tied_low [$inst findITerm $pin]]} {
+                fault "spare flop [$inst getName] $pin is not tied low"
+            }
+        }
+    } elseif {[string match sg13g2_sdf* $master]} {
         set domain [clock_of $inst CLK]
         if {$domain ni {clk ring_clk}} {
             fault "[$inst getName] is clocked by '$domain'"
@@ -149,9 +169,18 @@ if {![dict size $first_stages]} {
 # Scan enables
 # ----------------------------------------------------------------------------
 set enables 0
+set spare_enables 0
 foreach inst [$block getInsts] {
     set master [master_of $inst]
     if {![string match sg13g2_sdf* $master] && ![string match sg13g2_slgcp* $master]} {
+        continue
+    }
+    if {[is_spare $inst]} {
+        if {[tied_low [$inst findITerm SCE]]} {
+            incr spare_enables
+        } else {
+            fault "spare [$inst getName] ($master) SCE is not tied low"
+        }
         continue
     }
     lassign [root_of [$inst findITerm SCE]] source inversions
@@ -211,6 +240,11 @@ for {set index 0} {$index < $chains} {incr index} {
         if {[lsearch -exact $elements $inst] >= 0} {
             set broken "loops at [$inst getName]"
             break
+        }
+        if {[dict exists $spare_flops $inst]} {
+            fault "spare flop [$inst getName] is on chain $index"
+            set pin [$inst findITerm SCD]
+            continue
         }
         if {[dict exists $scan_flops $inst] && $output in {Q Q_N}} {
             if {$output eq "Q_N"} {
@@ -339,6 +373,7 @@ foreach row $rows {
 puts ""
 puts "Scan flops: [dict size $scan_flops], on chains: [dict size $on_chain], lockup latches: $latch_count"
 puts "Synchronizer first stages: [dict size $first_stages], scan enables traced to scan_en: $enables"
+puts "Spare flops off the chains: [dict size $spare_flops], spare scan enables tied low: $spare_enables"
 if {[llength $faults]} {
     puts "Scan chain check: FAIL, [llength $faults] faults"
     exit 1

@@ -71,7 +71,7 @@ SCAN_DB="$database" expect pass "chain check on the database" "$work/check_datab
     $openroad "$here/check_chains.tcl"
 SCAN_NETLIST="$work/good.v" expect pass "chain check on the netlist" "$work/check_netlist.log" \
     $openroad "$here/check_chains.tcl"
-for case in scan_skipped_flop scan_no_lockup scan_ends_on_sync; do
+for case in scan_skipped_flop scan_no_lockup scan_ends_on_sync scan_spare_on_chain; do
     SCAN_DB="$database" SCAN_CASE="$cases/$case.tcl" \
         expect fail "chain check on $case" "$work/check_$case.log" $openroad "$here/check_chains.tcl" &
 done
@@ -95,7 +95,7 @@ expect fail "shift simulation with test_mode low" "$work/shift_test_mode_low.log
 wait
 
 misses=$(grep -c '^MISS' "$results")
-if [ "$(wc -l < "$results")" -ne 9 ] || [ "$misses" -ne 0 ]; then
+if [ "$(wc -l < "$results")" -ne 10 ] || [ "$misses" -ne 0 ]; then
     echo "Scan tests: FAIL, $misses misses of $(wc -l < "$results") results"
     exit 1
 fi
