@@ -413,10 +413,10 @@ image:
 # early sign-off of the globally placed block and the memory and four-state
 # checks run beside the second call, and sign-off's source checks (lint of
 # design.json, the testbench on the RTL, coverage and mutants) beside the
-# whole flow. The floorplan check waits for the legal placement, because
-# global placement leaves cells across the notch's edges. A failing job does
-# not stop the others, each keeps its log in CI_OUT, and the logs are printed
-# in turn.
+# whole flow. The floorplan check and the spare list wait for the legal
+# placement, because global placement leaves cells across the notch's edges.
+# A failing job does not stop the others, each keeps its log in CI_OUT, and
+# the logs are printed in turn.
 #
 # The second call is told that the floorplan is up to date (-o), since
 # otherwise every stage before it is hashed and the constraint checks of
@@ -440,8 +440,12 @@ ci:
 	    if [ -z "$$failed" ]; then \
 	        $(MAKE) --no-print-directory check-floorplan 2>&1 | tee $(CI_OUT)/floorplan.log; \
 	        test $${PIPESTATUS[0]} -eq 0 || failed="$$failed check-floorplan"; \
+	        $(MAKE) --no-print-directory spare-list SPARE_DB=$(RESULTS)/3_place.odb SPARE_LIST=$(CI_OUT)/spares.txt \
+	            2>&1 | tee $(CI_OUT)/spares.log; \
+	        test $${PIPESTATUS[0]} -eq 0 || failed="$$failed spare-list"; \
 	    else \
-	        echo "check-floorplan did not run: no legal placement"; failed="$$failed check-floorplan"; \
+	        echo "check-floorplan and spare-list did not run: no legal placement"; \
+	        failed="$$failed check-floorplan spare-list"; \
 	    fi; \
 	    wait $$early || failed="$$failed early"; \
 	    cat $(CI_OUT)/early.log; \

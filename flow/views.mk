@@ -42,9 +42,10 @@ VIEWS_SDC_CHECK = sh -c 'CHECK_SDC="$$1" CHECK_NETLIST="$$2" CHECK_SPEF="$$3" \
     openroad -no_splash -no_init -threads $(VIEWS_THREADS) -exit scripts/check_view_sdc.tcl > "$$0" 2>&1; \
     status=$$?; grep -E "^(FAIL|ok) " "$$0" || tail -n 30 "$$0"; exit $$status'
 
-.PHONY: views views-folders views-layout views-spef views-sdc views-lib views-gds views-lef-case views-checks-case pin-order
+.PHONY: views views-folders views-layout views-spef views-sdc views-lib views-gds views-lef-case views-checks-case pin-order \
+        spare-list
 
-views: views-layout views-sdc views-lib views-gds
+views: views-layout views-sdc views-lib views-gds spare-list
 	@$(PYTHON_EXE) scripts/check_withdrawn.py $(VIEWS_NAME).v $(VIEWS_NAME).gds
 	@echo "views: hand-off views of $(VIEWS_DB) in $(VIEWS_OUT)"
 
@@ -108,6 +109,28 @@ views-gds: views-layout
 	@test -f $(VIEWS_GDS) || { echo "views: no GDS at $(VIEWS_GDS)" >&2; exit 1; }
 	cp $(VIEWS_GDS) $(VIEWS_NAME).gds
 	@$(PYTHON_EXE) scripts/check_views.py --macro $(DESIGN_NAME) gds $(VIEWS_NAME).lef $(VIEWS_NAME).gds
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Every spare of the site table, as the floorplan placed it and with its
+# outputs open, listed by place and unit; then the check on its bad input,
+# which must report exactly the case's three faults
+SPARE_DB   ?= $(VIEWS_DB)
+SPARE_LIST ?= $(VIEWS_NAME)_spares.txt
+SPARE_CASE  = tests/cases/spare_moved.tcl
+
+spare-list: views-folders
+	@mkdir -p $(dir $(SPARE_LIST)) $(VIEWS_WORK)/cases
+	@SPARE_DB=$(SPARE_DB) SPARE_LIST=$(SPARE_LIST) $(VIEWS_OPENROAD) scripts/spare_list.tcl > $(VIEWS_LOGS)/spares.log 2>&1; \
+	status=$$?; grep -E "^(FAIL|Spare check)" $(VIEWS_LOGS)/spares.log || tail -n 30 $(VIEWS_LOGS)/spares.log; exit $$status
+	@SPARE_DB=$(SPARE_DB) SPARE_LIST=$(VIEWS_WORK)/cases/spares.txt SPARE_CASE=$(SPARE_CASE) \
+	    $(VIEWS_OPENROAD) scripts/spare_list.tcl > $(VIEWS_LOGS)/spares_case.log 2>&1; \
+	$(VIEWS_EXPECT) $(VIEWS_LOGS)/spares_case.log $$? 3 \
+	    "spare_c01_nand2_0 is moved to" \
+	    "spare_c02_inv_0/Y drives net spare_case_used" \
+	    "spare_c03_xor2_1 (sg13g2_xor2_1, cluster c03) is missing"
+	@echo "spare_list.tcl fails on $(SPARE_CASE) with its three faults, as it should"
 
 # ----------------------------------------------------------------------------
 # The abstract check on its bad input

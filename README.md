@@ -142,6 +142,11 @@ route. `make views` writes the hand-off views of the final variant
 and checks them: the abstract against the outline and the GDS, the pin
 order against the abstract, and each mode's SDC read back in a new timing
 session (`make views-checks-case` runs these checks on their bad inputs).
+`make views` also lists the spare cells of
+the final database with their places and units (`make spare-list`), and
+fails unless every cluster of the committed site table (`flow/spare_sites.txt`,
+written by `make spare-sites` from a placed database) is in place with its
+outputs open, and unless the check fails on its bad input.
 The pin order is also committed in `views/`, and sign-off compares it with
 the one built, so a change of pins fails there until `make pin-order`
 copies the new order in. `make layer-rc` fits the flow's per-layer wire parasitics
