@@ -23,9 +23,12 @@ proc place_figures {} {
 set before [place_figures]
 puts "Before repair, $before"
 
-# Setup only: hold is repaired once the tree is built
+# Setup only: hold is repaired once the tree is built. Pin swaps are left
+# out, because the resizer swaps a gate's inputs without regard to the fanout
+# trees' dont_touch nets: on the placement with the spare cells it swapped an
+# o21ai's A1, on a tree net, with A2 and stopped (ODB-0372).
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
