@@ -377,8 +377,9 @@ foreach entry [lsort -integer -index 1 $by_pin] {
 # ----------------------------------------------------------------------------
 # Each band is one path from its south-west to its north-west corner, run in
 # the direction that is shorter from the pins. The side domain's flops make a
-# path of their own, which goes ahead of or after the band's, whichever is
-# shorter, with a lockup latch between the two.
+# path of their own, which goes after the band's, with a lockup latch between
+# the two, so that the chain ends in the side domain as the specification
+# places it.
 set plan [dict create]
 for {set band 0} {$band < $chains} {incr band} {
     set index [lindex $chain_of_band $band]
@@ -392,13 +393,20 @@ for {set band 0} {$band < $chains} {incr band} {
         set options {}
         foreach first [list $main_path [lreverse $main_path]] {
             foreach second [list $side_path [lreverse $side_path]] {
-                lappend options [list $first $second] [list $second $first]
+                lappend options [list $first $second]
             }
         }
     }
 
+    # A reversed path puts each synchronizer's first stage after its second,
+    # so an option that would end the chain on a first stage is left out.
+    # On the placement with the spare cells the shortest option ended chain
+    # 6 on u_ring_reset.stage1.
     set best ""
     foreach option $options {
+        if {[dict exists $first_stage [lindex $option end end]]} {
+            continue
+        }
         set at $in
         set cost 0
         foreach segment $option {
@@ -410,6 +418,9 @@ for {set band 0} {$band < $chains} {incr band} {
             set best $option
             set best_cost $cost
         }
+    }
+    if {$best eq ""} {
+        utl::error FLW 716 "Chain $index has no order that ends off a synchronizer first stage"
     }
     dict set plan $index $best
 }
