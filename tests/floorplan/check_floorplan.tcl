@@ -323,15 +323,18 @@ if {$::env(SCAN_CHAINS) != 8} {
     fault "$::env(SCAN_CHAINS) scan chains configured, 8 required"
 }
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} {
+    if {[string match sg13g2_sdf* $master] && [string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } elseif {[string match sg13g2_sdf* $master]} {
         incr scan_flops
     } elseif {[string match sg13g2_df* $master]} {
         fault "flop [$inst getName] is not a scan flop"
     }
 }
-puts "Scan chains configured: $::env(SCAN_CHAINS), scan flops: $scan_flops"
+puts "Scan chains configured: $::env(SCAN_CHAINS), scan flops: $scan_flops, spare flops: $spare_flops"
 
 # ----------------------------------------------------------------------------
 # Layers
