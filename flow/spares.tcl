@@ -14,7 +14,7 @@ set sites [spare::read_sites $::env(FLOW_DIR)/flow/spare_sites.txt]
 
 set clock_net [[$block findBTerm clk] getNet]
 if {$clock_net eq "NULL"} {
-    utl::error FLW 950 "Port clk has no net for the spare flops"
+    utl::error FLW 800 "Port clk has no net for the spare flops"
 }
 
 # ----------------------------------------------------------------------------
@@ -42,7 +42,7 @@ set area     0.0
 foreach site $sites {
     lassign $site cluster unit x y
     if {[catch {spare::plan $cluster [expr {round($x * $um)}] [expr {round($y * $um)}]} plan]} {
-        utl::error FLW 951 "Spare site: $plan"
+        utl::error FLW 801 "Spare site: $plan"
     }
 
     # Every cell on its row and site grid, clear of the keep-outs and of the
@@ -51,19 +51,19 @@ foreach site $sites {
         lassign $cell name master_name cell_x cell_y orient
         set master [$db findMaster $master_name]
         if {$master eq "NULL" || [$block findInst $name] ne "NULL"} {
-            utl::error FLW 952 "Spare $name: no master $master_name, or the name is taken"
+            utl::error FLW 802 "Spare $name: no master $master_name, or the name is taken"
         }
         set x1 [expr {$cell_x + [$master getWidth]}]
         set y1 [expr {$cell_y + [$master getHeight]}]
         set row [spare::row_at $cell_x $cell_y]
         if {$row eq "NULL" || $x1 > [[$row getBBox] xMax]
             || ($cell_x - [lindex [$row getOrigin] 0]) % [[$row getSite] getWidth]} {
-            utl::error FLW 953 "Spare $name is off the rows or the site grid"
+            utl::error FLW 803 "Spare $name is off the rows or the site grid"
         }
         foreach keepout [concat $keepouts $created] {
             lassign $keepout bx0 by0 bx1 by1 what
             if {$cell_x < $bx1 && $bx0 < $x1 && $cell_y < $by1 && $by0 < $y1} {
-                utl::error FLW 954 "Spare $name overlaps $what"
+                utl::error FLW 804 "Spare $name overlaps $what"
             }
         }
 
@@ -73,7 +73,7 @@ foreach site $sites {
         $inst setPlacementStatus FIRM
         set box [$inst getBBox]
         if {[$box xMin] != $cell_x || [$box yMin] != $cell_y} {
-            utl::error FLW 955 "Spare $name landed at ([$box xMin], [$box yMin]), not ($cell_x, $cell_y)"
+            utl::error FLW 805 "Spare $name landed at ([$box xMin], [$box yMin]), not ($cell_x, $cell_y)"
         }
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($um * $um)}]
     }

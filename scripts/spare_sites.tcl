@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
 }
 dict for {top unit} $unit_of {
     if {![dict exists $named $top]} {
-        utl::error FLW 940 "No cell of $top in $::env(SPARE_SITES_DB)"
+        utl::error FLW 806 "No cell of $top in $::env(SPARE_SITES_DB)"
     }
 }
 
@@ -302,7 +302,7 @@ dict for {unit tops} $units {
         lassign $target target_x target_y
         set place [nearest $target_x $target_y]
         if {$place eq ""} {
-            utl::error FLW 941 [format "No legal spare site within 400 um of (%.2f, %.2f) um for %s" \
+            utl::error FLW 807 [format "No legal spare site within 400 um of (%.2f, %.2f) um for %s" \
                 [expr {$target_x / $um}] [expr {$target_y / $um}] $unit]
         }
         lassign $place x y
