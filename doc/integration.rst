@@ -514,7 +514,53 @@ branches of the tree, such as ``out2_ul_tdata[5]`` behind a clock gate
 ports with the netlist and its parasitics, not with the models. The
 ``ref*`` and ``ring_*`` ports differ by at most 0.25 ns.
 
-11. What was run and what was not
+11. Spare cells
+===============
+
+Builds after release 1.0 place 43 clusters of spare cells in the floorplan
+for metal-only changes, 1,333 cells and 17,866 um2 in all (about 1% of
+release 1.0's standard-cell area). Release 1.0 and its views have none. Each
+cluster holds two ``sg13g2_sdfrbpq_1`` scan flops with reset, one
+``sg13g2_slgcp_1`` clock gate, two each of ``sg13g2_mux2_1``,
+``sg13g2_xor2_1``, ``sg13g2_buf_4`` and ``sg13g2_o21ai_1``, and four each of
+``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_2``, with seven
+``sg13g2_tielo`` and one ``sg13g2_tiehi`` cell that hold their inputs. The
+following table gives the clusters by unit.
+
+================  ========
+Unit              Clusters
+================  ========
+MAC lane 0        6
+MAC lane 1        6
+MAC lane 2        5
+MAC lane 3        5
+basis generator   5
+cancel stage      4
+RLS engine        11
+ring node         1
+================  ========
+
+Every input of a spare cell is tied low, except RESET_B of the flops, which
+is tied high, and the flops' CLK, which is on ``clk`` and so on the clock
+tree. Every output is open. The flops are off the scan chains. ``make
+views`` writes ``grodno_pimc_spares.txt`` beside the other views, with each
+spare's instance, cell, lower-left corner, orientation and unit, and fails
+unless every spare of the site table is present, where the floorplan put it,
+and with its outputs open.
+
+A fix in metal only takes spares from the cluster of the unit that it
+changes. Each input that the fix uses is taken off its tie cell and wired to
+its new net, and the output is wired to its loads, so that no cell is added,
+moved or removed. A spare clock gate needs a clock net on CLK. The spare
+list's check fails on a used spare, so the fix must change the site table
+or the check with it.
+
+The figures of this section come from the floorplan and placement of this
+change (run ``spare-01``), not from a signed-off run. That run took the
+spares through the clock tree, but not through routing, equivalence, LVS
+or DRC.
+
+12. What was run and what was not
 =================================
 
 Run ``release-1.0`` ran every check of the sign-off command on the final

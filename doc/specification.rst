@@ -782,3 +782,89 @@ Latest register, slow (ns)         2.8       4.29          no
 Register spread, slow (ns)         0.30      0.95          no
 Register spread, fast (ns)         0.15      0.49          no
 =================================  ========  ============  ===
+
+12.7 Spare cells
+----------------
+
+Spare cells are placed in clusters for a later functional fix in metal only.
+Every cluster has the same cells in three rows of 80 sites (38.40 x
+11.34 um). The floorplan places them after the power grid and before global
+placement, FIRM on the rows and site grid, so that the placer works round
+them and no legalizer moves them. The following table gives one cluster's
+cells and how their pins are connected.
+
+====================  ============  =========================================  ======
+Cell                  In a cluster  Pins                                       In all
+====================  ============  =========================================  ======
+``sg13g2_sdfrbpq_1``  2             D, SCD and SCE low, RESET_B high, CLK on   86
+                                    ``clk``, Q open
+``sg13g2_slgcp_1``    1             GATE, SCE and CLK low, GCLK open           43
+``sg13g2_mux2_1``     2             inputs low, output open                    86
+``sg13g2_xor2_1``     2             inputs low, output open                    86
+``sg13g2_buf_4``      2             input low, output open                     86
+``sg13g2_nand2_1``    4             inputs low, output open                    172
+``sg13g2_nor2_1``     4             inputs low, output open                    172
+``sg13g2_inv_2``      4             input low, output open                     172
+``sg13g2_o21ai_1``    2             inputs low, output open                    86
+``sg13g2_tielo``      7             each drives at most 8 inputs of its row    301
+``sg13g2_tiehi``      1             drives both RESET_B pins                   43
+Sum                   31                                                       1,333
+====================  ============  =========================================  ======
+
+The scan flop is the one that the stitched netlist uses. A cluster holds
+415.5 um2 of cells, so 1% of release 1.0's 1.778 mm2 of standard cells
+(17,800 um2) gives 43 clusters, or 17,866 um2. The flops' clocks are on
+``clk``, because a flop whose clock pin is tied low is an unclocked register
+to check_setup, which the sign-off command's constraint check and the flow's
+own checks fail. A clock gate with CLK tied low is no register there. The
+spare flops are therefore sinks of the clock tree, while their scan inputs
+and enables are tied low and they stay off the scan chains.
+
+Every spare cell but the flops is dont_touch, and so are the tie nets. The
+flops are left free, since a dont_touch flop stops the tree builder when it
+takes its clock pin (ODB-0370). A flop with constant inputs and an open
+output lies on no timing path, so the repairs, which work on paths and on
+loaded outputs, leave it as it is. A FIRM cell is not moved by the
+legalizers. Through placement and the clock tree (run ``spare-01``) every
+spare stayed in its place with its cell and connections.
+
+The clusters are shared out over the units in proportion to their cell
+area, at least one for each unit, as the following table gives. Synthesis
+flattens the design, so only the registers keep their unit's name. Each
+other cell is counted with the unit of the nearest named register, found
+breadth first over the nets, leaving out supply, clock and tie nets and
+nets of over 64 pins. Within a unit the cells are cut across the wider side
+into as many parts as the unit has clusters, in proportion to cell area, and
+each cluster goes to the legal place nearest its part's area-weighted
+median.
+
+================  ==================================================  ===========  ========
+Unit              Top-level instances                                 Cells (um2)  Clusters
+================  ==================================================  ===========  ========
+MAC lane 0        ``u_lane0``                                         203,959      6
+MAC lane 1        ``u_lane1``                                         188,186      6
+MAC lane 2        ``u_lane2``                                         172,526      5
+MAC lane 3        ``u_lane3``                                         182,282      5
+basis generator   ``u_basis``, ``u_nco4``, ``u_nco5``                 175,019      5
+cancel stage      ``u_cancel0`` to ``u_cancel3``, ``u_pim_sum4``,     118,009      4
+                  ``u_pim_sum5``, ``u_power_meter``
+RLS engine        ``u_rls``, ``u_desired``                            359,569      11
+ring node         ``u_ring_node``, ``u_ring_cdc``, ``u_regs``         44,854       1
+================  ==================================================  ===========  ========
+
+The cell areas are those of release 1.0's globally placed database, from
+which ``make spare-sites`` wrote the committed site table
+(``flow/spare_sites.txt``). A cluster keeps 5 um from the die's outer edges
+and from the notch, so a core inset by one site and one row leaves every
+cluster on rows. It also keeps clear of the pin keep-outs, of the inner
+corner's partial blockages and, by 10 um, of other clusters. The table gives
+each cluster's lower-left corner, and the floorplan snaps it to the row and
+site that hold it, so the rows are found by query and never by a stored
+coordinate. Spare cells are named ``spare_cNN_KIND_I`` by cluster, kind
+and index.
+
+The counts and areas of this section come from the floorplan and placement
+of this change on release 1.0's netlist (run ``spare-01``), not from a
+signed-off run. That run took the spares through the clock tree, where the
+86 flops became sinks of its leaf nets, but not through routing or
+sign-off.

@@ -101,4 +101,8 @@ release-01   2026-12-23  --release on    +0.205    0          +0.024     0      
 release-1.0  2026-12-23  --release on    +0.205    0          +0.024     0         0      1.778        release-1.0.rst (5e005dc, views
                          signoff-11                                                                    checked again: SIGNOFF PASS,
                                                                                                        31 checks, 56 min)
+spare-01     2026-12-23  clock tree      +0.088    0.0        not        not run   not    1.616        spare-01.rst (spare cells on release
+                                                              measured             run    (placed)     1.0's netlist through the tree; the
+                                                                                                       first placement and tree attempts
+                                                                                                       stopped, see the record)
 ===========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================
