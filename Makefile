@@ -31,7 +31,7 @@ OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 # Settings that reach a stage other than through its files
 export STAGE_KEY = $(BLOCK_WIDTH) $(RTL)
 
-.PHONY: all platform synth floorplan place place-global cts grt route final eco closure views signoff signoff-final \
+.PHONY: all platform synth floorplan spare-sites place place-global cts grt route final eco closure views signoff signoff-final \
         stage-checksums record-checksums check-repeat check-floorplan check-withdrawn check-fourstate check-layout check-scan check-mutant-proofs \
         clock-report fanout-report integration-figures model-compare power-sources layer-rc image ci ci-own clean
 
@@ -61,13 +61,24 @@ synth: platform
 # Floorplan: outline, notch, scan flops, banks, pins, rows and power grid
 # ----------------------------------------------------------------------------
 FLOORPLAN_TCL = flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/snap_pins.tcl \
-                flow/rows.tcl flow/pdn.tcl flow/post_pdn.tcl flow/tracks.tcl \
-                flow/fastroute.tcl flow/checks.tcl
+                flow/rows.tcl flow/pdn.tcl flow/post_pdn.tcl flow/spares.tcl flow/spare_layout.tcl \
+                flow/spare_sites.txt flow/tracks.tcl flow/fastroute.tcl flow/checks.tcl
 
 floorplan: synth
 	@$(STAGE) floorplan $(STAMPS)/floorplan.stamp $(RESULTS)/2_floorplan.odb \
 	    $(STAMPS)/synth.stamp flow/layout.mk $(FLOORPLAN_TCL) -- \
 	    $(ORFS) do-floorplan
+
+# Spare cell sites by unit, from a placed database. The committed table
+# comes from release 1.0's global placement, and a new one moves every spare
+# cluster, so it is written only on purpose. SPARE_AREA is 1% of release
+# 1.0's standard-cell area (1.778 mm2).
+SPARE_SITES_DB ?= $(RESULTS)/3_3_place_gp.odb
+SPARE_AREA     ?= 17800
+
+spare-sites:
+	@SPARE_SITES_DB=$(SPARE_SITES_DB) SPARE_AREA=$(SPARE_AREA) SPARE_SITES_OUT=flow/spare_sites.txt \
+	    $(OPENROAD) scripts/spare_sites.tcl
 
 # ----------------------------------------------------------------------------
 # Placement through global and detailed placement
@@ -451,10 +462,10 @@ image:
 # early sign-off of the globally placed block and the memory and four-state
 # checks run beside the second call, and sign-off's source checks (lint of
 # design.json, the testbench on the RTL, coverage and mutants) beside the
-# whole flow. The floorplan check waits for the legal placement, because
-# global placement leaves cells across the notch's edges. A failing job does
-# not stop the others, each keeps its log in CI_OUT, and the logs are printed
-# in turn.
+# whole flow. The floorplan check and the spare list wait for the legal
+# placement, because global placement leaves cells across the notch's edges.
+# A failing job does not stop the others, each keeps its log in CI_OUT, and
+# the logs are printed in turn.
 #
 # The second call is told that the floorplan is up to date (-o), since
 # otherwise every stage before it is hashed and the constraint checks of
@@ -481,9 +492,12 @@ ci:
 	        test $${PIPESTATUS[0]} -eq 0 || failed="$$failed check-floorplan"; \
 	        $(MAKE) --no-print-directory check-repeat REPEAT_FILES=$(CI_REPEAT_FILES) 2>&1 | tee $(CI_OUT)/repeat.log; \
 	        test $${PIPESTATUS[0]} -eq 0 || failed="$$failed check-repeat"; \
+	        $(MAKE) --no-print-directory spare-list SPARE_DB=$(RESULTS)/3_place.odb SPARE_LIST=$(CI_OUT)/spares.txt \
+	            2>&1 | tee $(CI_OUT)/spares.log; \
+	        test $${PIPESTATUS[0]} -eq 0 || failed="$$failed spare-list"; \
 	    else \
-	        echo "check-floorplan and check-repeat did not run: no legal placement"; \
-	        failed="$$failed check-floorplan check-repeat"; \
+	        echo "check-floorplan, check-repeat and spare-list did not run: no legal placement"; \
+	        failed="$$failed check-floorplan check-repeat spare-list"; \
 	    fi; \
 	    wait $$early || failed="$$failed early"; \
 	    cat $(CI_OUT)/early.log; \

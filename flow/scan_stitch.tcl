@@ -182,10 +182,14 @@ proc scan::chain_length {index elements} {
 # ----------------------------------------------------------------------------
 # Chains as the flow left them
 # ----------------------------------------------------------------------------
+# Spare flops keep their scan inputs tied low and stay off the chains
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} {
+    if {[string match sg13g2_sdf* $master] && [string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } elseif {[string match sg13g2_sdf* $master]} {
         lappend flops $inst
     } elseif {[string match sg13g2_df* $master]} {
         utl::error FLW 700 "[$inst getName] ($master) is not a scan flop"
@@ -211,6 +215,7 @@ for {set index 0} {$index < $chains} {incr index} {
         set before [expr {$before + [scan::chain_length $index $elements]}]
     }
 }
+puts "Spare flops left off the chains: $spare_flops"
 puts "Scan flops: $total, chains before stitching: [expr {$before eq "NaN" ? "open" : [format "%.0f um" $before]}]"
 
 # ----------------------------------------------------------------------------
@@ -372,8 +377,9 @@ foreach entry [lsort -integer -index 1 $by_pin] {
 # ----------------------------------------------------------------------------
 # Each band is one path from its south-west to its north-west corner, run in
 # the direction that is shorter from the pins. The side domain's flops make a
-# path of their own, which goes ahead of or after the band's, whichever is
-# shorter, with a lockup latch between the two.
+# path of their own, which goes after the band's, with a lockup latch between
+# the two, so that the chain ends in the side domain as the specification
+# places it.
 set plan [dict create]
 for {set band 0} {$band < $chains} {incr band} {
     set index [lindex $chain_of_band $band]
@@ -387,13 +393,20 @@ for {set band 0} {$band < $chains} {incr band} {
         set options {}
         foreach first [list $main_path [lreverse $main_path]] {
             foreach second [list $side_path [lreverse $side_path]] {
-                lappend options [list $first $second] [list $second $first]
+                lappend options [list $first $second]
             }
         }
     }
 
+    # A reversed path puts each synchronizer's first stage after its second,
+    # so an option that would end the chain on a first stage is left out.
+    # On the placement with the spare cells the shortest option ended chain
+    # 6 on u_ring_reset.stage1.
     set best ""
     foreach option $options {
+        if {[dict exists $first_stage [lindex $option end end]]} {
+            continue
+        }
         set at $in
         set cost 0
         foreach segment $option {
@@ -405,6 +418,9 @@ for {set band 0} {$band < $chains} {incr band} {
             set best $option
             set best_cost $cost
         }
+    }
+    if {$best eq ""} {
+        utl::error FLW 716 "Chain $index has no order that ends off a synchronizer first stage"
     }
     dict set plan $index $best
 }
@@ -643,8 +659,8 @@ foreach row [lsort -integer -index 0 $rows] {
     lappend report [format "%-5s %6s %-13s %7s %-14s %9s  %-56s  %s" {*}$row]
 }
 lappend report "" \
-    [format "Scan flops %d, lockup latches %d, synchronizer first stages %d" \
-        $total [dict size $latches] [dict size $first_stage]] \
+    [format "Scan flops %d, lockup latches %d, synchronizer first stages %d, spare flops off the chains %d" \
+        $total [dict size $latches] [dict size $first_stage] $spare_flops] \
     [format "Chain wire length (Manhattan, through the pins) %.0f um, %s before stitching" \
         $after [expr {$before eq "NaN" ? "open" : [format "%.0f um" $before]}]]
 set report [join $report \n]
