@@ -340,24 +340,21 @@ integration-figures:
 	    | tee $(FIGURES_OUT)/gds_overhang.log; test $${PIPESTATUS[0]} -eq 0
 	@$(MAKE) --no-print-directory model-compare
 
-# The views' timing models against flat timing of the final database with
-# the views' parasitics, both from the clock pins, one session a side and
-# corner
-MODEL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-
+# The views' timing models, the setup and the hold view of each corner,
+# against flat timing of the final database with the views' parasitics, as
+# make views compares them, one session a side and corner
 model-compare:
 	@mkdir -p $(FIGURES_OUT)
 	@for corner in $(VIEWS_CORNERS); do \
 	    case $$corner in slow) libs="$(SLOW_LIB_FILES)";; typ) libs="$(TYP_LIB_FILES)";; fast) libs="$(FAST_LIB_FILES)";; esac; \
-	    for side in flat model; do \
-	        MODEL_SIDE=$$side MODEL_DB=$(VIEWS_DB) MODEL_VIEWS=$(VIEWS_OUT) MODEL_CORNER=$$corner \
-	        MODEL_LIBS="$$libs" MODEL_LEFS="$(MODEL_LEFS)" MODEL_WORK=$(FIGURES_OUT) \
-	        MODEL_OUT=$(FIGURES_OUT)/model_slack_$${side}_$$corner.txt \
-	            openroad -no_splash -no_init -threads 1 -exit scripts/model_slack.tcl \
-	            > $(FIGURES_OUT)/model_slack_$${side}_$$corner.log 2>&1 \
-	            || { tail -n 20 $(FIGURES_OUT)/model_slack_$${side}_$$corner.log; exit 1; }; \
-	    done; \
-	    $(PYTHON_EXE) scripts/model_compare.py $$corner $(FIGURES_OUT)/model_slack_flat_$$corner.txt \
+	    export DESIGN_NAME=$(DESIGN_NAME) MODEL_CORNER=$$corner MODEL_LIBS="$$libs" MODEL_LEFS="$(VIEWS_MODEL_LEFS)" \
+	        MODEL_DB=$(VIEWS_DB) MODEL_SPEF=$(VIEWS_NAME)_$$corner.spef MODEL_SDC=$(VIEWS_NAME)_func.sdc \
+	        MODEL_WORK=$(FIGURES_OUT) MODEL_PINS=$(VIEWS_NAME)_pins.txt MODEL_BLOCK_LEF=$(VIEWS_NAME).lef; \
+	    $(VIEWS_MODEL_SLACK) $(FIGURES_OUT)/model_slack_flat_$$corner.log flat \
+	        $(FIGURES_OUT)/model_slack_flat_$$corner.txt || exit 1; \
+	    $(VIEWS_MODEL_SLACK) $(FIGURES_OUT)/model_slack_model_$$corner.log model \
+	        $(FIGURES_OUT)/model_slack_model_$$corner.txt $(VIEWS_NAME)_$$corner.lib $(VIEWS_NAME)_$${corner}_hold.lib || exit 1; \
+	    $(PYTHON_EXE) scripts/model_compare.py $(VIEWS_MODEL_LIMITS) $$corner $(FIGURES_OUT)/model_slack_flat_$$corner.txt \
 	        $(FIGURES_OUT)/model_slack_model_$$corner.txt || exit 1; \
 	done | tee $(FIGURES_OUT)/model_compare.log; test $${PIPESTATUS[0]} -eq 0
 

@@ -42,9 +42,9 @@ VIEWS_SDC_CHECK = sh -c 'CHECK_SDC="$$1" CHECK_NETLIST="$$2" CHECK_SPEF="$$3" \
     openroad -no_splash -no_init -threads $(VIEWS_THREADS) -exit scripts/check_view_sdc.tcl > "$$0" 2>&1; \
     status=$$?; grep -E "^(FAIL|ok) " "$$0" || tail -n 30 "$$0"; exit $$status'
 
-.PHONY: views views-folders views-layout views-spef views-sdc views-lib views-gds views-lef-case views-checks-case pin-order
+.PHONY: views views-folders views-layout views-pg views-spef views-sdc views-lib views-gds views-lef-case views-checks-case pin-order
 
-views: views-layout views-sdc views-lib views-gds
+views: views-layout views-pg views-sdc views-lib views-gds
 	@$(PYTHON_EXE) scripts/check_withdrawn.py $(VIEWS_NAME).v $(VIEWS_NAME).gds
 	@echo "views: hand-off views of $(VIEWS_DB) in $(VIEWS_OUT)"
 
@@ -64,6 +64,23 @@ views-layout: views-folders
 	@$(PYTHON_EXE) scripts/check_lef.py --macro $(DESIGN_NAME) --die $(DIE_WIDTH) $(DIE_HEIGHT) \
 	    --free-layer TopMetal2 $(VIEWS_NAME).lef
 	@$(PYTHON_EXE) scripts/check_views.py --macro $(DESIGN_NAME) pins $(VIEWS_NAME).lef $(VIEWS_NAME)_pins.txt
+
+# The netlist with supplies is elaborated on the kit's own cell and memory
+# models, and every instance must have each supply pin on its rail
+PG_KIT    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PG_LEFS   = $(PG_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(PG_KIT)/sg13g2_sram/lef/$(SRAM).lef
+PG_MODELS = $(PG_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(PG_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+            $(PG_KIT)/sg13g2_sram/verilog/$(SRAM).v $(PG_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# PG_CHECK WORK NETLIST: the check of one netlist with supplies
+PG_CHECK = $(PYTHON_EXE) scripts/check_pg_netlist.py $(foreach lef,$(PG_LEFS),--lef $(lef)) \
+    $(foreach model,$(PG_MODELS),--model $(model)) --work
+
+views-pg: views-layout
+	@STAGE_KEY="$(VIEWS_KEY) $(PG_LEFS) $(PG_MODELS)" $(STAGE) views-pg $(VIEWS_STAMPS)/pg.stamp $(VIEWS_LOGS)/pg.log \
+	    $(VIEWS_NAME)_pg.v scripts/check_pg_netlist.py -- \
+	    sh -c '$(PG_CHECK) $(VIEWS_WORK)/pg $(VIEWS_NAME)_pg.v $(DESIGN_NAME) > $(VIEWS_LOGS)/pg.log; \
+	        status=$$?; cat $(VIEWS_LOGS)/pg.log; exit $$status'
 
 # The pin order is also committed. Sign-off compares the committed copy with
 # the one just written ([[rebuilt]]), so a change of pins fails there until
@@ -92,13 +109,41 @@ views-sdc-%: views-spef views-layout
 	    env VIEWS_MODE=$* $(VIEWS_RUN) $(VIEWS_LOGS)/sdc_$*.log flow/views_sdc.tcl
 	@$(VIEWS_SDC_CHECK) $(VIEWS_LOGS)/sdc_check_$*.log $(VIEWS_NAME)_$*.sdc $(VIEWS_NAME).v $(VIEWS_NAME)_slow.spef
 
-# Timing models of the functional mode only: see views_lib.tcl
+# Timing models of the functional mode only: see views_lib.tcl. Each
+# corner's raw model is timed against the flat block, model_fit.py makes
+# the setup and hold views from it, and these must agree with flat timing
+# within VIEWS_MODEL_LIMITS at every port.
 views-lib: $(foreach corner,$(VIEWS_CORNERS),views-lib-$(corner))
 
+VIEWS_MODEL_LIMITS = --optimistic 0.020 --pessimistic 0.100
+VIEWS_LIBS_slow    = $(SLOW_LIB_FILES)
+VIEWS_LIBS_typ     = $(TYP_LIB_FILES)
+VIEWS_LIBS_fast    = $(FAST_LIB_FILES)
+VIEWS_MODEL_LEFS   = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# VIEWS_MODEL_SLACK LOG SIDE OUT [SETUP_LIB [HOLD_LIB]]: model_slack.tcl in
+# one session, with the rest of its settings in the environment
+VIEWS_MODEL_SLACK = sh -c 'MODEL_SIDE="$$1" MODEL_OUT="$$2" MODEL_MAX_LIB="$${3:-}" MODEL_MIN_LIB="$${4:-}" \
+    openroad -no_splash -no_init -threads 1 -exit scripts/model_slack.tcl > "$$0" 2>&1 || { tail -n 20 "$$0"; exit 1; }'
+
 views-lib-%: views-sdc-func
-	@STAGE_KEY="$(VIEWS_KEY)" $(STAGE) views-lib-$* $(VIEWS_STAMPS)/lib_$*.stamp $(VIEWS_NAME)_$*.lib \
+	@STAGE_KEY="$(VIEWS_KEY)" $(STAGE) views-lib-$* $(VIEWS_STAMPS)/lib_$*.stamp $(VIEWS_WORK)/$(DESIGN_NAME)_$*_raw.lib \
 	    $(VIEWS_DB) $(VIEWS_NAME)_func.sdc $(VIEWS_NAME)_$*.spef flow/views_lib.tcl -- \
 	    env VIEWS_CORNER=$* $(VIEWS_RUN) $(VIEWS_LOGS)/lib_$*.log flow/views_lib.tcl
+	@export DESIGN_NAME=$(DESIGN_NAME) MODEL_CORNER=$* MODEL_LIBS="$(VIEWS_LIBS_$*)" MODEL_LEFS="$(VIEWS_MODEL_LEFS)" \
+	    MODEL_DB=$(VIEWS_DB) MODEL_SPEF=$(VIEWS_NAME)_$*.spef MODEL_SDC=$(VIEWS_NAME)_func.sdc MODEL_WORK=$(VIEWS_WORK) \
+	    MODEL_PINS=$(VIEWS_NAME)_pins.txt MODEL_BLOCK_LEF=$(VIEWS_NAME).lef; \
+	STAGE_KEY="$(VIEWS_KEY)" $(STAGE) views-flat-$* $(VIEWS_STAMPS)/flat_$*.stamp $(VIEWS_WORK)/model_flat_$*.txt \
+	    $(VIEWS_DB) $(VIEWS_NAME)_func.sdc $(VIEWS_NAME)_$*.spef scripts/model_slack.tcl -- \
+	    $(VIEWS_MODEL_SLACK) $(VIEWS_LOGS)/model_flat_$*.log flat $(VIEWS_WORK)/model_flat_$*.txt || exit 1; \
+	$(VIEWS_MODEL_SLACK) $(VIEWS_LOGS)/model_raw_$*.log model $(VIEWS_WORK)/model_raw_$*.txt \
+	    $(VIEWS_WORK)/$(DESIGN_NAME)_$*_raw.lib || exit 1; \
+	$(PYTHON_EXE) scripts/model_fit.py --sdc $(VIEWS_NAME)_func.sdc $(VIEWS_WORK)/$(DESIGN_NAME)_$*_raw.lib \
+	    $(VIEWS_WORK)/model_flat_$*.txt $(VIEWS_WORK)/model_raw_$*.txt $(VIEWS_NAME)_$*.lib $(VIEWS_NAME)_$*_hold.lib || exit 1; \
+	$(VIEWS_MODEL_SLACK) $(VIEWS_LOGS)/model_views_$*.log model $(VIEWS_WORK)/model_views_$*.txt \
+	    $(VIEWS_NAME)_$*.lib $(VIEWS_NAME)_$*_hold.lib || exit 1; \
+	$(PYTHON_EXE) scripts/model_compare.py $(VIEWS_MODEL_LIMITS) $* $(VIEWS_WORK)/model_flat_$*.txt \
+	    $(VIEWS_WORK)/model_views_$*.txt | tee $(VIEWS_LOGS)/model_compare_$*.log; test $${PIPESTATUS[0]} -eq 0
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -171,3 +216,33 @@ views-checks-case: views-folders
 	    "source reads another file: source /opt/signoff/sdc.tcl" \
 	    "names a path of the build machine: /opt/signoff/sdc.tcl"
 	@echo "check_view_sdc.tcl fails on views_sdc_sources_file.sdc before reading it, as it should"
+	@mkdir -p $(VIEWS_WORK)/cases
+	@export DESIGN_NAME=$(DESIGN_NAME) MODEL_CORNER=slow MODEL_LIBS="$(SLOW_LIB_FILES)" MODEL_LEFS="$(VIEWS_MODEL_LEFS)" \
+	    MODEL_NETLIST=$(VIEWS_CASE_BLOCK).v MODEL_SPEF=$(VIEWS_CASE_BLOCK).spef MODEL_SDC=constraints/func.sdc \
+	    MODEL_WORK=$(VIEWS_WORK)/cases MODEL_PINS=$(VIEWS_CASES)/views_model_pins.txt \
+	    MODEL_BLOCK_LEF=$(VIEWS_CASES)/views_model_block.lef; \
+	$(VIEWS_MODEL_SLACK) $(VIEWS_LOGS)/model_case_flat.log flat $(VIEWS_WORK)/cases/model_flat.txt || exit 1; \
+	$(VIEWS_MODEL_SLACK) $(VIEWS_LOGS)/model_case_model.log model $(VIEWS_WORK)/cases/model_bad.txt \
+	    $(VIEWS_CASES)/views_model_bad.lib || exit 1; \
+	$(PYTHON_EXE) scripts/model_compare.py $(VIEWS_MODEL_LIMITS) slow $(VIEWS_WORK)/cases/model_flat.txt \
+	    $(VIEWS_WORK)/cases/model_bad.txt > $(VIEWS_LOGS)/model_case.log; \
+	$(VIEWS_EXPECT) $(VIEWS_LOGS)/model_case.log $$? 5 \
+	    "rx1_dl_tvalid hold rise: model optimistic by 0.300 ns" \
+	    "out1_dl_tvalid setup fall: model pessimistic by 0.210 ns" \
+	    "out1_dl_tvalid hold fall: model optimistic by 0.190 ns" \
+	    "ring_in_valid setup rise: timed on one side only" \
+	    "ring_in_valid setup fall: timed on one side only"
+	@echo "model_compare.py fails on views_model_bad.lib with its five faults, as it should"
+	@$(PG_CHECK) $(VIEWS_WORK)/cases/pg_unpowered $(VIEWS_CASES)/pg_netlist_unpowered.v $(DESIGN_NAME) \
+	    > $(VIEWS_LOGS)/pg_case_unpowered.log; \
+	$(VIEWS_EXPECT) $(VIEWS_LOGS)/pg_case_unpowered.log $$? 4 \
+	    "instance u_no_power VDD is z, 1 expected" \
+	    "instance u_swapped VDD is 0, 1 expected" \
+	    "instance u_swapped VSS is 1, 0 expected" \
+	    "instance u_bank VDDARRAY! is z, 1 expected"
+	@echo "check_pg_netlist.py fails on pg_netlist_unpowered.v with its four faults, as it should"
+	@$(PG_CHECK) $(VIEWS_WORK)/cases/pg_unknown_cell $(VIEWS_CASES)/pg_netlist_unknown_cell.v $(DESIGN_NAME) \
+	    > $(VIEWS_LOGS)/pg_case_unknown_cell.log; \
+	$(VIEWS_EXPECT) $(VIEWS_LOGS)/pg_case_unknown_cell.log $$? 1 \
+	    "cell sg13g2_buf_32 has no model in the kit"
+	@echo "check_pg_netlist.py fails on pg_netlist_unknown_cell.v, as it should"

@@ -5,7 +5,8 @@
 # slow corner's clock-to-output. The model is of the functional mode. One of
 # the shift mode came out the same within 0.1 ps, because the scan flops'
 # setup arcs on D and SCD carry no condition on SCE, so case analysis on
-# scan_en removes neither.
+# scan_en removes neither. The model written here is raw: model_fit.py
+# makes the setup and hold views from it.
 
 set design $::env(DESIGN_NAME)
 set out    $::env(VIEWS_OUT)
@@ -19,11 +20,12 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_spef $out/${design}_$corner.spef
 
 # ----------------------------------------------------------------------------
-# Constraints without a driver on the clock ports
+# Constraints without port drivers
 # ----------------------------------------------------------------------------
-# write_timing_model counts a clock port's driving cell into every arc, which
-# would add that cell's delay to each clock-to-output and clock tree path, so
-# the driving cells are set on the other inputs only.
+# write_timing_model counts an input's driving cell into every arc of that
+# input, and the chip then adds its own driver again, so the model is
+# written without them. model_fit.py then sets the setup and hold arcs from
+# flat timing with the driving cell and the derates.
 set handle [open $out/${design}_func.sdc]
 set text [read $handle]
 close $handle
@@ -31,9 +33,7 @@ close $handle
 set edited {}
 foreach line [split $text "\n"] {
     if {[regexp {^\s*set_driving_cell\s} $line]} {
-        if {![regsub {\[all_inputs\]} $line {[all_inputs -no_clocks]} line]} {
-            utl::error FLW 986 "Cannot keep the driving cell off the clock ports in: $line"
-        }
+        continue
     }
     lappend edited $line
 }
@@ -54,4 +54,4 @@ if {$::env(VIEWS_STAGE) eq "routed"} {
 # latency
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $work/${design}_${corner}_raw.lib
