@@ -102,8 +102,12 @@ set_input_delay 0 -clock clk $main_inputs
 set_input_delay 0 -clock ring_clk $ring_inputs
 set_output_delay 0 -clock clk $main_outputs
 set_output_delay 0 -clock ring_clk $ring_outputs
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [concat $main_inputs $ring_inputs]
-set_load 0.015 [concat $main_outputs $ring_outputs]
+# The constraints' driver and load unless MODEL_DRIVER or MODEL_LOAD (pF)
+# tries others
+set driver [expr {[info exists ::env(MODEL_DRIVER)] ? $::env(MODEL_DRIVER) : "sg13g2_buf_2"}]
+set load [expr {[info exists ::env(MODEL_LOAD)] ? $::env(MODEL_LOAD) : 0.015}]
+set_driving_cell -lib_cell $driver -pin X [concat $main_inputs $ring_inputs]
+set_load $load [concat $main_outputs $ring_outputs]
 
 # The derates of the block's constraints, on both sides
 set handle [open $::env(MODEL_SDC)]
