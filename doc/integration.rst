@@ -39,13 +39,19 @@ release-1.0    5e005dc     ``make views`` again in that checkout, which wrote
                            --release`` on the results of ``signoff-11``, and
                            ``make integration-figures`` on that run's folder
                            (2026-12-23)
+views-12       98ddad8     ``make views`` on release-1.0's database, which
+                           wrote the timing models anew as setup and hold
+                           views, compared them with flat timing, and
+                           checked the netlist with supplies on the kit's
+                           models (2026-12-23)
 =============  ==========  =====================================================
 
 Commit 5e005dc differs from 0c36061 in the pending list, the run records,
 the README, the views' corner capacitance and their checks, and the
 scripts and make targets that give this document's figures. The stages up
 to the final database read none of them, so both runs judge the same
-design and layout.
+design and layout. Commit 98ddad8 changes only the views' timing models,
+the view checks and the scripts behind them.
 
 2. Outline and layers
 =====================
@@ -445,42 +451,46 @@ The views are written from the final database by ``make views``, which
 checks each as it is built, as given in the following table. The GDS view
 has the same SHA-256 checksum as the GDS that sign-off read.
 
-=============================  ======================================  ===============================================  ===========
-View                           Contents                                Checks                                           Run
-=============================  ======================================  ===============================================  ===========
-``grodno_pimc.gds``            final layout                            DRC (the kit's main deck, 590 rules, 0           release-1.0
-                                                                       markers), LVS clean, nothing in the notch,
-                                                                       no withdrawn macro, and against the abstract:
-                                                                       the die equals its size, all 436 signal pins
-                                                                       lie at their places with their labels, and
-                                                                       metal covers all 793 supply pin shapes
-``grodno_pimc.lef``            abstract                                nothing outside the L or in the notch, nothing   release-1.0
-                                                                       on TopMetal2, and against the GDS and the pin
-                                                                       order view as above and below
-``grodno_pimc.v``              netlist without fill and decap cells    no withdrawn macro, read with each mode's view   release-1.0
-                                                                       SDC without a warning, and its database passed
-                                                                       equivalence to the synthesized netlist and
-                                                                       gate-level simulation (22 of 22), but the file
-                                                                       itself was not simulated
-``grodno_pimc_pg.v``           netlist with supplies, all cells        not checked
-``grodno_pimc_CORNER.spef``    parasitics at slow, typ and fast        the kit's extraction, with capacitance times     release-1.0
-                                                                       1.12 at slow and 0.88 at fast as in sign-off's
-                                                                       corners, and not compared with sign-off's
-                                                                       files
-``grodno_pimc_CORNER.lib``     timing models, functional mode          compared with flat timing after the release      release-1.0
-                                                                       run, as below
-``grodno_pimc_MODE.sdc``       constraints of ``func`` and ``shift``,  each read back in a new timing session with      release-1.0
-                               one file each                           the view netlist and slow parasitics: no
-                                                                       warning, both clocks, no unconstrained
-                                                                       endpoint, no path of the build machine and no
-                                                                       file sourced, and in ``func`` setup +0.205 ns
-                                                                       and hold +0.043 ns at the slow corner, as
-                                                                       sign-off gives there
-``grodno_pimc_pins.txt``       pin order                               every pin at its place in the abstract, and      release-1.0
-                                                                       equal at sign-off to the committed copy
-memory-list script             the kit's memory list without the       no withdrawn macro in the synthesized netlist    release-1.0
-                               1024x64 macro                           or the GDS
-=============================  ======================================  ===============================================  ===========
+=================================  ======================================  ===============================================  ===========
+View                               Contents                                Checks                                           Run
+=================================  ======================================  ===============================================  ===========
+``grodno_pimc.gds``                final layout                            DRC (the kit's main deck, 590 rules, 0           release-1.0
+                                                                           markers), LVS clean, nothing in the notch,
+                                                                           no withdrawn macro, and against the abstract:
+                                                                           the die equals its size, all 436 signal pins
+                                                                           lie at their places with their labels, and
+                                                                           metal covers all 793 supply pin shapes
+``grodno_pimc.lef``                abstract                                nothing outside the L or in the notch, nothing   release-1.0
+                                                                           on TopMetal2, and against the GDS and the pin
+                                                                           order view as above and below
+``grodno_pimc.v``                  netlist without fill and decap cells    no withdrawn macro, read with each mode's view   release-1.0
+                                                                           SDC without a warning, and its database passed
+                                                                           equivalence to the synthesized netlist and
+                                                                           gate-level simulation (22 of 22), but the file
+                                                                           itself was not simulated
+``grodno_pimc_pg.v``               netlist with supplies, all cells        elaborated with Icarus on the kit's cell and     views-12
+                                                                           SRAM models: all 802,036 instances of 85
+                                                                           cells, each supply pin on its rail
+``grodno_pimc_CORNER.spef``        parasitics at slow, typ and fast        the kit's extraction, with capacitance times     release-1.0
+                                                                           1.12 at slow and 0.88 at fast as in sign-off's
+                                                                           corners, and not compared with sign-off's
+                                                                           files
+``grodno_pimc_CORNER.lib``         timing models for setup, functional     compared with flat timing at every data port,    views-12
+                                   mode                                    as below
+``grodno_pimc_CORNER_hold.lib``    timing models for hold, functional      as above                                         views-12
+                                   mode
+``grodno_pimc_MODE.sdc``           constraints of ``func`` and ``shift``,  each read back in a new timing session with      release-1.0
+                                   one file each                           the view netlist and slow parasitics: no
+                                                                           warning, both clocks, no unconstrained
+                                                                           endpoint, no path of the build machine and no
+                                                                           file sourced, and in ``func`` setup +0.205 ns
+                                                                           and hold +0.043 ns at the slow corner, as
+                                                                           sign-off gives there
+``grodno_pimc_pins.txt``           pin order                               every pin at its place in the abstract, and      release-1.0
+                                                                           equal at sign-off to the committed copy
+memory-list script                 the kit's memory list without the       no withdrawn macro in the synthesized netlist    release-1.0
+                                   1024x64 macro                           or the GDS
+=================================  ======================================  ===============================================  ===========
 
 The views' constraints give the mean clock arrival at each corner in
 their header, 3.243, 2.051 and 1.377 ns at the slow, typical and fast
@@ -488,31 +498,57 @@ corners for ``clk``, equal to sign-off's within 1 ps. The constraints leave the
 clocks ideal, as the block's own do, so a timing session that reads them
 must propagate the clocks.
 
-The timing models were compared with flat timing of the final database
-with the views' parasitics, by ``make model-compare`` of commit af1515b on
-the views of run ``release-1.0``, after that run.
-Both were timed in the functional mode from the clock pins, with every
-port delay 0, a ``sg13g2_buf_2`` on each input and 15 fF on each output.
-The following table gives the largest difference in slack, model less
-flat, over the data ports of each direction. A positive figure means that
-the model is optimistic.
+Each corner's timing model is written by ``write_timing_model`` and then
+fitted, because that command leaves out the constraints' derates, counts
+an input's driving cell into that input's setup and hold arcs, and gives
+each clock-to-output arc the value of its latest path only. The model is
+written without drivers, and ``scripts/model_fit.py`` moves the setup and
+hold arcs of each data port by the model's slack less flat slack, so that
+they carry the block's 5% derates and the port's own wire as the
+specification's driver (``sg13g2_buf_2``) sees it. The hold view is the
+setup view with each clock-to-output arc moved to its earliest path. A
+chip session reads the setup view with ``read_liberty -max`` and the hold
+view with ``read_liberty -min``, and sets its own 5% derates on cells and
+nets, which act on the models' delay arcs. The setup and hold arcs already
+hold the block's derates, so the chip must not derate checks
+(``-cell_check``).
+
+``make views`` compares both views of each corner with flat timing of the
+final database with the views' parasitics, and fails when any data port's
+setup or hold slack, for a rising or a falling edge, is more than 20 ps
+above flat slack or more than 0.1 ns below it. Both sides are timed in the
+functional mode from the clock pins, with every port delay 0, a
+``sg13g2_buf_2`` on each input, 15 fF on each output, and the derates of
+the views' constraints. The following table gives the largest difference,
+model less flat, over the data ports of each direction in run
+``views-12``. A positive figure means that the model is optimistic.
 
 =======  ============  ============  =============  =============
 Corner   Input setup   Input hold    Output setup   Output hold
 =======  ============  ============  =============  =============
-slow     -0.918 ns     +0.788 ns     +0.004 ns      +0.794 ns
-typ      -0.526 ns     +0.426 ns     +0.004 ns      +0.487 ns
-fast     -0.298 ns     +0.252 ns     +0.005 ns      +0.334 ns
+slow     +0.000 ns     +0.000 ns     +0.004 ns      +0.000 ns
+typ      +0.000 ns     +0.000 ns     +0.004 ns      +0.000 ns
+fast     +0.000 ns     +0.000 ns     +0.005 ns      +0.000 ns
 =======  ============  ============  =============  =============
 
-The models give setup at the outputs as flat timing does, and are
-pessimistic for setup at the inputs. For hold they are optimistic at both
-inputs and outputs, most of all on ports whose registers sit on early
-branches of the tree, such as ``out2_ul_tdata[5]`` behind a clock gate
-(flat 3.58 ns, model 4.37 ns of clock-to-output at the slow corner) and
-``rx2_ul_tdata[28]``. The chip must therefore time hold at the block's
-ports with the netlist and its parasitics, not with the models. The
-``ref*`` and ``ring_*`` ports differ by at most 0.25 ns.
+The input arcs and the hold view's clock-to-output arcs are set from this
+flat timing, so they agree with it at the specification's driver and load
+by construction. The setup view's clock-to-output arcs are as
+``write_timing_model`` wrote them. The fit holds for another driver only as
+far as the port's wire inside the block allows, and some inputs have long
+ones (0.42 pF on ``rx2_ul_tdata[28]``). With a ``sg13g2_buf_8`` on every
+input, the views were optimistic for hold by up to 0.121 ns at the slow
+corner (``rx2_ul_tdata[24]``) and 0.021 ns at the fast corner, and
+pessimistic for setup by up to 0.133 ns. With 60 fF on every output they
+stayed within the limits at the slow corner, optimistic for output setup
+by up to 14 ps (``ring_out_data[5]``). These runs were made with
+``MODEL_DRIVER`` and ``MODEL_LOAD`` of ``scripts/model_slack.tcl`` on the
+views of run ``views-12``. A chip that drives the inputs with other cells
+must time hold at them with the netlist and parasitics.
+
+The scan, reset and mode pins (``scan_in``, ``scan_out``, ``rst_n``,
+``ring_rst_n``, ``scan_en``, ``test_mode``) keep the arcs that
+``write_timing_model`` wrote, without the derates, and are not compared.
 
 11. What was run and what was not
 =================================
@@ -532,8 +568,11 @@ worst, and hold with +0.024 ns at worst. The following were not run:
 - a check of the chip's shapes against the block's overhang past the
   outline (section 2)
 - a comparison of the views' parasitics file by file with sign-off's
-- hold at the block's ports with the timing models in the chip, which the
-  models give optimistically (section 10)
+- the timing models with input drivers other than ``sg13g2_buf_2`` at the
+  typical corner, and with any other than ``sg13g2_buf_8`` at the slow and
+  fast corners (section 10)
+- a comparison with flat timing of the models' arcs at the scan, reset and
+  mode pins
 - test pattern generation and capture timing
 - a stopped ``clk`` during register access, and a ring master that breaks
   the one-frame rule

@@ -101,4 +101,8 @@ release-01   2026-12-23  --release on    +0.205    0          +0.024     0      
 release-1.0  2026-12-23  --release on    +0.205    0          +0.024     0         0      1.778        release-1.0.rst (5e005dc, views
                          signoff-11                                                                    checked again: SIGNOFF PASS,
                                                                                                        31 checks, 56 min)
+views-12     2026-12-23  make views on   not run   not run    not run    not run   not    not run      views-12.rst (98ddad8, setup and hold
+                         release-1.0                                               run                 timing models within 20 ps of flat
+                                                                                                       timing; netlist with supplies
+                                                                                                       elaborated)
 ===========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================

@@ -90,9 +90,10 @@ Open, each with its figure and cause in the release record:
 - the GDS reaches past the outline by up to 0.63 um (TopMetal1, south and
   north edges), which the abstract does not show, so the chip must keep
   clear of it;
-- the views' timing models are optimistic for hold at the ports by up to
-  0.79 ns against flat timing (`make model-compare`), so the chip must
-  time hold at the block's ports with the netlist and parasitics;
+- the views' timing models, now a setup and a hold view for each corner,
+  agree with flat timing within 20 ps only with the specification's
+  `sg13g2_buf_2` on the inputs (run `views-12`), so a chip with other
+  input drivers must time hold at the inputs with the netlist and parasitics;
 - the flow repeats only on one machine at one thread count;
 - not run at the block: the kit's extra DRC rules and the density rules,
   timing and IR in the chip, an antenna check across the edge, test
