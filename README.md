@@ -139,10 +139,12 @@ timing only. Each pass buffers weak drivers on long nets of near-critical
 paths, repairs against a setup margin of 0.3 ns, times the legalized result
 again and repairs once more, and gives every net that gets a diode a new
 route. `make views` writes the hand-off views of the final variant
-(abstract, Liberty and SPEF by corner, SDC by mode, netlists and pin order)
-and checks them: the abstract against the outline and the GDS, the pin
-order against the abstract, and each mode's SDC read back in a new timing
-session (`make views-checks-case` runs these checks on their bad inputs).
+(abstract, setup and hold Liberty and SPEF by corner, SDC by mode, netlists
+and pin order) and checks them: the abstract against the outline and the
+GDS, the pin order against the abstract, each mode's SDC read back in a new
+timing session, the Liberty against flat timing, and the netlist with
+supplies on the kit's models (`make views-checks-case` runs these checks on
+their bad inputs).
 The pin order is also committed in `views/`, and sign-off compares it with
 the one built, so a change of pins fails there until `make pin-order`
 copies the new order in. `make layer-rc` fits the flow's per-layer wire parasitics
