@@ -609,10 +609,14 @@ section 2).
 The outline is a 3:2 rectangle with its north-east quarter removed for the
 band-2 channelizer. The notch is covered by placement and routing blockages
 on every layer, and nothing of the block is drawn there. The kit's cells draw
-their wells up to 0.24 um past their outline, so cells keep one site
-(0.48 um) from the notch's west-facing edge, and the row under its
-south-facing edge is left out. In the final database the die area is the L
-itself.
+NWell 0.24 um past their sides and Activ, pSD and the Metal1 rail up to
+0.22 um past their top and bottom, and the straps' via stacks on an edge
+rail reach 0.63 um past it on TopMetal1. The rows therefore stand one site
+(0.48 um) in from the west and east edges and one row (3.78 um) in from the
+south and north edges, cells keep one site from the notch's west-facing
+edge, and the row under its south-facing edge is left out. The notch's
+corner stays on the site and row grid, and no shape of the GDS lies past
+the outline. In the final database the die area is the L itself.
 
 The utilization of 52% over the L counts the macros and the cells after scan,
 the clock tree and hold repair. RTL freeze fixed the outline from the frozen
@@ -662,16 +666,18 @@ blocks: band-1 receive and test pins on the west edge in the regions between
 west-column banks, references, outputs, ``clk`` and ``rst_n`` on the south
 edge between the corner banks, ``rx2_dl`` on the notch's south-facing edge,
 ``rx2_ul`` on its west-facing edge, and the ring on the north edge east of the
-west column. The core fills the die, so every pin gets a placement blockage
-one row deep under it, and no cell is placed where the pin reaches into the
-row.
+west column. A pin reaches 0.72 um into the die. On the west edge and the
+notch's west-facing edge that is past the rows' inset, so each pin there gets
+a placement blockage six sites deep under it. Pins on the south and north
+edges end short of the rows.
 
 12.4 Power grid and routing
 ---------------------------
 
 Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps over
 each macro that cross its Metal4 supply pins, and TopMetal1 straps, which are
-the block's supply pins. TopMetal2 is left to the chip. For the IR analysis
+the block's supply pins. The rails and straps end at the rows' inset, inside
+the outline. TopMetal2 is left to the chip. For the IR analysis
 the block is fed only where the chip's TopMetal2 straps cross the TopMetal1
 straps, taken as one strap for each rail every 150 um, and the drop must stay
 within 3% per rail.

@@ -105,4 +105,8 @@ spare-01     2026-12-23  clock tree      +0.088    0.0        not        not run
                                                               measured             run    (placed)     1.0's netlist through the tree; the
                                                                                                        first placement and tree attempts
                                                                                                        stopped, see the record)
+views-12     2026-12-23  make views on   not run   not run    not run    not run   not    not run      views-12.rst (98ddad8, setup and hold
+                         release-1.0                                               run                 timing models within 20 ps of flat
+                                                                                                       timing; netlist with supplies
+                                                                                                       elaborated)
 ===========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================

@@ -90,9 +90,10 @@ Open, each with its figure and cause in the release record:
 - the GDS reaches past the outline by up to 0.63 um (TopMetal1, south and
   north edges), which the abstract does not show, so the chip must keep
   clear of it;
-- the views' timing models are optimistic for hold at the ports by up to
-  0.79 ns against flat timing (`make model-compare`), so the chip must
-  time hold at the block's ports with the netlist and parasitics;
+- the views' timing models, now a setup and a hold view for each corner,
+  agree with flat timing within 20 ps only with the specification's
+  `sg13g2_buf_2` on the inputs (run `views-12`), so a chip with other
+  input drivers must time hold at the inputs with the netlist and parasitics;
 - the flow does not repeat across machines: `make signoff` from a clean
   checkout of 765e85f on another machine of the pool (14 pinned threads,
   3 h 0 min) gave `SIGNOFF FAIL grodno_pimc (not signed off): 30 passed;
@@ -148,10 +149,12 @@ timing only. Each pass buffers weak drivers on long nets of near-critical
 paths, repairs against a setup margin of 0.3 ns, times the legalized result
 again and repairs once more, and gives every net that gets a diode a new
 route. `make views` writes the hand-off views of the final variant
-(abstract, Liberty and SPEF by corner, SDC by mode, netlists and pin order)
-and checks them: the abstract against the outline and the GDS, the pin
-order against the abstract, and each mode's SDC read back in a new timing
-session (`make views-checks-case` runs these checks on their bad inputs).
+(abstract, setup and hold Liberty and SPEF by corner, SDC by mode, netlists
+and pin order) and checks them: the abstract against the outline and the
+GDS, the pin order against the abstract, each mode's SDC read back in a new
+timing session, the Liberty against flat timing, and the netlist with
+supplies on the kit's models (`make views-checks-case` runs these checks on
+their bad inputs).
 `make views` also lists the spare cells of
 the final database with their places and units (`make spare-list`), and
 fails unless every cluster of the committed site table (`flow/spare_sites.txt`,
