@@ -33,7 +33,7 @@ export STAGE_KEY = $(BLOCK_WIDTH) $(RTL)
 
 .PHONY: all platform synth floorplan place place-global cts grt route final eco closure views signoff signoff-final \
         check-floorplan check-withdrawn check-fourstate check-layout check-scan check-mutant-proofs \
-        clock-report fanout-report integration-figures model-compare power-sources layer-rc image ci ci-own clean
+        clock-report clock-figures fanout-report integration-figures model-compare power-sources layer-rc image ci ci-own clean
 
 all: place
 
@@ -288,15 +288,59 @@ check-layout:
 	    --work build/checks/layout_case $(LAYOUT_DB) $(LAYOUT_GDS) > build/checks/layout_case.log 2>&1; \
 	test $$? -eq 1 || { cat build/checks/layout_case.log; echo "check_layout.py passed its bad input"; exit 1; }
 
-# Clock tree insertion delay and skew (the final variant's 6_final.odb if
-# present, else the base's 4_cts.odb), and the report on its bad input
-CLOCK_DB ?= $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb) $(RESULTS)/4_cts.odb)
+# Clock insertion delay and spread of the final database, one session a
+# corner, with the sign-off command's extraction of it (CLOCK_PARASITICS
+# holds its SPEF by corner), and the report on its bad inputs. make
+# clock-figures gives the figures alone, also of a database before routing
+# with the flow's estimate (CLOCK_DB=.../5_1_grt.odb CLOCK_ESTIMATE=global_route).
+#
+# Corners with the specification's targets (section 12.6, clock insertion
+# delay and skew): the latest register clock pin of clk, then the spread of
+# the register clock pins, in ns ("-" where the corner has none). A missed
+# target is reported as a MISSED line and does not fail the report.
+CLOCK_CORNERS    = slow:slow_1p08V_125C:2.8:0.30 typ:typ_1p20V_25C:-:- fast:fast_1p32V_m40C:-:0.15
+CLOCK_DB        ?= $(FINAL_RESULTS)/6_final.odb
+CLOCK_PARASITICS ?= $(SIGNOFF_OUT)/grodno_pimc/parasitics
+CLOCK_ESTIMATE  ?=
+CLOCK_OUT       ?= build/checks/clock
+CLOCK_CASE_SPEF  = tests/cases/clock_spef_without_clock_nets.spef
 
-clock-report:
-	@mkdir -p build/checks
-	@CLOCK_DB=$(CLOCK_DB) $(OPENROAD) scripts/clock_report.tcl | tee build/checks/clock_report.log; test $${PIPESTATUS[0]} -eq 0
-	@if CLOCK_SDC=tests/cases/clock_ring_clk_missing.sdc $(OPENROAD) scripts/clock_report.tcl > build/checks/clock_case.log 2>&1; then \
-	    echo "clock_report.tcl passed its bad input"; exit 1; fi
+clock-figures:
+	@mkdir -p $(CLOCK_OUT)
+	@failed=""; \
+	for entry in $(CLOCK_CORNERS); do \
+	    IFS=: read corner name latest spread <<< "$$entry"; \
+	    CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_ESTIMATE=$(CLOCK_ESTIMATE) \
+	    CLOCK_SPEF=$(if $(CLOCK_ESTIMATE),,$(CLOCK_PARASITICS)/$$name.spef) \
+	    CLOCK_LATEST_TARGET=$${latest#-} CLOCK_SPREAD_TARGET=$${spread#-} \
+	        $(OPENROAD) scripts/clock_report.tcl > $(CLOCK_OUT)/$$corner.log 2>&1 || failed="$$failed $$corner"; \
+	    grep -v '^FIGURE' $(CLOCK_OUT)/$$corner.log; echo; \
+	done; \
+	grep -h '^FIGURE' $(foreach entry,$(CLOCK_CORNERS),$(CLOCK_OUT)/$(firstword $(subst :, ,$(entry))).log); \
+	if [ -n "$$failed" ]; then echo "clock report failed at:$$failed"; exit 1; fi
+
+clock-report: clock-figures
+	@CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=slow CLOCK_SPEF=$(CLOCK_CASE_SPEF) \
+	    $(OPENROAD) scripts/clock_report.tcl > $(CLOCK_OUT)/case_unannotated.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q 'clock nets are not annotated' $(CLOCK_OUT)/case_unannotated.log; then \
+	    echo "clock_report.tcl fails on $(CLOCK_CASE_SPEF), as it should"; \
+	else \
+	    tail -n 5 $(CLOCK_OUT)/case_unannotated.log; echo "clock_report.tcl passed its SPEF without clock nets"; exit 1; \
+	fi
+	@CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=slow CLOCK_SPEF=$(CLOCK_CASE_SPEF) CLOCK_SDC=tests/cases/clock_ring_clk_missing.sdc \
+	    $(OPENROAD) scripts/clock_report.tcl > $(CLOCK_OUT)/case_sdc.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q 'clock ring_clk is not defined' $(CLOCK_OUT)/case_sdc.log; then \
+	    echo "clock_report.tcl fails on tests/cases/clock_ring_clk_missing.sdc, as it should"; \
+	else \
+	    tail -n 5 $(CLOCK_OUT)/case_sdc.log; echo "clock_report.tcl passed its SDC without ring_clk"; exit 1; \
+	fi
+	@CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=fast CLOCK_SPEF=$(CLOCK_OUT)/no_such_corner.spef \
+	    $(OPENROAD) scripts/clock_report.tcl > $(CLOCK_OUT)/case_corner.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q 'no_such_corner.spef is missing' $(CLOCK_OUT)/case_corner.log; then \
+	    echo "clock_report.tcl fails on a missing corner's SPEF, as it should"; \
+	else \
+	    tail -n 5 $(CLOCK_OUT)/case_corner.log; echo "clock_report.tcl passed a missing corner's SPEF"; exit 1; \
+	fi
 
 # High-fanout nets through their buffers, and the resets' insertion from the
 # ports in shift mode, where they reach every reset pin through the bypass

@@ -174,6 +174,9 @@ scan shift simulation                    a skipped flop, no lockup latch,       
 ``scripts/check_layout.py``              ``tests/cases/layout_shape_in_notch.py``      ``FAIL in the notch, layer 30/0``, exit 1
                                          (a Metal3 wire 10 um into the notch)
 ``scripts/clock_report.tcl``             ``tests/cases/clock_ring_clk_missing.sdc``      ``clock ring_clk is not defined``, exit 1
+``scripts/clock_report.tcl``             ``tests/cases/clock_spef_without_``           ``3361 of 3361 clock nets are not
+                                         ``clock_nets.spef`` (a SPEF header without    annotated``, exit 1
+                                         any net), and a missing corner's SPEF         (``SPEF ... is missing``, exit 1)
 ``scripts/check_lef.py``                 ``tests/cases/notch_abstract.lef``            obstruction in the notch, exit 1
 ``make check-fourstate-gates``           ``tests/cases/fourstate_gates_no_reset.sed``  ``ring_out_valid = 1'bx`` after reset,
                                          (the answer flop's reset pin tied high in     exit 1

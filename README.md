@@ -158,7 +158,7 @@ final variant (`-j` at the pinned thread count; `SIGNOFF_ARGS=--record` renews
 | `check-fourstate-gates` | the same on the final netlist, with the kit's cell and bank models |
 | `check-layout` | floorplan rules on the final database, utilization over the L, nothing in the notch in the GDS |
 | `check-scan` | eight chains by their rules, and a shift simulation through every chain of the stitched netlist |
-| `clock-report` | insertion delay and skew of each clock at the registers and the banks |
+| `clock-report` | insertion delay and spread of each clock at the registers and the banks, one session a corner on the sign-off extraction, with `clk` against the specification's targets (a missed target prints a `MISSED` line) |
 | `check-mutant-proofs` | formal proofs that the four surviving mutants change nothing that the specification fixes (`tests/formal/`) |
 
 `make integration-figures FIGURES_FROM=FOLDER` gives the integration
