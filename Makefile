@@ -91,7 +91,7 @@ place-global: floorplan
 # ----------------------------------------------------------------------------
 # Clock tree: chains restitched by placement, tree, port budgets, repair
 # ----------------------------------------------------------------------------
-CTS_TCL = flow/pre_cts.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/clock_split.tcl flow/checks.tcl
+CTS_TCL = flow/pre_cts.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/clock_split.tcl flow/clock_root.tcl flow/checks.tcl
 
 cts: place
 	@$(STAGE) cts $(STAMPS)/cts.stamp $(RESULTS)/4_cts.odb \

@@ -28,6 +28,12 @@ estimate_parasitics -placement
 clock_bank_lead 0.4
 estimate_parasitics -placement
 
+# A tree buffer at the clock port drives the wire to the tree's root. It
+# moves every sink alike, so the balance and the banks' lead stand.
+source $::env(FLOW_DIR)/flow/clock_root.tcl
+clock_port_root clk sg13g2_buf_16
+estimate_parasitics -placement
+
 repair_timing_helper
 
 detailed_placement
