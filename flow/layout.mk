@@ -76,12 +76,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/flow/detail_place.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# A sg13g2_buf_16 on the tree's wire takes 0.103 ns a stage at a 100 um
-# pitch and 0.114 ns at 200 um (slow corner, run clock-09), so the wider
-# pitch nearly halves the delay per distance. A trunk net that branches two
-# ways at 200 um stays within the 400 um span that the spread mend splits.
+# A sg13g2_buf_16 on the tree's wire takes 0.114 ns a stage at a 200 um
+# pitch and 0.150 ns at 500 um (slow corner, run clock-09), so a buffer every
+# 400 um needs fewer stages over the same distance. It took the registers'
+# mean from 3.036 to 2.727 ns at global route (run clock-12). Trunk nets that
+# now span over 400 um are cut by the spread mend of the tree step.
 export CTS_CLUSTER_SIZE    = 8
-export CTS_BUF_DISTANCE    = 200
+export CTS_BUF_DISTANCE    = 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(FLOW_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN   = 0.05
