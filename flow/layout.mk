@@ -83,6 +83,16 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/flow/detail_place.tcl
 # now span over 400 um are cut by the spread mend of the tree step.
 export CTS_CLUSTER_SIZE    = 8
 export CTS_BUF_DISTANCE    = 400
+
+# The tree builder clusters the clock gates and banks in fours within 1,569
+# um of its own choosing, so one buffer drove gates up to 1.5 mm apart, and a
+# gated branch's offset from the mean followed the arrival at its gate (run
+# clock-10). Clusters within 200 um keep each gate near its buffer. CTS_ARGS
+# replaces the flow's own flags, so they are repeated here.
+export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets \
+                             -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                             -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                             -macro_clustering_size 4 -macro_clustering_max_diameter 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(FLOW_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN   = 0.05
