@@ -680,19 +680,21 @@ within 3% per rail.
 ---------------------------------------
 
 The tree is built after placement with clusters of at most 8 sinks and a
-buffer every 200 um. The banks obstruct every routing layer, so a tree net
-whose driver and sinks lie on opposite sides of a bank is routed round the
-bank's end. After the tree a script finds such nets: a buffer cut off from
-all its sinks is moved to them, and a group of cut-off sinks gets its own
-copy of the buffer, fed from the buffer's input, so that only one wire goes
-round the bank. Tree buffers with more than 8 sinks are copied down to 8.
-A clock gate whose output reaches a sink more than 100 um away gets a tree
-buffer beside it, since the gate cell is too weak to drive that wire. A tree
-net whose pins span more than 400 um (half-perimeter of their box) has its
-sinks cut in two across the box's longer side until each group spans at most
-400 um, each group away from the driver getting a copy of the driver, as long
-as a buffer drives the driver's input and that input stays within the fanout
-of 8 (a clock gate's output is left alone).
+buffer every 400 um. The clock gates and banks are clustered in fours within
+200 um, so that each gate lies near the buffer that drives it. The banks
+obstruct every routing layer, so a tree net whose driver and sinks lie on
+opposite sides of a bank is routed round the bank's end. After the tree a
+script finds such nets: a buffer cut off from all its sinks is moved to
+them, and a group of cut-off sinks gets its own copy of the buffer, fed from
+the buffer's input, so that only one wire goes round the bank. Tree buffers
+with more than 8 sinks are copied down to 8. A clock gate whose output
+reaches a sink more than 100 um away gets a tree buffer beside it, since the
+gate cell is too weak to drive that wire. A tree net whose pins span more
+than 400 um (half-perimeter of their box) has its sinks cut in two across
+the box's longer side until each group spans at most 400 um, each group away
+from the driver getting a copy of the driver, as long as a buffer drives the
+driver's input and that input stays within the fanout of 8 (a clock gate's
+output is left alone).
 
 The tree builder drives the registers' tree and the tree of the clock gates
 and banks separately from the port, and balances the registers' tree with a
@@ -711,6 +713,12 @@ inputs' hold. The tree builder balances each bank through a chain of delay
 buffers; the bank's clock pin is moved up that chain to the last net that
 arrives at least 0.4 ns before the registers' mean, and the delay buffers
 left without a load are removed.
+
+Last, a sg13g2_buf_16 is placed at the ``clk`` port and drives the wire to
+the tree's root buffer, which the tree builder places near the middle of
+the die. Without it the port's driving cell (sg13g2_buf_2 in the SDC)
+drives that wire of about 1 mm. The buffer moves every sink alike, so the
+balance and the banks' lead are not changed by it.
 
 Placement, the tree and global routing estimate wire loads with per-layer
 resistance and capacitance fitted by least squares to the sign-off
@@ -771,14 +779,31 @@ and 0.15 ns at the fast corner. Note that a path between branches that
 share no clock cell also loses 10% of its insertion delay to the 5%
 derates, which the target does not cover.
 
-The tree of the current flow, routed and extracted in run ``route-08``,
-meets neither target, as the following table shows (arrivals with the
-sign-off extraction, run ``clock-09``).
+Release 1.0, on its sign-off extraction (run ``clock-10``), misses both
+targets. The current tree, judged at global route only with the
+global-route estimate (run ``clock-13``, after ``clock-11`` and
+``clock-12``), comes within 0.021 ns of the insertion target and misses
+the spread target, as the following table shows. On release 1.0's tree the
+global-route estimate read the latest register 0.20 ns later than the
+extraction and the spread about as wide.
 
-=================================  ========  ============  ===
-Figure                             Target    ``route-08``  Met
-=================================  ========  ============  ===
-Latest register, slow (ns)         2.8       4.29          no
-Register spread, slow (ns)         0.30      0.95          no
-Register spread, fast (ns)         0.15      0.49          no
-=================================  ========  ============  ===
+=================================  ========  ==============  ==============  ===
+Figure                             Target    Release 1.0,    ``clock-13``,   Met
+                                             extraction      global route
+=================================  ========  ==============  ==============  ===
+Latest register, slow (ns)         2.8       3.733           2.821           no
+Register spread, slow (ns)         0.30      0.616           0.645           no
+Register spread, fast (ns)         0.15      0.327           0.435           no
+=================================  ========  ==============  ==============  ===
+
+The three changes of runs ``clock-11`` to ``clock-13`` (the root buffer
+at the port, the 400 um pitch and the gate clusters) took the latest
+register from 3.931 to 2.821 ns at global route, but none of them
+narrowed the spread, which was 0.597 ns on the release flow's tree at
+global route and 0.645 ns after them. The spread lies between the gated
+branches. It is set by branches whose registers lie far from their clock
+gate, such as the accumulator's odd clock, whose registers are about 450
+um from the gate, where one stage of the gate's tree takes 0.52 ns. The
+balance of section 12.5 judges such branches on placement parasitics and
+cannot correct them. Figures at global route are estimates until the tree
+is routed and extracted.

@@ -101,4 +101,19 @@ release-01   2026-12-23  --release on    +0.205    0          +0.024     0      
 release-1.0  2026-12-23  --release on    +0.205    0          +0.024     0         0      1.778        release-1.0.rst (5e005dc, views
                          signoff-11                                                                    checked again: SIGNOFF PASS,
                                                                                                        31 checks, 56 min)
+clock-10     2026-12-23  global route    +0.006    0          +0.046     0         not    not          clock-10.rst (release 1.0 on its
+                         (release flow)                                            run    measured     sign-off extraction: latest register
+                                                                                                       3.733 ns, spread 0.616 ns slow and
+                                                                                                       0.327 ns fast; the release flow again
+                                                                                                       at global route)
+clock-11     2026-12-23  global route    +0.030    0          +0.050     0         not    not          clock-11.rst (root buffer at the clk
+                                                                                   run    measured     port: latest register 3.931 to 3.487
+                                                                                                       ns at global route)
+clock-12     2026-12-23  global route    +0.023    0          +0.011     0         not    not          clock-11.rst (buffer pitch 400 um:
+                                                                                   run    measured     latest register 3.158 ns, 443 hold
+                                                                                                       buffers in the tree step)
+clock-13     2026-12-23  global route    +0.041    0          +0.050     0         not    not          clock-11.rst (gate clusters within
+                                                                                   run    measured     200 um: latest register 2.821 ns,
+                                                                                                       spread 0.645 and 0.435 ns at global
+                                                                                                       route; 246 hold buffers; kept)
 ===========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================

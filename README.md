@@ -50,6 +50,8 @@ empty.
 | Slew, capacitance, fanout | Liberty's limits, the SDC's 64 fF at bank outputs, fanout 8 | no pin over; worst slew 0.487 of 0.595 ns, capacitance 62.1 of 64 fF (bank output), fanout 8 of 8 | `release-1.0` (5e005dc) |
 | Clock slew at registers | <= 150 ps at typical | 95.6 ps at most | `release-1.0` (5e005dc) |
 | Skew at port registers | <= 0.5 ns | 0.205 ns (slow corner) | `release-1.0` (5e005dc) |
+| Clock insertion at registers | latest register <= 2.8 ns (slow corner) | 3.733 ns, missed (the sign-off extraction, `make clock-report`) | `clock-10` on `release-1.0` |
+| Register clock spread | <= 0.30 ns slow, <= 0.15 ns fast | 0.616 and 0.327 ns, missed (the sign-off extraction, `make clock-report`) | `clock-10` on `release-1.0` |
 | Clock-domain crossings | every crossing listed | 8 of 8 | `release-1.0` (5e005dc) |
 | Static IR drop | <= 3% per rail | 0.087% VSS, 0.110% VDD, fed at the chip's TopMetal2 crossings | `release-1.0` (5e005dc) |
 | DRC | clean | 0 markers on the 590 rules of the kit's main deck; the kit's extra rules are left out, as a release of over 10,000 cells leaves them out, and density is not run (no metal fill) | `release-1.0` (5e005dc) |
@@ -85,7 +87,17 @@ Closed, each by the run named:
 - the hand-off views, each checked as `make views` builds it, and the
   integration notes with the figures of `release-1.0`.
 
-Open, each with its figure and cause in the release record:
+Open, each with its figure and cause in the release record or the run
+named:
+
+- the specification's clock targets (section 12.6) are missed on the
+  release's extraction: the latest register is clocked 3.733 ns after the
+  edge against 2.8 ns, and the register spread is 0.616 ns slow and 0.327
+  ns fast against 0.30 and 0.15 ns (run `clock-10`); the flow's tree since
+  runs `clock-11` to `clock-13` (a root buffer at the port, a 400 um
+  buffer pitch, gate clusters within 200 um) gives 2.821 ns and a spread of
+  0.645 and 0.435 ns, judged at global route only, and is not yet in a
+  routed or signed-off block;
 
 - the GDS reaches past the outline by up to 0.63 um (TopMetal1, south and
   north edges), which the abstract does not show, so the chip must keep
