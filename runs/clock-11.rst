@@ -79,7 +79,7 @@ where the release flow's took 0.983 ns on the extraction::
          1    0.193    0.089    0.184    0.269 ^ clkport_clk/X (sg13g2_buf_16)
 
 The 400 um pitch took another 0.31 ns off the mean and raised setup before
-repair by 0.13 ns, since less of each path lies below the shared root, but
+repair by 0.13 ns, since less of each path lies below the common root, but
 it spread the fast corner further (0.493 ns) and the tree step needed 443
 hold buffers. The gate clusters of ``clock-13`` took another 0.33 ns off
 the latest register and brought hold back: 246 hold buffers in the tree
