@@ -291,7 +291,8 @@ stage-checksums:
 	@$(PYTHON_EXE) scripts/stage_checksums.py table $(RESULTS_ROOT)
 
 record-checksums:
-	@$(PYTHON_EXE) scripts/stage_checksums.py record $(RESULTS_ROOT) $(STAGE_RECORD) --run "$(RUN)"
+	@$(PYTHON_EXE) scripts/stage_checksums.py record $(RESULTS_ROOT) $(STAGE_RECORD) --run "$(RUN)" \
+	    $(if $(REPEAT_FILES),--files $(REPEAT_FILES))
 
 check-repeat:
 	@mkdir -p build/checks

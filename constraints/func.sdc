@@ -76,9 +76,9 @@ set_output_delay {*}$main -max 4.3 $outs
 set_output_delay {*}$main -min 0.0 $outs
 
 # scan ports, idle in this mode
-# The chain that holds the ring-domain flops starts at them, so its scan
-# input is timed against ring_clk; which chain that is follows from the
-# stitching by placement
+# A scan input whose first flops are ring-domain flops is timed against
+# ring_clk. The stitching puts those flops at the end of their chain, so
+# this holds only if that order changes
 set ring_registers [dict create]
 foreach cell [all_registers -clock ring_clk -cells] {
     dict set ring_registers [get_full_name $cell] 1

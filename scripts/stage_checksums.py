@@ -100,7 +100,7 @@ def main():
     parser.add_argument("results")
     parser.add_argument("record", nargs="?")
     parser.add_argument("--run", help="name of the run that the record comes from")
-    parser.add_argument("--files", help="comma-separated stage files to check (default: all recorded)")
+    parser.add_argument("--files", help="comma-separated stage files to check or record (default: all)")
     arguments = parser.parse_args()
 
     found = built(arguments.results)
@@ -117,6 +117,8 @@ def main():
     if arguments.action == "record":
         if not arguments.run:
             fail("record needs --run")
+        if arguments.files:
+            found = {name: value for name, value in found.items() if name in arguments.files.split(",")}
         if not found:
             fail(f"no stage file in {arguments.results}")
         with open(arguments.record, "w", encoding="utf-8") as handle:
