@@ -91,7 +91,23 @@ nearly all on the antenna diodes that the stage inserts, have other ids.
 The stage's pin access and its antenna repair run on 14 threads and number
 the access points in the order that the threads finish.
 
-4. Candidates ruled out
+Detailed routing was then run for its first two iterations (``detailed_route
+-droute_end_iter 1``, seven threads each) from each of the two databases.
+Both logs gave the same violation counts at every step (28,296 after the
+first iteration), and the two DEFs written after it were byte for byte the
+same (``d90496a236f52c3df12a``). The access points' ids do not reach the
+router's result, so this difference was left as it is.
+
+4. The new layout
+=================
+
+The layout with the rows inset and the spare cells (commit 4b00fe9's
+floorplan and placement) was placed at eight threads in one build and at
+14 threads in another. Every stage up to detailed placement gave the same
+checksum in both, and those are the ones recorded in
+``runs/stage_checksums.txt``.
+
+5. Candidates ruled out
 =======================
 
 - Processor features: the stages up to detailed placement, some of them
@@ -100,11 +116,11 @@ the access points in the order that the threads finish.
   default of ``nproc`` is never reached. ``make signoff`` pins 14.
 - A time limit: no stage's log shows one that was reached.
 
-5. Not done
+6. Not done
 ===========
 
-The detailed routing and the ECO passes were not repeated, because one
-detailed routing takes about 1 h 30 min on 14 threads here.
+A whole detailed routing and the ECO passes were not repeated, because
+one detailed routing takes about 1 h 30 min on 14 threads here.
 ``runs/stage_checksums.txt`` holds each stage's checksum from the run that
 recorded it, and ``make check-repeat`` compares a build with it (CI on the
 stages up to detailed placement, ``make signoff`` on every stage), so the

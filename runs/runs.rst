@@ -124,4 +124,10 @@ clock-13     2026-12-23  global route    +0.041    0          +0.050     0      
                                                                                    run    measured     200 um: latest register 2.821 ns,
                                                                                                        spread 0.645 and 0.435 ns at global
                                                                                                        route; 246 hold buffers; kept)
+repeat-12    2026-12-23  clock tree and  not run   not run    not run    not run   not    not run      repeat-12.rst (where two builds part:
+                         global route                                              run                 the scan stitching's handle order made
+                         (repeats)                                                                     the clock-tree stage differ on every
+                                                                                                       run; fixed in 6f91a77)
+grt-13       2026-12-23  global route    -0.648    -2.1       +0.050     0         not    not          grt-13.rst (rows inset, spare cells,
+                                                                                   run    measured     release 1.0's tree)
 ===========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================

@@ -20,7 +20,19 @@ at the east end of the south arm, and the routing over the standard cells.
 
 ## Status
 
-The block is signed off, and this is release 1.0, commit 5e005dc. Run
+The released block is release 1.0, commit 5e005dc, described below. The
+flow at this commit builds a new layout of the same frozen RTL for release
+1.1, which has not yet been signed off: the rows are inset from the outer
+edges so that nothing is drawn past the outline, 43 clusters of spare cells
+are placed before global placement, the scan stitching no longer makes the
+clock-tree stage differ from run to run (run `repeat-12`), the clock tree
+is that of run `clock-13`, and the views hold setup and hold models fitted
+to flat timing (run `views-12`). That layout has reached global routing
+with release 1.0's tree (run `grt-13`: overflow 0, setup -0.648 ns on 64
+endpoints after the stage's repair, hold +0.050 ns), and no `make signoff`
+of it has run. The rest of this section and the table are release 1.0's.
+
+Release 1.0 is signed off. Run
 `release-1.0`, `signoff run signoff/grodno_pimc.toml --release` on the
 results of run `signoff-11`, gave `SIGNOFF PASS grodno_pimc: 31 passed;
 not applicable: frozen, levels, faults`. Run `signoff-11` was `make signoff
@@ -98,10 +110,10 @@ named:
   buffer pitch, gate clusters within 200 um) gives 2.821 ns and a spread of
   0.645 and 0.435 ns, judged at global route only, and is not yet in a
   routed or signed-off block;
-
-- the GDS reaches past the outline by up to 0.63 um (TopMetal1, south and
-  north edges), which the abstract does not show, so the chip must keep
-  clear of it;
+- release 1.0's GDS reaches past the outline by up to 0.63 um (TopMetal1,
+  south and north edges), which the abstract does not show, so the chip
+  must keep clear of it; `make check-layout` now fails on it, and the new
+  layout's rows are inset, but that layout is not yet routed;
 - the views' timing models, now a setup and a hold view for each corner,
   agree with flat timing within 20 ps only with the specification's
   `sg13g2_buf_2` on the inputs (run `views-12`), so a chip with other
@@ -113,7 +125,10 @@ named:
   6,954, setup +0.159 ns (+0.205 recorded), hold +0.019 ns (+0.024),
   55,450 timed endpoints (55,448), 108,309 standard cells (108,249) and
   52.51% utilization over the L (52.49%); every other check and every own
-  check passed (release record, section 6);
+  check passed (release record, section 6); the cause found in the
+  clock-tree stage is fixed (run `repeat-12`), and CI holds the stages up
+  to detailed placement to checksums recorded on this machine, but no
+  whole `make signoff` has yet been repeated on two machines;
 - not run at the block: the kit's extra DRC rules and the density rules,
   timing and IR in the chip, an antenna check across the edge, test
   patterns, a stopped `clk` and a ring master that breaks the one-frame
