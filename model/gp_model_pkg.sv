@@ -869,9 +869,11 @@ package gp_model_pkg;
         end
       end
 
-      // snapshots, closes and solves, then a new turn
-      rls_issue(frame);
+      // snapshots, closes and solves, then the issue of a pending update,
+      // then a new turn: a close in the issue frame still finds its solve
+      // pending, and a turn that ends at that snapshot drops the update
       rls_snapshot(frame);
+      rls_issue(frame);
       rls_turn_start(frame);
 
       // tap lines and held registers for the next frame

@@ -16,7 +16,6 @@ module gp_ring_cdc (
     output logic [31:0] response_read_data,
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        rst_pin_n,
     output logic        access_valid,
     output logic        access_write,
     output logic [7:0]  access_address,
@@ -49,9 +48,12 @@ module gp_ring_cdc (
     logic [7:0]  held_status;
     logic [31:0] held_read_data;
 
+    // The main domain's own synchronized reset, not its pin: the ring half
+    // answers 0xE0 for as long as the main domain is in reset, also when clk
+    // has not run since the pin was released
     gp_reset_sync u_main_reset_ring (
         .clk       (ring_clk),
-        .rst_in_n  (rst_pin_n),
+        .rst_in_n  (rst_n),
         .test_mode (test_mode),
         .rst_out_n (main_reset_ring_n)
     );

@@ -37,9 +37,9 @@ module gp_rls (
     localparam logic [7:0] CLEAR_FRAMES   = 8'd64;
 
     // Frames counted from a solve's close: the update goes out with the
-    // frame start of fc + 254 and takes effect at fc + 256
+    // frame start of fc + 254 and takes effect two frame starts later, at
+    // fc + 256
     localparam logic [8:0] UPDATE_COUNT   = 9'd253;
-    localparam logic [8:0] APPLY_COUNT    = 9'd255;
 
     // ------------------------------------------------------------------------
     // Turn state
@@ -74,6 +74,8 @@ module gp_rls (
 
     logic       pending;
     logic [8:0] solve_frames;
+    logic       issued;
+    logic       issue_aged;
     logic [7:0] solves;
     logic [6:0] last_updates;
 
@@ -125,7 +127,7 @@ module gp_rls (
     assign own_enabled   = |(adapt_held & turn_mask);
     assign other_enabled = |(adapt_held & ~turn_mask);
 
-    assign apply_frame     = frame_start && pending && solve_frames == APPLY_COUNT;
+    assign apply_frame     = frame_start && issued && issue_aged;
     assign update_frame    = frame_start && pending && solve_frames == UPDATE_COUNT;
     assign snapshot_due    = frame_start && active && frames_to_snapshot == 8'd1;
     assign end_at_apply    = apply_frame && other_enabled;
@@ -176,7 +178,7 @@ module gp_rls (
 
     assign close_now   = {1'b0, position} == snapshots - 8'd1;
     assign window_full = window_count == subwindows || window_count + 4'd1 == subwindows;
-    assign solve_now   = take && close_now && window_full && (!pending || apply_frame);
+    assign solve_now   = take && close_now && window_full && !pending;
     assign block_end   = subwindow_phase + 4'd1 == subwindows;
     assign slot_next   = slot == subwindows ? 4'd0 : slot + 4'd1;
     assign offset      = !block_end ? block : block == 2'd0 ? 2'd2 : block - 2'd1;
@@ -287,8 +289,12 @@ module gp_rls (
     // ------------------------------------------------------------------------
     // Solve timing and status
     // ------------------------------------------------------------------------
-    // A solve is pending from its close until its update takes effect; a
-    // turn end drops it, so its update is never given.
+    // A solve is pending from its close until its update is issued, at the
+    // frame start of fc + 254; a close in that frame is decided first and
+    // still finds it pending. The issued update then waits two frame starts
+    // for fa, where the turn may end. A turn end drops a pending solve, whose
+    // update is never given, and forgets an issued one, which the lanes
+    // still apply.
 
     logic       load_weights;
     logic [6:0] solver_updates;
@@ -299,6 +305,8 @@ module gp_rls (
         if (!rst_n) begin
             pending      <= 1'b0;
             solve_frames <= 9'd0;
+            issued       <= 1'b0;
+            issue_aged   <= 1'b0;
             solves       <= 8'd0;
             last_updates <= 7'd0;
             load_weights <= 1'b0;
@@ -307,13 +315,22 @@ module gp_rls (
                 pending <= 1'b0;
             end else if (solve_now) begin
                 pending <= 1'b1;
-            end else if (apply_frame) begin
+            end else if (update_frame) begin
                 pending <= 1'b0;
             end
             if (solve_now) begin
                 solve_frames <= 9'd0;
             end else if (frame_start && pending) begin
                 solve_frames <= solve_frames + 9'd1;
+            end
+            if (turn_start || turn_end || apply_frame) begin
+                issued     <= 1'b0;
+                issue_aged <= 1'b0;
+            end else if (update_valid) begin
+                issued     <= 1'b1;
+                issue_aged <= 1'b0;
+            end else if (frame_start && issued) begin
+                issue_aged <= 1'b1;
             end
             if (update_valid) begin
                 solves       <= solves + 8'd1;

@@ -118,7 +118,6 @@ module grodno_pimc (
         .response_read_data (response_read_data),
         .clk                (clk),
         .rst_n              (main_rst_n),
-        .rst_pin_n          (rst_n),
         .access_valid       (access_valid),
         .access_write       (access_write),
         .access_address     (access_address),

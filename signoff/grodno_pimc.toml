@@ -151,8 +151,14 @@ reason = "ring reset, asserted asynchronously and released through a two-flop sy
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_main_reset.stage1", "u_main_reset.stage2", "u_ring_cdc.u_main_reset_ring.stage1", "u_ring_cdc.u_main_reset_ring.stage2"]
-reason = "main reset, asserted asynchronously and released through a two-flop synchronizer in each domain"
+to     = ["u_main_reset.stage1", "u_main_reset.stage2"]
+reason = "main reset, asserted asynchronously and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_main_reset.stage2"]
+to     = ["u_ring_cdc.u_main_reset_ring.stage1", "u_ring_cdc.u_main_reset_ring.stage2"]
+reason = "the main domain's synchronized reset, asserted asynchronously into the ring half and released through a two-flop synchronizer there, so the ring half answers 0xE0 until the main domain has left its reset"
 
 [[crossing]]
 scheme = "qualified"
