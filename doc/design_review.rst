@@ -37,8 +37,8 @@ DR5    serious   A one-sided reset of the ring handshake replayed a      Each re
                  write, and a toggle handshake wrote address 0.          clears both halves; main takes a request only        mid-traffic and mid-transaction, access
                                                                          after seeing it low; 0xE0 during main reset.         in the first cycle after it ends)
 DR6    serious   Nothing cleared the memories: unwritten history and     Fill counts zero early history reads; the first      ``switch`` on RTL; gate-level runs from
-                 stale correlation sums reached the outputs.             access to each store set in a turn reads zero.       random and all-ones memory (signoff
-                                                                                                                              gatesim, not yet run)
+                 stale correlation sums reached the outputs.             access to each store set in a turn reads zero.       random and all-ones memory, 22 of 22 in
+                                                                                                                              run ``release-1.0``
 DR7    serious   The frame locked once, to ``rx1_dl_tvalid``.            Lock on the first ``tvalid`` of any enabled          ``framing`` (``rx1_dl`` absent, strobe
                                                                          input; relock after two moved frames.                move, phase and gap errors)
 DR8    serious   Shifting a zero through a reset synchronizer's          In ``test_mode`` a mux after each synchronizer       ``make check-scan``: a marker shifts

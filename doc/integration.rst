@@ -279,9 +279,10 @@ Reset alone               Outcome
 ``rst_n``                 The main domain's registers take their reset values, so the block
                           is disabled and unlocked. Every output ``tvalid`` goes low and its
                           ``tdata`` to zero as the pin falls, and the stream inputs are
-                          ignored until the reset ends. The ring keeps forwarding frames, and
-                          a register request is answered with status 0xE0 and not executed.
-                          Software must program the block again after the reset.
+                          ignored until the reset ends. The ring keeps forwarding frames, a
+                          register read or write is answered with status 0xE0 and not
+                          executed, and an unknown command with 0xE1. Software must program
+                          the block again after the reset.
 ``ring_rst_n``            The ring node is reset. ``ring_out_valid`` goes low and
                           ``ring_out_data`` to zero, and a frame in progress is dropped
                           without an answer. The streams keep flowing, and the registers
@@ -289,10 +290,12 @@ Reset alone               Outcome
                           after the reset ends is taken normally.
 ========================  ===================================================================
 
-Register access needs ``clk`` running. A ring request while ``clk`` is
-stopped leaves the crossing waiting for an acknowledge that never comes, and
-the node then drops every frame until the next ring reset. A main reset is
-also released only by ``clk`` edges. The testbench run ``resets`` applies
+A main reset is released only by ``clk`` edges, so with ``clk`` stopped since
+power-up the main domain stays in reset after ``rst_n`` rises, and the ring
+answers as in the ``rst_n`` row above. Outside a main reset, register access
+needs ``clk`` running. A ring request while ``clk`` is stopped leaves the
+crossing waiting for an acknowledge that never comes, and the node then drops
+every frame until the next ring reset. The testbench run ``resets`` applies
 each reset alone in mid-traffic and mid-transaction, with an access in the
 first cycle after it ends. It passed on the RTL and on the synthesized and
 final netlists in run ``release-1.0``. No run covers a stopped ``clk``.

@@ -108,16 +108,18 @@ Byte  Name         Request                          Answer
 The ring holds one frame at a time: the master sends the next frame only
 after the previous one has come back to it. The node takes a frame whose node
 byte is 0x50 and whose command byte has bit 7 clear. It forwards every other
-frame unchanged, two ``ring_clk`` cycles later. A taken frame is executed, and
-its answer is sent as seven consecutive bytes once the access has completed,
-in normal operation starting nine ``ring_clk`` cycles after the cycle in
-which the request's last byte was on ``ring_in_data``.
+frame unchanged, two ``ring_clk`` cycles later. A taken read or write is
+executed, and its answer is sent as seven consecutive bytes once the access
+has completed, in normal operation starting nine ``ring_clk`` cycles after the
+cycle in which the request's last byte was on ``ring_in_data``. A taken frame
+with an unknown command is answered 0xE1 by the node, starting two cycles
+after its last byte.
 A frame ends after its seventh byte, so frames may follow each other without
 an idle cycle. A byte that cannot start a taken frame, such as a lone first
 byte, is forwarded.
-A frame in which ``ring_in_valid`` falls before the seventh byte is
-discarded; the bytes of a forwarded frame that were already sent are not
-recalled.
+A taken frame in which ``ring_in_valid`` falls before the seventh byte is
+discarded. A frame that is not taken is forwarded byte for byte, the last
+byte received before ``ring_in_valid`` falls included.
 
 3.2 Status
 ----------
@@ -143,7 +145,8 @@ The following table gives the outcome when a reset meets a transfer.
 ==================================================  ==================================================================
 Case                                                Outcome
 ==================================================  ==================================================================
-request while the main domain is in reset           answered with 0xE0 and not executed
+request while the main domain is in reset           answered with 0xE0 and not executed; an unknown command is
+                                                    answered 0xE1
 ``rst_n`` asserted during a transfer                answered with 0xE0, unless the access had completed and its
                                                     acknowledge had reached the ring side first, in which case the
                                                     normal status comes back and the access was done; a normal status
@@ -166,10 +169,12 @@ edge of that domain after the reset pin rises. Either reset alone leaves the
 other domain running: the ring keeps forwarding frames during a main reset,
 and the streams keep flowing during a ring reset.
 
-Register access needs ``clk`` running. A ring reset followed by a request
-while ``clk`` is stopped leaves the crossing waiting for an acknowledge that
-the main domain never gives, and the node then drops every frame until the
-next ring reset.
+A main reset is released only by ``clk`` edges, so with ``clk`` stopped since
+power-up the main domain stays in reset after ``rst_n`` rises, and the first
+row of the table applies. Outside a main reset, register access needs ``clk``
+running. A ring reset followed by a request while ``clk`` is stopped leaves
+the crossing waiting for an acknowledge that the main domain never gives, and
+the node then drops every frame until the next ring reset.
 
 4. Registers
 ============
@@ -205,7 +210,9 @@ Address  Name                    Access  Fields                                 
 0x12     ``RLS_STATUS``          RO      [2:0] canceller of the turn (7 when idle), [7:4] sub-windows in      0x0000_0007
                                          the window, [15:8] updates issued (wraps), [22:16] coordinate
                                          updates of the last issued solve; see 4.3
-0x13     ``FRAME_INDEX``         RO      frame index (specification, Lock)                                    0
+0x13     ``FRAME_INDEX``         RO      frame index (specification, Lock); held while unlocked, and after    0
+                                         ``CONTROL.enable`` is cleared it may read one more than the last
+                                         frame whose samples were accepted
 0x14     ``POWER0``              RO      residual power of path 0                                             0
 0x15     ``POWER1``              RO      residual power of path 1                                             0
 0x16     ``POWER2``              RO      residual power of path 2                                             0
@@ -245,13 +252,14 @@ Bit  Input
 ------------------------------
 
 A register write takes effect in the main domain when its answer is sent or
-before. Delays and NCO frequencies take effect at a frame boundary, a weight
-at the next window boundary (specification, Weight updates), and the other
-fields at once. A status bit set in the same cycle as its W1C write stays
-set. ``RLS_STATUS`` changes its sub-window count at each close, and its two
-counts in the frame in which an update is issued (``fc(s) + 254``). A turn
-start sets the count of sub-windows to zero. While the engine is idle, the
-canceller field reads 7 and the count of sub-windows reads zero.
+before. Delays and NCO frequencies take effect at a frame boundary. A weight
+takes effect at the next window boundary (specification, Weight updates), or
+at once while the block is not locked. The other fields take effect at once. A
+status bit set in the same cycle as its W1C write stays set. ``RLS_STATUS``
+changes its sub-window count at each close, and its two counts in the frame in
+which an update is issued (``fc(s) + 254``). A turn start sets the count of
+sub-windows to zero. While the engine is idle, the canceller field reads 7 and
+the count of sub-windows reads zero.
 
 4.4 Outcomes where requests meet
 --------------------------------

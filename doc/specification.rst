@@ -266,9 +266,10 @@ in slot 3 of the frame.
 ------------------
 
 Each path has a power meter. It sums ``yI^2 + yQ^2`` over blocks of 1,024
-consecutive outputs of the path, counted from the lock, and at the end of each
-block loads ``sum >>> 10`` into its ``POWER`` register. The register holds the
-last complete block, and is zero after reset.
+consecutive outputs of the path, counted from the last lock or relock, and at
+the end of each block loads ``sum >>> 10`` into its ``POWER`` register. A lock
+or relock discards the block in progress. The register holds the last complete
+block, and is zero after reset.
 
 5. Widths and ranges
 ====================
@@ -429,27 +430,34 @@ With the bounds of section 5, ``|r| <= 2^42 + 24 x 2^42 < 2^47``, so 48 bits
 hold the residual.
 The result replaces ``w_e`` and all taps of the canceller for the outputs of
 frames ``fc(s) + 256`` onward. The update is issued to the lanes in frame
-``fc(s) + 254``, and the solve is pending until then.
+``fc(s) + 254``, and the solve is pending until that issue. In that frame the
+snapshot comes first, so a close there finds the solve still pending and
+starts none, and a turn that ends at that snapshot drops the update. A flush
+in that frame may drop the update or let it stand. A close in frame
+``fc(s) + 255`` starts a solve.
 
 8.4 End of a turn
 -----------------
 
 After an update has taken effect at frame ``fa = fc(s) + 256``, the turn ends
-if another canceller's bit is set, and the next turn starts at the first frame
-at or after fa with frame mod 16 = 0. With only the canceller's own bit set,
-the turn goes on, so the window slides and every later close starts a solve.
-A turn also ends at any snapshot frame at which the canceller's own bit is
-clear, and a solve still pending then is dropped. An update issued before
-that frame stands. A flush (section 3.2) ends the turn at once and drops a
-pending solve in the same way.
+if another canceller's bit is set, which drops a solve started by a close in
+frame ``fc(s) + 255``, and the next turn starts at the first frame at or after
+fa with frame mod 16 = 0. With only the canceller's own bit set, the turn goes
+on, so the window slides and every later close at which no solve is pending
+starts a solve. A turn also ends at any snapshot frame at which the
+canceller's own bit is clear, and a solve still pending then is dropped. An
+update issued before that frame stands. The engine is idle from that snapshot
+frame, so the next turn can start in it. A flush (section 3.2) ends the turn
+at once and drops a pending solve in the same way.
 
 8.5 Weight updates
 ------------------
 
-Weights change only at a window boundary. An RLS update replaces all taps of
-its canceller at once. A ring write replaces one tap at the next window
-boundary after it reaches the main domain. When both meet at one boundary on
-one canceller, the RLS update wins. A ring write to the weights of a canceller
+While the block is locked, weights change only at a window boundary. An RLS
+update replaces all taps of its canceller at once. A ring write replaces one
+tap at the next window boundary after it reaches the main domain (at once
+while the block is not locked). When both meet at one boundary on one
+canceller, the RLS update wins. A ring write to the weights of a canceller
 under adaptation is therefore overwritten at its next update, and the solver
 keeps starting from ``w_e``.
 
@@ -459,8 +467,8 @@ keeps starting from ``w_e``.
 Each snapshot is a read-modify-write of 90 words (12 taps), and a close that
 starts a solve also writes the window into bank 3 in the same pass. ``N_dec`` is at
 least 16 frames (240 cycles), so the snapshots use at most a fifth of the
-store's bandwidth, and a solve with ``N_u`` up to 64 finishes well inside its
-256 frames.
+store's bandwidth, and a solve with ``N_u`` up to 64 finishes well inside the
+254 frames before its issue.
 
 9. Register ring
 ================
@@ -470,7 +478,9 @@ node forwards frames that are not addressed to it and executes register reads
 and writes that are. Requests and responses cross as held bundles with a
 synchronized request and acknowledge handshake. Each domain's reset is also
 synchronized into the other domain, so that either reset clears both halves of
-the handshake. The main domain takes a new request only after it has seen the
+the handshake. The ring half takes the main reset from the main domain's own
+synchronizer, so it sees the main domain in reset until ``clk`` has released
+it. The main domain takes a new request only after it has seen the
 request line low since its reset. While the main domain is in reset, the node
 answers register requests with an error status. The frame format and the
 outcomes are in the interface document.
