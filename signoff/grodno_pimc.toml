@@ -151,8 +151,8 @@ reason = "ring reset, asserted asynchronously and released through a two-flop sy
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_main_reset.stage1", "u_main_reset.stage2"]
-reason = "main reset, asserted asynchronously and released through a two-flop synchronizer"
+to     = ["u_main_reset.stage1", "u_main_reset.stage2", "u_ring_cdc.u_main_reset_ring.stage1", "u_ring_cdc.u_main_reset_ring.stage2"]
+reason = "main reset, asserted asynchronously and released through a two-flop synchronizer; in test mode the bypass passes the pin on to the ring half's synchronizer as well"
 
 [[crossing]]
 scheme = "reset"
