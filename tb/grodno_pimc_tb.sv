@@ -18,6 +18,8 @@ module grodno_pimc_tb;
   localparam int  CYCLE_MAP      = 16384;
 
   real         clk_period_ns;
+  bit          clk_running;
+  bit          clk_phase;
   logic        clk;
   logic        ring_clk;
   logic        rst_n;
@@ -76,8 +78,13 @@ module grodno_pimc_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
       clk_period_ns = 8.68;
-    clk = 1'b0;
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    clk_phase = 1'b0;
+    clk       = 1'b0;
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk_phase = ~clk_phase;
+      clk       = clk_phase && clk_running;
+    end
   end
 
   initial begin
@@ -736,9 +743,11 @@ module grodno_pimc_tb;
   // Test selection
   // ==========================================================================
 
+  // the resets run starts with clk stopped
   initial begin
-    rst_n      = 1'b0;
-    ring_rst_n = 1'b0;
+    rst_n       = 1'b0;
+    ring_rst_n  = 1'b0;
+    clk_running = !$test$plusargs("test=resets");
     #2;
     case (test_name)
       "registers": test_registers();

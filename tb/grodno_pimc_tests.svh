@@ -909,15 +909,70 @@
   // Adaptation across updates, and ring weight writes that meet them
   // ==========================================================================
 
+  // Frames in which a turn that starts at f0 issues its updates, with only its own canceller enabled.
+  // Sub-window s closes at f0 + 64 + ((s + 1) S - 1) N_dec. A close with s + 1 >= K starts a solve
+  // unless one is pending, and a solve is pending from its close to its issue at the close + 254.
+  function automatic void rls_issue_frames(input int f0, input int decimation, input int snapshots,
+                                           input int subwindows, input int last, ref int issues [$]);
+    int close;
+    int issue;
+    issues.delete();
+    issue = -1;
+    for (int s = 0; ; s++) begin
+      close = f0 + 64 + ((s + 1) * snapshots - 1) * decimation;
+      if (close > last)
+        break;
+      if (s + 1 >= subwindows && close > issue) begin
+        issue = close + 254;
+        if (issue <= last)
+          issues.push_back(issue);
+      end
+    end
+  endfunction
+
+  function automatic int rls_updates_by(int issues [$], int frame);
+    int count;
+    count = 0;
+    foreach (issues[i])
+      if (issues[i] <= frame)
+        count++;
+    return count;
+  endfunction
+
+  // RLS_STATUS's update count, read at the given frame of the lock, against the rule; the count runs
+  // on from earlier turns since the main reset
+  task automatic rls_count_check(int issues [$], int frame, bit [7:0] base);
+    bit [31:0] value;
+    int        first;
+    int        last;
+    bit [7:0]  early;
+    bit [7:0]  late;
+    while (stimulus.frame - 1 < frame)
+      @(negedge clk);
+    first = stimulus.frame - 1;
+    reg_read(REG_RLS_STATUS, value);
+    last  = stimulus.frame - 1;
+    early = base + 8'(rls_updates_by(issues, first));
+    late  = base + 8'(rls_updates_by(issues, last));
+    if (value[15:8] != early && value[15:8] != late)
+      fail($sformatf("RLS_STATUS read in frames %0d to %0d of the turn counts %0d updates, expected %0d",
+                     first, last, value[15:8], late));
+    else
+      note($sformatf("RLS_STATUS read in frames %0d to %0d of the turn: %0d updates, the last with %0d coordinate updates",
+                     first, last, value[15:8], value[22:16]));
+  endtask
+
   task automatic test_adapt();
-    gp_random random;
-    int       apply_frame;
-    int       lead;
-    int       met [2];
-    int       first;
-    int       last;
-    int       canceller;
-    int       tap;
+    gp_random  random;
+    int        apply_frame;
+    int        lead;
+    int        met [2];
+    int        first;
+    int        last;
+    int        canceller;
+    int        tap;
+    int        issues [$];
+    bit [31:0] status;
 
     random = new(32'hADA9_0004);
     met    = '{0, 0};
@@ -989,6 +1044,28 @@
     reg_check(REG_RLS_STATUS);
     for (int k = 0; k < ISO_TAPS; k += 4)
       reg_check(8'(int'(REG_WEIGHT0) + 16 + k));
+
+    // Canceller 2 with N_dec 17, S 5 and K 2 from the lock: sub-windows close every 85 frames, two
+    // close while a solve is pending, and the third closes one frame after the issue and starts the
+    // next solve (sub-windows 4 and 7).
+    stop_traffic();
+    set_enable(1'b0);
+    reg_read(REG_RLS_STATUS, status);
+    random_leak(2, 12, 500, random);
+    program_isolation(2, 1, 1'b0);
+    write_rls_config(17, 5, 2, 26);
+    reg_write(REG_ADAPT_ENABLE, 32'h04);
+    set_enable(1'b1);
+    start_traffic();
+
+    // each count read just before and just after an issue, ahead of the outputs that the update changes
+    rls_issue_frames(0, 17, 5, 2, 1000, issues);
+    foreach (issues[i]) begin
+      rls_count_check(issues, issues[i] - 10, status[15:8]);
+      rls_count_check(issues, issues[i] + 1, status[15:8]);
+    end
+    for (int k = 0; k < ISO_TAPS; k += 4)
+      reg_check(8'(int'(REG_WEIGHT0) + 32 + k));
   endtask
 
   // ==========================================================================
@@ -1254,6 +1331,62 @@
     write_rls_config(16, 2, 2, 16);
   endtask
 
+  // Power-up with clk stopped and ring_clk running: after both pins rise the main domain is still
+  // in reset, so the node refuses requests with 0xE0 and forwards the ring's other frames.
+  task automatic stopped_clock_check();
+    bit [7:0]  answer_status;
+    bit [31:0] answer_data;
+    bit        answered;
+    bit [7:0]  frame_bytes [7];
+    bit [7:0]  addresses [$];
+    longint    released;
+
+    // rst_n falls once with clk stopped, because simulation models clear an asynchronous flop only
+    // on that edge and gate-level runs start from random states
+    rst_n = 1'b1;
+    #1;
+    rst_n = 1'b0;
+    wait_ring_cycles(4);
+    ring_reset_release();
+    wait_ring_cycles(2);
+    #1;
+    rst_n    = 1'b1;
+    released = ring_cycle;
+    wait_ring_cycles(4);
+
+    // read, write and a frame for node 0x4F, all with no clk edge
+    ring_access(CMD_READ, REG_ID, 32'd0, answer_status, answer_data, answered);
+    if (!answered || answer_status != ST_IN_RESET)
+      fail($sformatf("read of ID with clk stopped answered %0d 0x%02h, expected 0xE0", answered, answer_status));
+    ring_access(CMD_WRITE, REG_DELAY_ISO1, 32'h0000_0155, answer_status, answer_data, answered);
+    if (!answered || answer_status != ST_IN_RESET)
+      fail($sformatf("write of DELAY_ISO1 with clk stopped answered %0d 0x%02h, expected 0xE0", answered,
+                     answer_status));
+    frame_bytes = '{8'h4F, CMD_WRITE, REG_DELAY_ISO1, 8'h21, 8'h00, 8'h00, 8'h00};
+    ring_forward_check(frame_bytes, 7);
+    if (cycle != 0)
+      fail($sformatf("bench: %0d clk edges before clk was started", cycle));
+
+    // clk starts, the main reset ends on its second edge, and every register holds its reset value
+    clk_running = 1'b1;
+    while (main_in_reset)
+      @(negedge clk);
+    note($sformatf("main reset released by clk at %.1f ns, %0d ring cycles after rst_n rose", $realtime,
+                   ring_cycle - released));
+    for (int a = 0; a < 8'h18; a++)
+      addresses.push_back(8'(a));
+    for (int c = 0; c < NUM_CANCELLERS; c++)
+      addresses.push_back(8'(int'(REG_WEIGHT0) + 16 * c + c));
+    foreach (addresses[i]) begin
+      ring_access(CMD_READ, addresses[i], 32'd0, answer_status, answer_data, answered);
+      if (!answered || answer_status != expected_status(CMD_READ, addresses[i])) begin
+        fail($sformatf("read of 0x%02h after clk started answered %0d 0x%02h", addresses[i], answered,
+                       answer_status));
+        break;
+      end
+    end
+  endtask
+
   task automatic test_resets();
     bit [7:0]  answer_status;
     bit [31:0] answer_data;
@@ -1263,6 +1396,7 @@
     int        solves;
     longint    request_end;
 
+    stopped_clock_check();
     reset_both();
     stimulus.mode = STIM_RANDOM;
     resets_configure();
