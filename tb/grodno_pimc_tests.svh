@@ -911,7 +911,9 @@
 
   // Frames in which a turn that starts at f0 issues its updates, with only its own canceller enabled.
   // Sub-window s closes at f0 + 64 + ((s + 1) S - 1) N_dec. A close with s + 1 >= K starts a solve
-  // unless one is pending, and a solve is pending from its close to its issue at the close + 254.
+  // unless one is pending, and a solve is pending from its close through its issue frame, the close
+  // + 254, so a close in the issue frame itself starts none. A turn that ends at the snapshot of
+  // frame e issues nothing from e on, so last = e - 1 for it.
   function automatic void rls_issue_frames(input int f0, input int decimation, input int snapshots,
                                            input int subwindows, input int last, ref int issues [$]);
     int close;
@@ -972,7 +974,9 @@
     int        canceller;
     int        tap;
     int        issues [$];
+    int        planned [$];
     bit [31:0] status;
+    bit [31:0] turn_status;
 
     random = new(32'hADA9_0004);
     met    = '{0, 0};
@@ -1066,6 +1070,45 @@
     end
     for (int k = 0; k < ISO_TAPS; k += 4)
       reg_check(8'(int'(REG_WEIGHT0) + 32 + k));
+
+    // Canceller 0 with N_dec 127, S 1 and K 1: every snapshot closes a sub-window, 127 frames apart,
+    // so every second close after a solve's close falls in that solve's issue frame. The solves of
+    // frames 64 and 445 issue at 318 and 699, and the closes of 318 and 699 start none. The turn is
+    // then made to end at the snapshot of 1080, the issue frame of the solve of 826, which is dropped.
+    stop_traffic();
+    set_enable(1'b0);
+    reg_read(REG_RLS_STATUS, status);
+    random_leak(0, 12, 500, random);
+    program_isolation(0, 3, 1'b0);
+    write_rls_config(127, 1, 1, 24);
+    reg_write(REG_ADAPT_ENABLE, 32'h01);
+    set_enable(1'b1);
+    start_traffic();
+
+    rls_issue_frames(0, 127, 1, 1, 1080, planned);
+    rls_issue_frames(0, 127, 1, 1, 1079, issues);
+    if (planned.size() != 3 || issues.size() != 2)
+      fail($sformatf("%0d issue frames planned and %0d expected to stand, expected 3 and 2",
+                     planned.size(), issues.size()));
+    for (int i = 0; i < planned.size() - 1; i++) begin
+      rls_count_check(issues, planned[i] - 10, status[15:8]);
+      rls_count_check(issues, planned[i] + 1, status[15:8]);
+    end
+    for (int k = 0; k < ISO_TAPS; k += 4)
+      reg_check(REG_WEIGHT0 + 8'(k));
+
+    // own bit cleared after the snapshot of 953, so the turn ends at the next one
+    while (stimulus.frame - 1 < planned[planned.size() - 1] - 110)
+      @(negedge clk);
+    land_and_report(REG_ADAPT_ENABLE, 32'h00);
+    reg_read(REG_RLS_STATUS, turn_status);
+    if (turn_status[2:0] != 3'd0)
+      fail($sformatf("RLS_STATUS reads canceller %0d in frame %0d, before the snapshot of %0d ends the turn",
+                     turn_status[2:0], stimulus.frame - 1, planned[planned.size() - 1]));
+    rls_count_check(issues, planned[planned.size() - 1] + 1, status[15:8]);
+    reg_check(REG_RLS_STATUS);
+    for (int k = 0; k < ISO_TAPS; k += 4)
+      reg_check(REG_WEIGHT0 + 8'(k));
   endtask
 
   // ==========================================================================
