@@ -1,12 +1,25 @@
 # ============================================================================
 # global_route.tcl : routing capacity before global routing
 # ============================================================================
-# Metal2 carries the pin escapes, so it keeps the most headroom. These
-# adjustments halve detailed routing time on this kit against a flat one.
+# Metal2 carries the pin escapes, so it keeps the most headroom. The
+# horizontal layers keep less: with 0.50 on Metal3 and 0.15 on Metal5 the
+# mouth of the channel between correlation-store banks 0 and 1 (x 700 to
+# 784 um, y 900 to 1300 um) overflowed with either clock tree (run grt-14).
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.10
+
+# ----------------------------------------------------------------------------
+# Clock nets at default width and spacing
+# ----------------------------------------------------------------------------
+# The tree builder gives its upper nets a double-spaced rule, which took
+# horizontal tracks at the same mouth (run grt-14).
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Antenna repair margin
