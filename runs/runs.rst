@@ -130,4 +130,12 @@ repeat-12    2026-12-23  clock tree and  not run   not run    not run    not run
                                                                                                        run; fixed in 6f91a77)
 grt-13       2026-12-23  global route    -0.648    -2.1       +0.050     0         not    not          grt-13.rst (rows inset, spare cells,
                                                                                    run    measured     release 1.0's tree)
+repeat-14    2026-12-23  placement       not run   not run    not run    not run   not    not run      repeat-14.rst (c5384b4 on an AMD EPYC:
+                         (repeats)                                                 run                 7 of 7 stage checksums equal the Intel
+                                                                                                       Xeon record)
+grt-14       2026-12-24  global route    not run   not run    not run    685 to 0  not    not          grt-14.rst (mended RTL: the channel
+                         (first route)                                   gcells    run    measured     mouth between correlation-store banks
+                                                                                                       0 and 1 overflowed with any tree;
+                                                                                                       Metal3 0.35, Metal5 0.10 and plain
+                                                                                                       clock nets route it)
 ===========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================

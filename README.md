@@ -205,7 +205,7 @@ final variant (`-j` at the pinned thread count; `SIGNOFF_ARGS=--record` renews
 | `check-scan` | eight chains by their rules, and a shift simulation through every chain of the stitched netlist |
 | `clock-report` | insertion delay and spread of each clock at the registers and the banks, one session a corner on the sign-off extraction, with `clk` against the specification's targets (a missed target prints a `MISSED` line) |
 | `check-mutant-proofs` | formal proofs that the four surviving mutants change nothing that the specification fixes (`tests/formal/`) |
-| `check-repeat` | every stage's database and GDS equal to the checksums of `runs/stage_checksums.txt`; with `SIGNOFF_ARGS=--record`, `record-checksums` renews that file instead |
+| `check-repeat` | every stage's result equal to the checksums of `runs/stage_checksums.txt` (databases from global routing on as their DEF, GDS without its dates); with `SIGNOFF_ARGS=--record`, `record-checksums` renews that file instead |
 
 `make integration-figures FIGURES_FROM=FOLDER` gives the integration
 notes' figures from a whole sign-off run's folder: slack through each group
@@ -218,8 +218,12 @@ buffers (sinks, buffers, depth and delay at the slow corner) and the resets'
 insertion from their ports in shift mode, on the placed database by default.
 
 `make stage-checksums` prints the first 20 digits of the SHA-1 of each
-stage's result in the build, as the flow's elapsed table does, for run
-records.
+stage's result in the build, for run records. Up to the clock tree these
+are the database files' own, as the flow's elapsed table gives them. From
+global routing on, the router numbers pin access points in the order that
+its threads finish, so those databases are taken as the DEF that OpenROAD
+writes from them, and each GDS without the dates that the stream writer
+stamps.
 
 Each own check was seen to fail on a bad input, and all but
 `check-mutant-proofs` run theirs again each time (the proofs' bad inputs
