@@ -297,8 +297,12 @@ needs ``clk`` running. A ring request while ``clk`` is stopped leaves the
 crossing waiting for an acknowledge that never comes, and the node then drops
 every frame until the next ring reset. The testbench run ``resets`` applies
 each reset alone in mid-traffic and mid-transaction, with an access in the
-first cycle after it ends. It passed on the RTL and on the synthesized and
-final netlists in run ``release-1.0``. No run covers a stopped ``clk``.
+first cycle after it ends. It starts with ``clk`` stopped from power-up,
+where a read and a write must be answered 0xE0 and a frame for another node
+forwarded, and the registers must read their reset values once ``clk``
+runs. It passes on the RTL (run ``rtl-14``). Its gate-level runs wait for
+the layout of this RTL, and no run covers a ``clk`` stopped outside a main
+reset.
 
 6. Port timing
 ==============
