@@ -62,7 +62,39 @@ off the 294 clock nets that had it, before global routing. Metal2 keeps
 horizontal layers than the adjustments of run ``route-01`` gave, so its
 run time is to be watched.
 
-4. Not done
+4. Global routing of the release run
+====================================
+
+``make signoff`` from a clean checkout of ea2feb2 (run ``signoff-14``)
+routed globally with overflow 0 after 12 congestion iterations, the same
+route as the last experiment. The stage's repair then took setup from
+-0.674 ns (279 endpoints) to its 0.1 ns margin with 37 buffers, and hold
+from -0.519 ns (541 endpoints) to its 0.05 ns margin with 282 buffers. The
+hold repair alone took 75 minutes of the stage's 1 h 21 min, because
+its worst endpoints stayed put for hundreds of iterations:
+
+::
+
+    Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+            0 |       0 |       0 |            0 |    +0.0% |  -0.519 | -61.757 | u_rls.u_corr_store.u_bank3.u_sram/A_ADDR[5]
+          150 |       8 |      86 |            0 |    +0.2% |  -0.449 | -16.773 | u_rls.u_accumulate.new_word[35]$_DFF_P_/SCD
+          460 |       8 |     117 |            0 |    +0.3% |  -0.327 |  -4.943 | u_rls.u_corr_store.u_bank3.u_sram/A_ADDR[5]
+        final |       8 |     282 |            0 |    +0.4% |   0.050 |   0.000 | u_history1.u_mem_pair.u_bank0.u_sram/A_DIN[34]
+
+A session of its own on the same tree database, routed globally with the
+same adjustments, read the causes (fast corner, global-route estimate).
+Correlation-store bank 3, in the north-west corner, is clocked at 1.605
+ns, 0.46 ns after the solver registers that drive its address (1.140 ns),
+where the tree step aims at banks 0.4 ns ahead of the registers. Its branch
+runs through three buffers 0.21 to 0.26 ns apart. The scan link into
+``u_rls.u_accumulate.new_word[35]`` goes from an ungated register at 1.191
+ns to the gated branch of ``even_clk`` at 1.820 ns. With the tree's rule
+left on the clock nets the bank path read -0.585 ns, against -0.550 ns
+without it, so the plain clock nets do not cause these misses. They follow
+from the spread of the tree (specification, section 12.6), which no tree
+so far has met.
+
+5. Not done
 ===========
 
 The mouth could also be relieved in placement, by keeping logic that does

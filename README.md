@@ -21,16 +21,29 @@ at the east end of the south arm, and the routing over the standard cells.
 ## Status
 
 The released block is release 1.0, commit 5e005dc, described below. The
-flow at this commit builds a new layout of the same frozen RTL for release
-1.1, which has not yet been signed off: the rows are inset from the outer
-edges so that nothing is drawn past the outline, 43 clusters of spare cells
-are placed before global placement, the scan stitching no longer makes the
-clock-tree stage differ from run to run (run `repeat-12`), the clock tree
-is that of run `clock-13`, and the views hold setup and hold models fitted
-to flat timing (run `views-12`). That layout has reached global routing
-with release 1.0's tree (run `grt-13`: overflow 0, setup -0.648 ns on 64
-endpoints after the stage's repair, hold +0.050 ns), and no `make signoff`
-of it has run. The rest of this section and the table are release 1.0's.
+RTL at this commit is not release 1.0's: commit 94aacf0 mends two defects
+(run `rtl-14`). A sub-window that closes one frame after a solve's issue
+now starts a solve, and the ring half takes the main domain's synchronized
+reset, so a ring request before `clk` has released the main reset is
+answered 0xE0 instead of stopping the ring. The runs `adapt` and `resets`
+catch both, and fail on the earlier RTL.
+
+The flow at this commit builds a new layout of that RTL for release 1.1,
+which has not been signed off and is not released. Its rows are inset
+from the outer edges so that nothing is drawn past the outline, 43
+clusters of spare cells are placed before global placement, the clock
+tree is that of run `clock-13`, the views hold setup and hold models
+fitted to flat timing (run `views-12`), and the stage checksums of a build
+are held to those recorded (runs `repeat-12` and `repeat-14`). Global
+routing takes less headroom on Metal3 and Metal5 and no non-default rule
+on the clock nets, without which the mouth of the channel between two
+correlation-store banks overflowed with any tree (run `grt-14`).
+Run `signoff-14`, `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit ea2feb2 on the 14 pinned threads, routed globally with
+overflow 0 and setup and hold at the stage's margins, and was in detailed
+routing when this commit was made.
+
+The rest of this section and the table are release 1.0's.
 
 Release 1.0 is signed off. Run
 `release-1.0`, `signoff run signoff/grodno_pimc.toml --release` on the
@@ -118,21 +131,24 @@ named:
   agree with flat timing within 20 ps only with the specification's
   `sg13g2_buf_2` on the inputs (run `views-12`), so a chip with other
   input drivers must time hold at the inputs with the netlist and parasitics;
-- the flow does not repeat across machines: `make signoff` from a clean
-  checkout of 765e85f on another machine of the pool (14 pinned threads,
-  3 h 0 min) gave `SIGNOFF FAIL grodno_pimc (not signed off): 30 passed;
-  failed: record`, with 6,958 excepted endpoints against the recorded
-  6,954, setup +0.159 ns (+0.205 recorded), hold +0.019 ns (+0.024),
-  55,450 timed endpoints (55,448), 108,309 standard cells (108,249) and
-  52.51% utilization over the L (52.49%); every other check and every own
-  check passed (release record, section 6); the cause found in the
-  clock-tree stage is fixed (run `repeat-12`), and CI holds the stages up
-  to detailed placement to checksums recorded on this machine, but no
-  whole `make signoff` has yet been repeated on two machines;
+- release 1.1 is not made: no `make signoff` of the mended RTL had
+  finished when this commit was made (run `signoff-14`), so its layout,
+  views and figures are not signed off, and the integration notes, the
+  specification's figures and the views still describe release 1.0;
+- a whole `make signoff` has not been repeated on two machines. Release
+  1.0 did not repeat: a rebuild of 765e85f on another machine of the pool
+  gave `SIGNOFF FAIL grodno_pimc (not signed off): 30 passed; failed:
+  record` with 6,958 excepted endpoints against the recorded 6,954 (release
+  record, section 6). The cause, in the clock-tree stage's scan stitching,
+  is fixed (run `repeat-12`), placement repeats on an Intel and an AMD
+  processor (run `repeat-14`), and `make check-repeat` now compares the
+  stages from global routing on as DEF and each GDS without its dates, so
+  that the next build on another machine shows the first stage that
+  parts;
 - not run at the block: the kit's extra DRC rules and the density rules,
   timing and IR in the chip, an antenna check across the edge, test
-  patterns, a stopped `clk` and a ring master that breaks the one-frame
-  rule.
+  patterns, a `clk` stopped outside a main reset and a ring master that
+  breaks the one-frame rule.
 
 ## Use
 
