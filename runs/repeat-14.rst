@@ -51,7 +51,19 @@ placed database gave one checksum (``c5c6899b68c610f9a3dc``), and two GDS
 of one layout written two seconds apart gave one checksum without their
 dates and two with them.
 
-4. Not done
+4. Two clean builds of the mended RTL
+=====================================
+
+Commits 354cf66 and ea2feb2 give the flow the same inputs up to the clock
+tree. Each was built from a clean checkout with an empty build folder by
+``make signoff`` at 14 threads on the AMD machine, 90 minutes apart (the
+first stopped in global routing, see run ``grt-14``). Their results were
+equal at every stage up to the tree, ``4_1_cts.odb`` included
+(``3118969754ff21f2ac5f``), which is the stage where the two machines of
+release 1.0's rebuild parted. ``runs/stage_checksums.txt`` now holds the
+second build's checksums up to global routing.
+
+5. Not done
 ===========
 
 The clock-tree stage, routing and the ECO passes of this commit were not
