@@ -324,18 +324,24 @@ proc clock_spread {limit_um fanout_limit} {
         set groups [clock_spread_groups $sinks $limit]
         set input_fanout 0
         set input_driver ""
+        set input_inst ""
         foreach iterm [$input getITerms] {
             if {[$iterm isInputSignal]} {
                 incr input_fanout
             } elseif {[$iterm isOutputSignal]} {
                 set input_driver [[[$iterm getInst] getMaster] getName]
+                set input_inst [[$iterm getInst] getName]
             }
         }
         # Copies hang on the driver's input only where a buffer drives it: on
         # a clock gate's output (eco-04) they loaded the gate with 199 fF, a
-        # slew of 1.25 ns and 1.02 ns of delay at the slow corner
+        # slew of 1.25 ns and 1.02 ns of delay at the slow corner. Nor on the
+        # port's root buffer, whose long wire to the tree's root is meant: the
+        # root's copies hung there each took 1 to 2 mm of that wire, 0.9 ns
+        # at the fast corner (run signoff-14)
         if {$input_fanout + [llength $groups] - 1 > $fanout_limit
-            || ![string match *buf* $input_driver]} {
+            || ![string match *buf* $input_driver]
+            || [string match clkport_* $input_inst]} {
             lappend skipped [$net getName]
             continue
         }
