@@ -174,6 +174,6 @@ reason = "request bundle held in the ring domain while the request level is high
 
 [[crossing]]
 scheme = "other"
-from   = ["u_ring_cdc.request_level"]
+from   = ["u_ring_node.stage_taken"]
 to     = ["scan_out"]
 reason = "chain 6 ends on a ring-domain flop; scan_out is used only in shift mode, where both clocks come from the tester's one shift clock"
