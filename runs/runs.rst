@@ -138,4 +138,10 @@ grt-14       2026-12-24  global route    not run   not run    not run    685 to 
                                                                                                        0 and 1 overflowed with any tree;
                                                                                                        Metal3 0.35, Metal5 0.10 and plain
                                                                                                        clock nets route it)
+rtl-14       2026-12-24  RTL and bench   not run   not run    not run    not run   not    not run      rtl-14.rst (two RTL mends, the bench
+                                                                                   run                 phases that catch them; bench 15 of
+                                                                                                       15, mutants 27 of 30 and 19 of 20)
+signoff-14   2026-12-24  sign-off        +0.126    0.0        -0.057     0         0      1.825        signoff-14.rst (mended RTL, new layout;
+                                                                                                       FAIL on crossings, slack, clocks,
+                                                                                                       electrical, rebuilt)
 ===========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================

@@ -39,9 +39,15 @@ routing takes less headroom on Metal3 and Metal5 and no non-default rule
 on the clock nets, without which the mouth of the channel between two
 correlation-store banks overflowed with any tree (run `grt-14`).
 Run `signoff-14`, `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit ea2feb2 on the 14 pinned threads, routed globally with
-overflow 0 and setup and hold at the stage's margins, and was in detailed
-routing when this commit was made.
+checkout of commit ea2feb2 on the 14 pinned threads, gave `SIGNOFF FAIL
+grodno_pimc (not signed off): 25 passed; failed: crossings, slack, clocks,
+electrical, rebuilt`. The bench, gate-level simulation, equivalence, LVS,
+DRC and IR passed on that layout, with setup +0.126 ns. The crossing list
+and the pin order now follow the new layout, and the port skew miss
+(0.780 ns) came from the ECO pass's clock mend, which is now mended. Still
+open, and listed in `signoff/pending`: hold -0.057 ns on one bank input,
+and bank 3's clock slew and bank 1's output load, each just over its limit.
+No whole `make signoff` of this commit has run.
 
 The rest of this section and the table are release 1.0's.
 
@@ -64,8 +70,8 @@ in CI.
 
 The table gives each target of the specification against the release
 run's figure, or the own check's of `signoff-11` on the same database.
-`runs/runs.rst` lists every run with its record, and `signoff/pending` is
-empty.
+`runs/runs.rst` lists every run with its record. `signoff/pending` was
+empty at release 1.0, and now lists the misses of run `signoff-14`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -131,10 +137,10 @@ named:
   agree with flat timing within 20 ps only with the specification's
   `sg13g2_buf_2` on the inputs (run `views-12`), so a chip with other
   input drivers must time hold at the inputs with the netlist and parasitics;
-- release 1.1 is not made: no `make signoff` of the mended RTL had
-  finished when this commit was made (run `signoff-14`), so its layout,
-  views and figures are not signed off, and the integration notes, the
-  specification's figures and the views still describe release 1.0;
+- release 1.1 is not made: the one `make signoff` of the mended RTL (run
+  `signoff-14`) failed, as the status above gives, so its layout, views
+  and figures are not signed off, and the integration notes and the
+  specification's figures still describe release 1.0;
 - a whole `make signoff` has not been repeated on two machines. Release
   1.0 did not repeat: a rebuild of 765e85f on another machine of the pool
   gave `SIGNOFF FAIL grodno_pimc (not signed off): 30 passed; failed:
