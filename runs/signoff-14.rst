@@ -117,6 +117,23 @@ Excepted endpoints       6,966           6,954
 Wire length              7.11 m          7.01 m
 =======================  ==============  ===============
 
+The project's own checks after the verdict all passed: ``check-withdrawn``,
+``check-fourstate``, ``check-fourstate-gates``, ``check-layout`` (nothing
+past the outline now), ``check-scan``, ``clock-report``,
+``check-mutant-proofs`` and ``record-checksums``. ``make signoff`` exited
+2 on the command's verdict alone. ``clock-report`` read the clock on the
+sign-off extraction as follows, far worse than release 1.0 (3.733 ns,
+0.616 and 0.327 ns), with the first pass's root copies (section 2) on
+its trunk::
+
+  FIGURE slow clk latest register   4.135 ns  target  2.80  MISSED by 1.335
+  FIGURE slow clk register spread   1.723 ns  target  0.30  MISSED by 1.423
+  FIGURE fast clk register spread   1.121 ns  target  0.15  MISSED by 0.971
+
+``record-checksums`` wrote the checksums of all 15 stage results. Only
+those up to global routing are committed, since the changed clock mend
+gives the ECO stages other results.
+
 ``--record`` wrote these figures into the run's own ``runs/signoff.csv``.
 That file was not committed, because the layout fails and the flow has
 changed since, so the record stays release 1.0's until a whole run
@@ -128,6 +145,7 @@ passes.
 - No whole ``make signoff`` of the mended flow (8ae463c and later) has
   run. The bank clock slew, the bank output load and the last hold
   endpoint are not mended.
-- The project's own checks ran after the command's verdict, and their
-  results are not part of this record.
+- The clock targets of the specification (section 12.6) are missed by
+  more than in any earlier run; the figures with the mended clock mend
+  are not known.
 - A repeat of a whole ``make signoff`` on a second machine was not run.
