@@ -127,8 +127,10 @@ named:
   ns fast against 0.30 and 0.15 ns (run `clock-10`); the flow's tree since
   runs `clock-11` to `clock-13` (a root buffer at the port, a 400 um
   buffer pitch, gate clusters within 200 um) gives 2.821 ns and a spread of
-  0.645 and 0.435 ns, judged at global route only, and is not yet in a
-  routed or signed-off block;
+  0.645 and 0.435 ns, judged at global route only; routed and extracted
+  in run `signoff-14` it read 4.135 ns and 1.723 and 1.121 ns, with the
+  ECO pass's copies of the root hung on the port's buffer, a mend since
+  changed and not yet rerun;
 - release 1.0's GDS reaches past the outline by up to 0.63 um (TopMetal1,
   south and north edges), which the abstract does not show, so the chip
   must keep clear of it; `make check-layout` now fails on it, and the new
