@@ -168,7 +168,7 @@ eco:
 	    sh -c '$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report && OUTLINE_RESULTS=$(ECO_RESULTS) $(OPENROAD) flow/outline.tcl && $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds'
 
 # ----------------------------------------------------------------------------
-# Closure: extraction and ECO passes, base -> eco -> eco2
+# Closure: extraction and ECO passes, base -> eco -> eco2 -> eco3
 # ----------------------------------------------------------------------------
 # Each ECO pass reads the sign-off command's extraction of the variant before
 # it (signoff run --only parasitics, in a folder of its own). Only the pass
@@ -178,14 +178,17 @@ eco:
 # endpoints up to 0.059 ns, which its repair did not see because it
 # estimated the new clock nets from placement.
 #
-# The first pass's extraction also runs sign-off's slack, electrical,
-# antenna and clock checks, and the closure stops there when they pass;
-# otherwise a second pass follows. FINAL_FILE names the variant that the
-# views and sign-off take.
-ECO_CHAIN      = base eco eco2
+# The first and second passes' extractions also run sign-off's slack,
+# electrical, antenna and clock checks, and the closure stops at the first
+# pass that passes them; otherwise the next pass follows, up to a third. In
+# run signoff-14 the second pass left one hold endpoint at -0.057 ns, which
+# its own estimate had put at +0.030 ns. FINAL_FILE names the variant that
+# the views and sign-off take.
+ECO_CHAIN      = base eco eco2 eco3
 EXTRACT_OUT    = build/extract
 EXTRACT_CHECKS = parasitics
 EXTRACT_CHECKS_eco = parasitics,slack,electrical,antenna,clocks
+EXTRACT_CHECKS_eco2 = $(EXTRACT_CHECKS_eco)
 JUDGED_CHECKS  = slack,electrical,antenna,clocks
 FINAL_FILE     = $(WORK_HOME)/final_variant
 FINAL_VARIANT  = $(shell cat $(FINAL_FILE) 2>/dev/null || echo $(lastword $(ECO_CHAIN)))
@@ -210,8 +213,14 @@ closure: final
 	@if $(PYTHON_EXE) scripts/eco_judge.py $(EXTRACT_OUT)/eco/grodno_pimc/report.json --checks $(JUDGED_CHECKS); then \
 	    echo "closure: the first ECO pass passes, eco is the final variant"; echo eco > $(FINAL_FILE); \
 	else \
-	    $(MAKE) --no-print-directory eco ECO_FROM=eco ECO_VARIANT=eco2 ECO_PARASITICS=$(EXTRACT_OUT)/eco/grodno_pimc/parasitics \
-	        && echo eco2 > $(FINAL_FILE); \
+	    $(MAKE) --no-print-directory eco ECO_FROM=eco ECO_VARIANT=eco2 ECO_PARASITICS=$(EXTRACT_OUT)/eco/grodno_pimc/parasitics || exit 1; \
+	    $(MAKE) --no-print-directory extract-eco2 || exit 1; \
+	    if $(PYTHON_EXE) scripts/eco_judge.py $(EXTRACT_OUT)/eco2/grodno_pimc/report.json --checks $(JUDGED_CHECKS); then \
+	        echo "closure: the second ECO pass passes, eco2 is the final variant"; echo eco2 > $(FINAL_FILE); \
+	    else \
+	        $(MAKE) --no-print-directory eco ECO_FROM=eco2 ECO_VARIANT=eco3 ECO_PARASITICS=$(EXTRACT_OUT)/eco2/grodno_pimc/parasitics \
+	            && echo eco3 > $(FINAL_FILE); \
+	    fi; \
 	fi
 	@test -f $(FINAL_FILE)
 

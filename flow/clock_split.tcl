@@ -862,3 +862,105 @@ proc clock_common_root {port_name} {
     global_connect
     return $removed
 }
+
+# ----------------------------------------------------------------------------
+# Bank clock pins at the end of a long wire
+# ----------------------------------------------------------------------------
+# A bank's clock pin loads its net with under 4 fF, so its slew is that of
+# the wire that reaches it. In run signoff-14, bank 3 of the correlation
+# store, in the north-west corner, sat at the end of a branch of three
+# buffers 0.21 to 0.26 ns apart (fast corner), and its A_CLK slew was
+# 0.484 ns against the Liberty's 0.476 ns (typical) and 0.402 ns against
+# 0.380 ns (fast). A bank whose A_CLK slew, at any loaded corner, exceeds
+# that corner's Liberty limit less MARGIN (a fraction) gets a buffer just
+# outside its edge at the pin, which drives the pin alone. The buffer's
+# input takes the wire's slew instead, against a standard cell's limit.
+# Needs propagated clocks and parasitics of the nets. Returns the number
+# of banks buffered.
+
+# A place for a cell outside the nearest edge of the instance's box to the
+# pin, OFFSET_UM beyond it, in database units
+proc clock_outside_pin {iterm offset_um} {
+    set block [ord::get_db_block]
+    set offset [expr {round($offset_um * [$block getDbUnitsPerMicron])}]
+    set box [[$iterm getInst] getBBox]
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gaps [list \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $offset}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $offset}]] \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $offset}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $offset}] $y]]
+    lassign [lindex [lsort -integer -index 0 $gaps] 0] - px py
+    return [list $px $py]
+}
+
+# The worst slew of a pin at one corner, from report_slews (ns)
+proc clock_pin_slew {pin_name scene} {
+    sta::redirect_string_begin
+    report_slews -scene $scene [get_pins $pin_name]
+    set text [sta::redirect_string_end]
+    if {![regexp {\^\s+([0-9.]+):([0-9.]+)\s+v\s+([0-9.]+):([0-9.]+)} $text - a b c d]} {
+        utl::error FLW 993 "Cannot read the slew of $pin_name at $scene: $text"
+    }
+    return [expr {max($a, $b, $c, $d)}]
+}
+
+proc clock_bank_slew {margin master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        utl::error FLW 994 "No cell $master_name for the banks' clock buffers"
+    }
+    # The banks' A_CLK limit at each corner, from the corner's Liberty
+    set limits [dict create]
+    foreach {scene variable} {slow SLOW_LIB_FILES fast FAST_LIB_FILES} {
+        foreach lib $::env($variable) {
+            if {![string match *$::env(SRAM)* [file tail $lib]]} {
+                continue
+            }
+            set handle [open $lib]
+            set text [read $handle]
+            close $handle
+            if {[regexp {pin\s*\(\s*"?A_CLK"?\s*\)\s*\{[^\}]*?max_transition\s*:\s*"?([0-9.eE+-]+)"?} $text - limit]} {
+                dict set limits $scene $limit
+            }
+        }
+        if {![dict exists $limits $scene]} {
+            utl::error FLW 995 "No A_CLK max_transition in the $scene Liberty of $::env(SRAM)"
+        }
+    }
+    set buffered 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(SRAM)} {
+            continue
+        }
+        set clock [$inst findITerm A_CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+            continue
+        }
+        set over ""
+        dict for {scene limit} $limits {
+            set slew [clock_pin_slew "[$inst getName]/A_CLK" $scene]
+            if {$slew > $limit * (1.0 - $margin)} {
+                append over [format " %s %.2f ns (limit %.3f)" $scene $slew $limit]
+            }
+        }
+        if {$over eq ""} {
+            continue
+        }
+        set buffer [clock_insert_buffer $master bankclkbuf $clock [clock_outside_pin $clock 4]]
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                est::estimate_parasitic_net [sta::find_net [[$iterm getNet] getName]]
+            }
+        }
+        puts "Bank [$inst getName]: A_CLK slew$over; buffer [$buffer getName] drives the pin"
+        incr buffered
+    }
+    global_connect
+    sta::delays_invalid
+    puts "Banks whose clock pin got a buffer: $buffered"
+    return $buffered
+}

@@ -148,6 +148,15 @@ global_route -start_incremental
 source $::env(FLOW_DIR)/flow/eco_cap.tcl
 eco_cap_report 0.0 "on the extraction, before repair_design"
 
+# Bank outputs over their load limit less 5%, and bank clock pins over
+# their slew limit less 10%, get a buffer at the pin (see eco_cap.tcl and
+# clock_split.tcl), in every pass, ahead of the repairs that time them. The
+# resizer's insert_buffer goes first: after an edit by odb alone, the first
+# resizer command stopped with EST-0104 (inconsistent parasitics state) in
+# a test on a small block.
+eco_bank_output_repair 0.05 sg13g2_buf_4
+clock_bank_slew 0.10 sg13g2_buf_4
+
 # Slew, capacitance and fanout first: the extracted loads are heavier than
 # the global router's estimate, which the flow repaired against
 repair_design -verbose
@@ -287,7 +296,8 @@ puts "After the second repair and legalization: [eco_figures]"
 # smallest size of its cell that carries its load within the margin, or a
 # buffer where its cell has no such size. The margin covers the rerouting
 # of its net, since a resized cell's nets are routed afresh.
-if {[eco_cap_repair [expr {$::env(CAP_MARGIN) / 100.0}]] > 0} {
+# The bank outputs again, in case the timing repair took a buffer away
+if {[eco_cap_repair [expr {$::env(CAP_MARGIN) / 100.0}]] + [eco_bank_output_repair 0.05 sg13g2_buf_4] > 0} {
     set unchanged [eco_legalize $masters]
     puts "Nets estimated again: [eco_estimate_changed $unchanged]"
 }

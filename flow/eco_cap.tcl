@@ -4,15 +4,12 @@
 # The limits are read from the slow Liberty of the standard cells, the
 # corner where the loads are heaviest; the loads from the slow corner's
 # parasitics as loaded (the sign-off extraction, or the estimate of a net
-# that the ECO changed). Outputs of the banks are not judged here: they are
-# not resized, and the constraints give them their own limit.
+# that the ECO changed). Outputs of the banks have their own limit and
+# their own mend (eco_bank_output_repair, below).
 
-# Cell -> output pin -> max_capacitance in pF, from the Liberty text, read
-# once a session
-proc eco_cap_limits {} {
-    if {[info exists ::eco_cap_limits_read]} {
-        return $::eco_cap_limits_read
-    }
+# Cell -> output pin -> max_capacitance in pF, from the Liberty text, for
+# the cells whose names match PATTERN
+proc eco_cap_read_limits {pattern} {
     set limits [dict create]
     foreach lib $::env(SLOW_LIB_FILES) {
         set handle [open $lib]
@@ -21,19 +18,26 @@ proc eco_cap_limits {} {
         while {[gets $handle line] >= 0} {
             if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line - cell]} {
                 set pin ""
-            } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line - pin]} {
-            } elseif {$pin ne "" && [string match sg13g2_* $cell]
-                      && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line - value]} {
+            } elseif {[regexp {^\s*(?:pin|bus)\s*\(\s*"?([^")\s]+)"?\s*\)} $line - pin]} {
+            } elseif {$pin ne "" && [string match $pattern $cell]
+                      && [regexp {^\s*max_capacitance\s*:\s*"?([0-9.eE+-]+)"?\s*;} $line - value]} {
                 dict set limits $cell $pin $value
             }
         }
         close $handle
     }
     if {[dict size $limits] == 0} {
-        utl::error FLW 931 "eco_cap: no max_capacitance read from $::env(SLOW_LIB_FILES)"
+        utl::error FLW 931 "eco_cap: no max_capacitance of $pattern read from $::env(SLOW_LIB_FILES)"
     }
-    set ::eco_cap_limits_read $limits
     return $limits
+}
+
+# The standard cells' limits, read once a session
+proc eco_cap_limits {} {
+    if {![info exists ::eco_cap_limits_read]} {
+        set ::eco_cap_limits_read [eco_cap_read_limits sg13g2_*]
+    }
+    return $::eco_cap_limits_read
 }
 
 # Drivers whose load exceeds the limit less MARGIN (a fraction): a list of
@@ -129,5 +133,69 @@ proc eco_cap_repair {margin} {
     }
     sta::delays_invalid
     puts "Capacitance repair at a margin of [expr {$margin * 100}]%: $mended drivers"
+    return $mended
+}
+
+# ----------------------------------------------------------------------------
+# Bank outputs
+# ----------------------------------------------------------------------------
+# A bank output over the limit less MARGIN (a fraction) gets a buffer just
+# outside the bank's edge at the pin, which takes the net's loads. The limit
+# is the bank's slow Liberty as the flow reads it, whose A_DOUT limit
+# make_sram_views.sh sets to the constraints' 0.064 pF. In run signoff-14
+# bank 1 of the correlation store drove 66.0 fF from A_DOUT[45] after both
+# ECO passes, which repair_design left. The bank's own delay grows with its
+# load, so the buffer costs its read path little; this runs ahead of the
+# timing repair, which sees it. Returns the number of outputs buffered.
+proc eco_bank_output_repair {margin cell} {
+    set limits [eco_cap_read_limits $::env(SRAM)]
+    set scene [sta::find_scene slow]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set mended 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ne $::env(SRAM)} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            # A bus's limit stands on the bus group
+            set group [regsub {\[\d+\]$} $pin ""]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]
+                || ![dict exists $limits $master $group]} {
+                continue
+            }
+            set load [expr {[[sta::find_net [$net getName]] capacitance $scene max] * 1e12}]
+            set limit [dict get $limits $master $group]
+            if {$load <= $limit * (1.0 - $margin)} {
+                continue
+            }
+            lassign [clock_outside_pin $iterm 4] x y
+            # insert_buffer appends a number to both names
+            set name eco_bankout_$::env(FLOW_VARIANT)_
+            set buffer_net ${name}net
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name $name -net_name $buffer_net
+            set buffer ""
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other getInst] ne $inst} {
+                    set buffer [$other getInst]
+                }
+            }
+            foreach other [$buffer getITerms] {
+                if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
+                    est::estimate_parasitic_net [sta::find_net [[$other getNet] getName]]
+                }
+            }
+            puts [format "Bank output %s/%s drives %.1f fF, limit %.1f fF; buffer %s added" \
+                      [$inst getName] $pin [expr {$load * 1000}] [expr {$limit * 1000}] [$buffer getName]]
+            incr mended
+        }
+    }
+    sta::delays_invalid
+    puts "Bank outputs buffered at a margin of [expr {$margin * 100}]%: $mended"
     return $mended
 }

@@ -6,9 +6,9 @@
 #   stage_checksums.py table  RESULTS
 #   stage_checksums.py record RESULTS RECORD --run NAME
 #   stage_checksums.py check  RESULTS RECORD [--files FILE,...]
-# RESULTS is the flow's results folder of the design (holding base/, eco/
-# and eco2/). Exit status: 0 pass, 1 a checksum differs, 2 the check could
-# not run.
+# RESULTS is the flow's results folder of the design (holding base/, eco/,
+# eco2/ and eco3/ where the closure made them). Exit status: 0 pass, 1 a
+# checksum differs, 2 the check could not run.
 #
 # From global routing on, the database numbers pin access points in the
 # order that the router's threads finish, so two equal layouts give other
@@ -41,8 +41,10 @@ STAGE_FILES = {
     "base/6_final.odb":           "def",
     "eco/6_final.odb":            "def",
     "eco2/6_final.odb":           "def",
+    "eco3/6_final.odb":           "def",
     "eco/6_final.gds":            "gds",
     "eco2/6_final.gds":           "gds",
+    "eco3/6_final.gds":           "gds",
 }
 
 # GDS record types whose data holds the dates
