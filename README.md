@@ -191,15 +191,19 @@ repair. `make closure` then runs timing ECO passes on the routed block:
 in `build/extract/base`, and `make eco` repairs against that extraction as
 the variant `eco`. The extraction of `eco` also runs sign-off's slack,
 electrical, antenna and clock checks; when they pass, `eco` is the final
-variant, and otherwise a second pass from `eco` gives `eco2`. The closure
-writes the final variant's name to `build/flow/final_variant`. The flow's
-tree step mends the clock tree (a buffer at a clock gate far from its
-branch, tree nets over 400 um split), and the first ECO pass applies the
-same mends to the routed tree (`ECO_CLOCK_EDITS=1`); a second pass repairs
-timing only. Each pass buffers weak drivers on long nets of near-critical
-paths, repairs against a setup margin of 0.3 ns, times the legalized result
-again and repairs once more, and gives every net that gets a diode a new
-route. `make views` writes the hand-off views of the final variant
+variant, and otherwise a second pass from `eco` gives `eco2`, whose
+extraction is judged the same way, and a third pass from `eco2` gives
+`eco3` when it fails. The closure writes the final variant's name to
+`build/flow/final_variant`. The flow's tree step mends the clock tree (a
+buffer at a clock gate far from its branch, tree nets over 400 um split),
+and the first ECO pass applies the same mends to the routed tree
+(`ECO_CLOCK_EDITS=1`); later passes repair timing only. Each pass gives a
+bank output loaded over 95% of its limit a buffer at the pin, and a bank
+clock pin whose slew is over 90% of its Liberty limit at either corner a
+buffer that drives that pin alone; it then buffers weak drivers on long
+nets of near-critical paths, repairs against a setup margin of 0.3 ns,
+times the legalized result again and repairs once more, and gives every
+net that gets a diode a new route. `make views` writes the hand-off views of the final variant
 (abstract, setup and hold Liberty and SPEF by corner, SDC by mode, netlists
 and pin order) and checks them: the abstract against the outline and the
 GDS, the pin order against the abstract, each mode's SDC read back in a new
