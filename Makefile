@@ -239,9 +239,11 @@ OWN_CHECKS  = check-withdrawn check-fourstate check-fourstate-gates check-layout
 # NUM_CORES says: detailed routing gives other results on other counts.
 SIGNOFF_CORES = 14
 
+# The views' database is exported with the final variant as this make read
+# it, before the closure chose one, so the second call drops it
 signoff:
 	@$(MAKE) --no-print-directory closure NUM_CORES=$(SIGNOFF_CORES)
-	@$(MAKE) --no-print-directory signoff-final NUM_CORES=$(SIGNOFF_CORES)
+	@env -u VIEWS_DB $(MAKE) --no-print-directory signoff-final NUM_CORES=$(SIGNOFF_CORES)
 
 # The final variant is read again here, once the closure has chosen it
 signoff-final: views
