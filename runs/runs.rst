@@ -144,4 +144,7 @@ rtl-14       2026-12-24  RTL and bench   not run   not run    not run    not run
 signoff-14   2026-12-24  sign-off        +0.126    0.0        -0.057     0         0      1.825        signoff-14.rst (mended RTL, new layout;
                                                                                                        FAIL on crossings, slack, clocks,
                                                                                                        electrical, rebuilt)
+signoff-15   2026-12-24  sign-off        +0.219    0.0        +0.007     0         0      1.811        signoff-15.rst (bank pin buffers in the
+                                                                                                       ECO; SIGNOFF PASS, 30 passed; every
+                                                                                                       own check passed)
 ===========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================

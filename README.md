@@ -20,34 +20,30 @@ at the east end of the south arm, and the routing over the standard cells.
 
 ## Status
 
-The released block is release 1.0, commit 5e005dc, described below. The
-RTL at this commit is not release 1.0's: commit 94aacf0 mends two defects
-(run `rtl-14`). A sub-window that closes one frame after a solve's issue
-now starts a solve, and the ring half takes the main domain's synchronized
-reset, so a ring request before `clk` has released the main reset is
-answered 0xE0 instead of stopping the ring. The runs `adapt` and `resets`
-catch both, and fail on the earlier RTL.
+The RTL at this commit is not release 1.0's: commit 94aacf0 mends two
+defects (run `rtl-14`). A sub-window that closes one frame after a
+solve's issue now starts a solve, and the ring half takes the main
+domain's synchronized reset, so a ring request before `clk` has released
+the main reset is answered 0xE0 instead of stopping the ring. The runs
+`adapt` and `resets` catch both, and fail on the earlier RTL.
 
-The flow at this commit builds a new layout of that RTL for release 1.1,
-which has not been signed off and is not released. Its rows are inset
-from the outer edges so that nothing is drawn past the outline, 43
-clusters of spare cells are placed before global placement, the clock
-tree is that of run `clock-13`, the views hold setup and hold models
-fitted to flat timing (run `views-12`), and the stage checksums of a build
-are held to those recorded (runs `repeat-12` and `repeat-14`). Global
-routing takes less headroom on Metal3 and Metal5 and no non-default rule
-on the clock nets, without which the mouth of the channel between two
-correlation-store banks overflowed with any tree (run `grt-14`).
-Run `signoff-14`, `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit ea2feb2 on the 14 pinned threads, gave `SIGNOFF FAIL
-grodno_pimc (not signed off): 25 passed; failed: crossings, slack, clocks,
-electrical, rebuilt`. The bench, gate-level simulation, equivalence, LVS,
-DRC and IR passed on that layout, with setup +0.126 ns. The crossing list
-and the pin order now follow the new layout, and the port skew miss
-(0.780 ns) came from the ECO pass's clock mend, which is now mended. Still
-open, and listed in `signoff/pending`: hold -0.057 ns on one bank input,
-and bank 3's clock slew and bank 1's output load, each just over its limit.
-No whole `make signoff` of this commit has run.
+The flow builds a new layout of that RTL. Its rows are inset from the
+outer edges so that nothing is drawn past the outline, 43 clusters of
+spare cells are placed before global placement, the clock tree is that of
+run `clock-13`, the views hold setup and hold models fitted to flat timing
+(run `views-12`), and global routing takes less headroom on Metal3 and
+Metal5 and no non-default rule on the clock nets (run `grt-14`). The ECO
+passes buffer bank pins over their load or slew limits. Run `signoff-15`,
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
+10bbfa9 on the 14 pinned threads, continued in its build folder from
+commit 12d8b5d (which empties the pending list and mends the views' choice
+of variant, neither read by a stage before the views), gave `SIGNOFF PASS
+grodno_pimc: 30 passed; not applicable: frozen, levels, faults, record`
+with setup +0.219 ns and hold +0.007 ns, and every own check passed.
+`runs/signoff.csv` and `runs/stage_checksums.txt` hold that run's record.
+The release of this layout as 1.1 is recorded in `runs/` once its
+`--release` run has passed; until then the released block is release 1.0,
+commit 5e005dc.
 
 The rest of this section and the table are release 1.0's.
 
@@ -128,21 +124,17 @@ named:
   runs `clock-11` to `clock-13` (a root buffer at the port, a 400 um
   buffer pitch, gate clusters within 200 um) gives 2.821 ns and a spread of
   0.645 and 0.435 ns, judged at global route only; routed and extracted
-  in run `signoff-14` it read 4.135 ns and 1.723 and 1.121 ns, with the
-  ECO pass's copies of the root hung on the port's buffer, a mend since
-  changed and not yet rerun;
+  in run `signoff-15` it read 3.589 ns and 1.226 and 0.762 ns;
 - release 1.0's GDS reaches past the outline by up to 0.63 um (TopMetal1,
   south and north edges), which the abstract does not show, so the chip
-  must keep clear of it; `make check-layout` now fails on it, and the new
-  layout's rows are inset, but that layout is not yet routed;
+  must keep clear of it; `make check-layout` fails on it, and passes on
+  the new layout of run `signoff-15`, whose rows are inset;
 - the views' timing models, now a setup and a hold view for each corner,
   agree with flat timing within 20 ps only with the specification's
   `sg13g2_buf_2` on the inputs (run `views-12`), so a chip with other
   input drivers must time hold at the inputs with the netlist and parasitics;
-- release 1.1 is not made: the one `make signoff` of the mended RTL (run
-  `signoff-14`) failed, as the status above gives, so its layout, views
-  and figures are not signed off, and the integration notes and the
-  specification's figures still describe release 1.0;
+- the integration notes and the specification's figures still describe
+  release 1.0 until release 1.1's record lands;
 - a whole `make signoff` has not been repeated on two machines. Release
   1.0 did not repeat: a rebuild of 765e85f on another machine of the pool
   gave `SIGNOFF FAIL grodno_pimc (not signed off): 30 passed; failed:
