@@ -16,7 +16,7 @@ on IHP SG13G2 at 115.2 MHz, with its eight
 registers are given in the specification (Grodno-PIMC cross-band PIM
 canceller) and the interface document (Grodno-PIMC interface).
 
-The block is signed off, and this is release 1.0. The views and figures
+The block is signed off, and this is release 1.1. The views and figures
 below are those of the runs named in the following table. Each figure
 stands in a table with the run that made it, and that run's row here gives
 its commit.
@@ -24,34 +24,34 @@ its commit.
 =============  ==========  =====================================================
 Run            Commit      What it made
 =============  ==========  =====================================================
-signoff-11     0c36061     ``make signoff SIGNOFF_ARGS=--record`` from a clean
-                           checkout (RTL frozen at 9ecf7e5): the routed block,
-                           both timing ECO passes, the hand-off views of the
-                           second pass (``eco2``), the whole sign-off of
-                           ``eco2`` in both modes at every corner (SIGNOFF
-                           PASS, from the checkout moved on to cc4599e, which
-                           only empties the pending list), and the project's
-                           own checks (2026-12-22)
-release-1.0    5e005dc     ``make views`` again in that checkout, which wrote
-                           the views anew with the sign-off corners'
-                           capacitance and ran the view checks of section 10,
-                           then ``signoff run signoff/grodno_pimc.toml
-                           --release`` on the results of ``signoff-11``, and
-                           ``make integration-figures`` on that run's folder
-                           (2026-12-23)
-views-12       98ddad8     ``make views`` on release-1.0's database, which
-                           wrote the timing models anew as setup and hold
-                           views, compared them with flat timing, and
+signoff-15     10bbfa9,    ``make signoff SIGNOFF_ARGS=--record`` from a clean
+               12d8b5d     checkout of 10bbfa9 (RTL of 94aacf0) on 14 pinned
+                           threads: the routed block, the timing ECO passes,
+                           the hand-off views of the second pass (``eco2``),
+                           the whole sign-off of ``eco2`` in both modes at
+                           every corner (SIGNOFF PASS, 30 passed), and the
+                           project's own checks, continued in the same build
+                           folder from 12d8b5d (2026-12-24)
+release-1.1    52cdd3e     ``signoff run signoff/grodno_pimc.toml --release``
+                           on the results of ``signoff-15``, and ``make
+                           integration-figures`` on that run's sign-off
+                           folder (2026-12-24)
+views-12       98ddad8     ``make views`` on release 1.0's final database,
+                           which wrote the timing models anew as setup and
+                           hold views, compared them with flat timing, and
                            checked the netlist with supplies on the kit's
                            models (2026-12-23)
 =============  ==========  =====================================================
 
-Commit 5e005dc differs from 0c36061 in the pending list, the run records,
-the README, the views' corner capacitance and their checks, and the
-scripts and make targets that give this document's figures. The stages up
-to the final database read none of them, so both runs judge the same
-design and layout. Commit 98ddad8 changes only the views' timing models,
-the view checks and the scripts behind them.
+Commit 12d8b5d differs from 10bbfa9 in the pending list, the README and
+the make rule that picks the ECO variant for the views. No stage before the
+views reads them, and every stage up to the last extraction was up to date
+by content when the run went on, so the views and the sign-off judge the
+layout that the clean checkout built. Commit 52cdd3e adds only run records,
+recorded figures, stage checksums and the README. The release run gave
+SIGNOFF PASS with 31 checks passing. Run
+``views-12`` was made on release 1.0's layout and is cited only for the
+method of the timing models and for the driver and load runs of section 10.
 
 2. Outline and layers
 =====================
@@ -64,34 +64,20 @@ freeze. The following table gives its figures.
 ============================  ==========================================  ==========
 Figure                        Value                                       Run
 ============================  ==========================================  ==========
-Rectangle                     3369.60 x 2245.32 um                        signoff-11
-Notch                         (1684.80, 1122.66) to (3369.60, 2245.32)    signoff-11
-L                             5.674 mm2                                   signoff-11
-Banks                         8, 1.201 mm2                                signoff-11
-Standard cells                108,249 instances, 1.778 mm2                signoff-11
-Utilization over the L        52.49%                                      signoff-11
+Rectangle                     3369.60 x 2245.32 um                        signoff-15
+Notch                         (1684.80, 1122.66) to (3369.60, 2245.32)    signoff-15
+L                             5.674 mm2                                   signoff-15
+Banks                         8, 1.201 mm2                                signoff-15
+Standard cells                110,739 instances, 1.811 mm2                signoff-15
+Utilization over the L        53.08%                                      signoff-15
 ============================  ==========================================  ==========
 
-Nothing of the block is drawn in the notch. The GDS was checked for shapes
-there on all 36 of its layers (``make check-layout``, run ``signoff-11``).
-
-The GDS reaches past the rectangle's outer edges, which the abstract does
-not show. The outermost rows' cells and the ends of the supply straps sit
-on the die's edge. The following table gives the largest overhang by edge,
-measured on the final GDS by ``make integration-figures`` (run
-``release-1.0``). Nothing reaches past the notch's edges. The chip must
-keep its own shapes on these layers at the kit's spacing from the
-overhang, so another block cannot abut the block's outer edges.
-
-=====================================  ==========================================================
-Edges                                  Overhang
-=====================================  ==========================================================
-South, and north west of the notch     TopMetal1 0.63 um, Metal5 0.31 um, Metal1 0.22 um,
-                                       TopVia1 0.21 um, pSD 0.18 um, Activ 0.15 um, Metal2 and
-                                       Metal4 0.145 um, Metal3 0.10 um, Via1 to Via4 0.095 um,
-                                       Cont 0.08 um
-West, and east below the notch         NWell 0.24 um, pSD 0.07 um
-=====================================  ==========================================================
+Nothing of the block is drawn in the notch, and nothing of the GDS reaches
+past the outline, because the rows and the supply straps stand in from the
+outer edges (specification, section 12.1). The GDS was checked for shapes
+in the notch and past the die on all 36 of its layers (``make
+check-layout``, run ``signoff-15``), and ``make integration-figures`` found
+no layer past any edge of the final GDS (run ``release-1.1``).
 
 The abstract is a ``CLASS BLOCK`` macro of the rectangle's size. It covers
 the L, and only the L, with obstructions on Metal1 to TopMetal1, and draws
@@ -120,7 +106,7 @@ Every signal pin lies on an edge of the L, in a stretch that no bank
 blocks. Within a group the ``tvalid`` or ``valid`` pin comes first, then the
 data bits from bit 0 upward. Pins are counted from south to north on a
 vertical edge and from west to east on a horizontal one. The following table
-gives each group's place as built in run ``signoff-11`` (first and last pin
+gives each group's place as built in run ``signoff-15`` (first and last pin
 centre along the edge).
 
 =====================================  ========================  ========  =========  ==================
@@ -170,19 +156,19 @@ one just built, so a moved pin fails sign-off until the copy is renewed.
 
 The block has one supply, VDD and VSS, which also feeds both parts of
 every bank. Its supply pins are the TopMetal1 straps, which run north to
-south over the whole height west of the notch and up to the notch east of
-it. The following table gives the straps.
+south, inside the rows' inset, over the whole height west of the notch and
+up to the notch east of it. The following table gives the straps.
 
 ====  =========  =======  =======  ==============================  ======  ==========
 Rail  Layer      Width    Pitch    Centres                         Count   Run
 ====  =========  =======  =======  ==============================  ======  ==========
-VDD   TopMetal1  3.2 um   75 um    x = 56.25 um + k x 75 um         45      signoff-11
-VSS   TopMetal1  3.2 um   75 um    x = 18.75 um + k x 75 um         45      signoff-11
+VDD   TopMetal1  3.2 um   75 um    x = 56.73 um + k x 75 um         45      signoff-15
+VSS   TopMetal1  3.2 um   75 um    x = 19.23 um + k x 75 um         45      signoff-15
 ====  =========  =======  =======  ==============================  ======  ==========
 
-The abstract also marks the Metal1 rails and the banks' Metal5 straps as
-shapes of the supply pins. The IR figures below hold for a chip that
-connects at TopMetal1 only.
+The abstract also marks the banks' Metal5 straps, 128 for each rail, as
+shapes of the supply pins. The Metal1 rails are not pin shapes. The IR
+figures below hold for a chip that connects at TopMetal1 only.
 
 4.2 IR drop
 -----------
@@ -200,11 +186,11 @@ that limit that it uses.
 ====  ======  ========  ======================  ======  ==================  ==========
 Rail  Drop    Drop      Worst point (um)        Limit   Share of the limit  Run
 ====  ======  ========  ======================  ======  ==================  ==========
-VDD   0.110%  1.32 mV   (2272.1, 926.6)         3%      3.7%                release-1.0
-VSS   0.087%  1.04 mV   (2248.1, 929.5)         3%      2.9%                release-1.0
+VDD   0.117%  1.40 mV   (1973.5, 930.4)         3%      3.9%                signoff-15
+VSS   0.101%  1.21 mV   (1951.0, 926.5)         3%      3.4%                signoff-15
 ====  ======  ========  ======================  ======  ==================  ==========
 
-The chip's grid may therefore drop up to 2.89% of the supply down to the
+The chip's grid may therefore drop up to 2.88% of the supply down to the
 crossings. A chip grid with sparser TopMetal2 straps was not analysed.
 
 4.3 Power
@@ -214,19 +200,20 @@ The following table gives the power on the testbench's sustained workload
 at the typical corner. The activity comes from a simulation without cell
 delays, so glitch power is left out. The parts are the sign-off command's
 power by instance, summed by ``make integration-figures``: the clock
-network is the tree's buffers and loads and the 138 clock gates, the
-registers are the 11,770 flops and the lockup latch with their clock pins,
-and the combinational logic includes the repair and port buffers.
+network is the tree's buffers and loads and the 181 clock gates (43 of
+them spares), the registers are the 11,858 flops (86 of them spares) and
+the lockup latch with their clock pins, and the combinational logic
+includes the repair and port buffers.
 
 ==========================  ==========  ===========
 Part                        Power       Run
 ==========================  ==========  ===========
-Clock network               31.94 mW    release-1.0
-Registers                   28.58 mW    release-1.0
-Combinational logic         20.03 mW    release-1.0
-Banks                       3.13 mW     release-1.0
-Total                       83.68 mW    release-1.0
-Leakage, in the total       0.03 mW     release-1.0
+Clock network               32.96 mW    release-1.1
+Registers                   29.21 mW    release-1.1
+Combinational logic         21.53 mW    release-1.1
+Banks                       3.13 mW     release-1.1
+Total                       86.82 mW    release-1.1
+Leakage, in the total       0.03 mW     release-1.1
 ==========================  ==========  ===========
 
 5. Clocks and resets
@@ -245,8 +232,8 @@ Clock          Function  Shift     Uncertainty  Mean arrival at the    Run
                                    (setup)      registers, slow, typ,
                                                 fast (ns)
 =============  ========  ========  ===========  =====================  ===========
-``clk``        8.68 ns   40 ns     0.26 ns      3.243, 2.051, 1.377    release-1.0
-``ring_clk``   50 ns     40 ns     1.5 ns       0.954, 0.599, 0.393    release-1.0
+``clk``        8.68 ns   40 ns     0.26 ns      2.549, 1.666, 1.161    signoff-15
+``ring_clk``   50 ns     40 ns     1.5 ns       1.004, 0.627, 0.404    signoff-15
 =============  ========  ========  ===========  =====================  ===========
 
 The hold uncertainty is 0.05 ns on both clocks. The port budgets of
@@ -255,9 +242,9 @@ chip's registers that talk to the block must therefore be clocked at the
 block's mean arrival, which means that its tree reaches the block's clock
 pin earlier by the delay in the table. The timing models in the views hold
 that insertion delay and no source latency. The skew between the registers
-on port paths was 0.205 ns at the slow corner (limit 0.5 ns), and
-the clock slew at the registers at most 95.6 ps at the typical corner
-(run ``release-1.0``).
+on port paths was 0.453 ns at the slow corner (limit 0.5 ns), and the
+clock slew at the registers at most 127.9 ps at the typical corner (run
+``signoff-15``).
 
 5.2 Resets
 ----------
@@ -300,9 +287,10 @@ each reset alone in mid-traffic and mid-transaction, with an access in the
 first cycle after it ends. It starts with ``clk`` stopped from power-up,
 where a read and a write must be answered 0xE0 and a frame for another node
 forwarded, and the registers must read their reset values once ``clk``
-runs. It passes on the RTL (run ``rtl-14``). Its gate-level runs wait for
-the layout of this RTL, and no run covers a ``clk`` stopped outside a main
-reset.
+runs. It passes on the RTL (run ``rtl-14``), and in gate-level simulation
+of the synthesized and the final netlist of this layout from each of the
+four memory starts (run ``signoff-15``, where all 22 gate-level items
+passed). No run covers a ``clk`` stopped outside a main reset.
 
 6. Port timing
 ==============
@@ -345,24 +333,24 @@ fast corner, where each was worst.
 ======================================  ===============  ===============  ===========
 Ports                                   Setup (ns)       Hold (ns)        Run
 ======================================  ===============  ===============  ===========
-``rx1_*``                               +2.456           +0.049           release-1.0
-``rx2_*``                               +3.175           +0.085           release-1.0
-``ref*``                                +2.310           +0.052           release-1.0
-``out*``                                +1.854           +0.196           release-1.0
-``ring_in_*``                           +24.968          +0.174           release-1.0
-``ring_out_*``                          +27.309          +0.242           release-1.0
-``scan_in``                             +2.070           +0.217           release-1.0
-``scan_out``                            +2.443           +0.163           release-1.0
-``rst_n`` (recovery)                    +3.181                            release-1.0
-``ring_rst_n`` (recovery)               +6.042                            release-1.0
+``rx1_*``                               +2.276           +0.096           release-1.1
+``rx2_*``                               +3.298           +0.130           release-1.1
+``ref*``                                +2.245           +0.097           release-1.1
+``out*``                                +1.251           +0.133           release-1.1
+``ring_in_*``                           +24.651          +0.171           release-1.1
+``ring_out_*``                          +27.409          +0.250           release-1.1
+``scan_in``                             +2.119           +0.132           release-1.1
+``scan_out``                            +2.096           +0.251           release-1.1
+``rst_n`` (recovery)                    +3.694                            release-1.1
+``ring_rst_n`` (recovery)               +5.981                            release-1.1
 ======================================  ===============  ===============  ===========
 
 In the shift mode, where ``rst_n`` reaches every reset pin of the main
-domain through the bypass, its worst recovery slack is +0.851 ns at the
-slow corner (run ``release-1.0``). The figures of the table come from
-``make integration-figures`` on the sign-off command's folder of that run:
-its final database and its extraction of each corner, with the functional
-constraints, one session a corner.
+domain through the bypass, its worst recovery slack is +1.378 ns at the
+slow corner (run ``signoff-15``). The figures of the table come from
+``make integration-figures`` on the sign-off command's folder of run
+``signoff-15``: its final database and its extraction of each corner, with
+the functional constraints, one session a corner.
 
 7. Scan
 =======
@@ -387,27 +375,29 @@ gives the chains as built.
 =====  =======  =====================  ==================  ==========
 Chain  Flops    Domains, in order      Lockup latch        Run
 =====  =======  =====================  ==================  ==========
-0      1,472    ``clk``                                    signoff-11
-1      1,472    ``clk``                                    signoff-11
-2      1,471    ``clk``                                    signoff-11
-3      1,471    ``clk``                                    signoff-11
-4      1,471    ``clk``                                    signoff-11
-5      1,471    ``clk``                                    signoff-11
-6      1,471    ``clk``, ``ring_clk``  ``scan_lockup_6``   signoff-11
-7      1,471    ``clk``                                    signoff-11
+0      1,472    ``clk``                                    signoff-15
+1      1,472    ``clk``                                    signoff-15
+2      1,472    ``clk``                                    signoff-15
+3      1,472    ``clk``                                    signoff-15
+4      1,471    ``clk``                                    signoff-15
+5      1,471    ``clk``                                    signoff-15
+6      1,471    ``clk``, ``ring_clk``  ``scan_lockup_6``   signoff-15
+7      1,471    ``clk``                                    signoff-15
 =====  =======  =====================  ==================  ==========
 
-The chains hold 11,770 flops. Chain 6 passes once from main-domain flops to
+The chains hold 11,772 flops, every flop of the block except the 86 spare
+flops (section 11). Chain 6 passes once from main-domain flops to
 ring-domain flops, through the lockup latch, and ends on a ring-domain flop,
 so ``scan_out[6]`` is timed against ``ring_clk`` in the shift mode. No chain
 ends on the first stage of a synchronizer. The order of the flops in each
 chain follows the placement and changes with every layout run, so test
 patterns must be made from the final netlist of the release. The chain check
 and a shift simulation through every chain passed on the final database and
-netlist (``make check-scan``, run ``signoff-11``), and each fails on its
-bad inputs (a skipped flop, a chain that ends on a synchronizer's first
-stage, a missing lockup latch, ``test_mode`` low). No test patterns were
-generated, and capture with ``test_mode`` high was not timed.
+netlist (``make check-scan``, run ``signoff-15``), and each fails on its
+bad inputs (a skipped flop, a spare flop on a chain, a chain that ends on a
+synchronizer's first stage, a missing lockup latch, ``test_mode`` low). No
+test patterns were generated, and capture with ``test_mode`` high was not
+timed.
 
 8. Register ring
 ================
@@ -435,19 +425,19 @@ the nets that reach a pin.
 ==============================================  ================================================  ===========
 Item                                            State                                             Run
 ==============================================  ================================================  ===========
-Pin nets with antenna diodes inside the block   87 of 436 (97 diodes): 31 nets of ``rx1_dl``      release-1.0
-                                                (34 diodes), 33 of ``rx1_ul`` (34), 8 of
-                                                ``rx2_ul`` (13), 6 of ``ring_in`` (6), 4 of
-                                                ``ref2_ul`` (4), 3 of ``rx2_dl`` (3),
+Pin nets with antenna diodes inside the block   24 of 436 (26 diodes): 9 nets of ``ref1_ul``      release-1.1
+                                                (9 diodes), 8 of ``ring_in`` (8), 3 of
+                                                ``rx2_ul`` (4), 2 of ``rx2_dl`` (2),
                                                 ``test_mode`` (2) and ``ring_rst_n`` (1)
-Pin nets over the antenna limit                 none                                              release-1.0
-Nets over the antenna limit                     none                                              release-1.0
+Pin nets over the antenna limit                 none                                              signoff-15
+Nets over the antenna limit                     none                                              signoff-15
 ==============================================  ================================================  ===========
 
-The diodes were counted in the final database of run ``signoff-11`` by
-``make integration-figures`` (run ``release-1.0``). The
-chip's wire on a pin net adds to the antenna ratio of the gate behind the
-pin, and no run has checked that sum. The nets that cross the block's edge
+The diodes were counted in the final database of run ``signoff-15`` by
+``make integration-figures`` (run ``release-1.1``), and the limits were
+checked by the sign-off command's antenna check. The chip's wire on a pin
+net adds to the antenna ratio of the gate behind the pin, and no run has
+checked that sum. The nets that cross the block's edge
 must be checked in the chip's merged layout, or protected on the chip's
 side.
 
@@ -461,49 +451,49 @@ has the same SHA-256 checksum as the GDS that sign-off read.
 =================================  ======================================  ===============================================  ===========
 View                               Contents                                Checks                                           Run
 =================================  ======================================  ===============================================  ===========
-``grodno_pimc.gds``                final layout                            DRC (the kit's main deck, 590 rules, 0           release-1.0
+``grodno_pimc.gds``                final layout                            DRC (the kit's main deck, 590 rules, 0           signoff-15
                                                                            markers), LVS clean, nothing in the notch,
                                                                            no withdrawn macro, and against the abstract:
                                                                            the die equals its size, all 436 signal pins
                                                                            lie at their places with their labels, and
-                                                                           metal covers all 793 supply pin shapes
-``grodno_pimc.lef``                abstract                                nothing outside the L or in the notch, nothing   release-1.0
+                                                                           metal covers all 346 supply pin shapes
+``grodno_pimc.lef``                abstract                                nothing outside the L or in the notch, nothing   signoff-15
                                                                            on TopMetal2, and against the GDS and the pin
                                                                            order view as above and below
-``grodno_pimc.v``                  netlist without fill and decap cells    no withdrawn macro, read with each mode's view   release-1.0
+``grodno_pimc.v``                  netlist without fill and decap cells    no withdrawn macro, read with each mode's view   signoff-15
                                                                            SDC without a warning, and its database passed
                                                                            equivalence to the synthesized netlist and
                                                                            gate-level simulation (22 of 22), but the file
                                                                            itself was not simulated
-``grodno_pimc_pg.v``               netlist with supplies, all cells        elaborated with Icarus on the kit's cell and     views-12
-                                                                           SRAM models: all 802,036 instances of 85
+``grodno_pimc_pg.v``               netlist with supplies, all cells        elaborated with Icarus on the kit's cell and     signoff-15
+                                                                           SRAM models: all 793,615 instances of 85
                                                                            cells, each supply pin on its rail
-``grodno_pimc_CORNER.spef``        parasitics at slow, typ and fast        the kit's extraction, with capacitance times     release-1.0
+``grodno_pimc_CORNER.spef``        parasitics at slow, typ and fast        the kit's extraction, with capacitance times     signoff-15
                                                                            1.12 at slow and 0.88 at fast as in sign-off's
                                                                            corners, and not compared with sign-off's
                                                                            files
-``grodno_pimc_CORNER.lib``         timing models for setup, functional     compared with flat timing at every data port,    views-12
+``grodno_pimc_CORNER.lib``         timing models for setup, functional     compared with flat timing at every data port,    signoff-15
                                    mode                                    as below
-``grodno_pimc_CORNER_hold.lib``    timing models for hold, functional      as above                                         views-12
+``grodno_pimc_CORNER_hold.lib``    timing models for hold, functional      as above                                         signoff-15
                                    mode
-``grodno_pimc_MODE.sdc``           constraints of ``func`` and ``shift``,  each read back in a new timing session with      release-1.0
+``grodno_pimc_MODE.sdc``           constraints of ``func`` and ``shift``,  each read back in a new timing session with      signoff-15
                                    one file each                           the view netlist and slow parasitics: no
                                                                            warning, both clocks, no unconstrained
                                                                            endpoint, no path of the build machine and no
-                                                                           file sourced, and in ``func`` setup +0.205 ns
-                                                                           and hold +0.043 ns at the slow corner, as
+                                                                           file sourced, and in ``func`` setup +0.219 ns
+                                                                           and hold +0.127 ns at the slow corner, as
                                                                            sign-off gives there
-``grodno_pimc_pins.txt``           pin order                               every pin at its place in the abstract, and      release-1.0
+``grodno_pimc_pins.txt``           pin order                               every pin at its place in the abstract, and      signoff-15
                                                                            equal at sign-off to the committed copy
-memory-list script                 the kit's memory list without the       no withdrawn macro in the synthesized netlist    release-1.0
+memory-list script                 the kit's memory list without the       no withdrawn macro in the synthesized netlist    signoff-15
                                    1024x64 macro                           or the GDS
 =================================  ======================================  ===============================================  ===========
 
 The views' constraints give the mean clock arrival at each corner in
-their header, 3.243, 2.051 and 1.377 ns at the slow, typical and fast
-corners for ``clk``, equal to sign-off's within 1 ps. The constraints leave the
-clocks ideal, as the block's own do, so a timing session that reads them
-must propagate the clocks.
+their header, 2.549, 1.666 and 1.161 ns at the slow, typical and fast
+corners for ``clk``, equal to sign-off's within 1 ps (run ``signoff-15``).
+The constraints leave the clocks ideal, as the block's own do, so a timing
+session that reads them must propagate the clocks.
 
 Each corner's timing model is written by ``write_timing_model`` and then
 fitted, because that command leaves out the constraints' derates, counts
@@ -526,16 +516,19 @@ setup or hold slack, for a rising or a falling edge, is more than 20 ps
 above flat slack or more than 0.1 ns below it. Both sides are timed in the
 functional mode from the clock pins, with every port delay 0, a
 ``sg13g2_buf_2`` on each input, 15 fF on each output, and the derates of
-the views' constraints. The following table gives the largest difference,
-model less flat, over the data ports of each direction in run
-``views-12``. A positive figure means that the model is optimistic.
+the views' constraints. The method was set up in run ``views-12``. The
+following table gives the largest difference, model less flat, over the
+data ports of each direction on the views of run ``signoff-15``, as
+``make integration-figures`` compared them again in run ``release-1.1``.
+``make views`` in run ``signoff-15`` gave the same figures. A positive
+figure means that the model is optimistic.
 
 =======  ============  ============  =============  =============
 Corner   Input setup   Input hold    Output setup   Output hold
 =======  ============  ============  =============  =============
 slow     +0.000 ns     +0.000 ns     +0.004 ns      +0.000 ns
 typ      +0.000 ns     +0.000 ns     +0.004 ns      +0.000 ns
-fast     +0.000 ns     +0.000 ns     +0.005 ns      +0.000 ns
+fast     +0.000 ns     +0.000 ns     +0.003 ns      +0.000 ns
 =======  ============  ============  =============  =============
 
 The input arcs and the hold view's clock-to-output arcs are set from this
@@ -543,15 +536,17 @@ flat timing, so they agree with it at the specification's driver and load
 by construction. The setup view's clock-to-output arcs are as
 ``write_timing_model`` wrote them. The fit holds for another driver only as
 far as the port's wire inside the block allows, and some inputs have long
-ones (0.42 pF on ``rx2_ul_tdata[28]``). With a ``sg13g2_buf_8`` on every
-input, the views were optimistic for hold by up to 0.121 ns at the slow
-corner (``rx2_ul_tdata[24]``) and 0.021 ns at the fast corner, and
-pessimistic for setup by up to 0.133 ns. With 60 fF on every output they
-stayed within the limits at the slow corner, optimistic for output setup
-by up to 14 ps (``ring_out_data[5]``). These runs were made with
-``MODEL_DRIVER`` and ``MODEL_LOAD`` of ``scripts/model_slack.tcl`` on the
-views of run ``views-12``. A chip that drives the inputs with other cells
-must time hold at them with the netlist and parasitics.
+ones (0.42 pF on ``rx2_ul_tdata[28]`` in release 1.0's layout, run
+``views-12``). With a ``sg13g2_buf_8`` on every input, release 1.0's views
+were optimistic for hold by up to 0.121 ns at the slow corner
+(``rx2_ul_tdata[24]``) and 0.021 ns at the fast corner, and pessimistic
+for setup by up to 0.133 ns. With 60 fF on every output they stayed within
+the limits at the slow corner, optimistic for output setup by up to 14 ps
+(``ring_out_data[5]``). These runs were made with ``MODEL_DRIVER`` and
+``MODEL_LOAD`` of ``scripts/model_slack.tcl`` on the views of run
+``views-12`` and were not repeated on release 1.1's views. A chip that
+drives the inputs with other cells must time hold at them with the netlist
+and parasitics.
 
 The scan, reset and mode pins (``scan_in``, ``scan_out``, ``rst_n``,
 ``ring_rst_n``, ``scan_en``, ``test_mode``) keep the arcs that
@@ -560,11 +555,11 @@ The scan, reset and mode pins (``scan_in``, ``scan_out``, ``rst_n``,
 11. Spare cells
 ===============
 
-Builds after release 1.0 place 43 clusters of spare cells in the floorplan
-for metal-only changes, 1,333 cells and 17,866 um2 in all (about 1% of
-release 1.0's standard-cell area). Release 1.0 and its views have none. Each
-cluster holds two ``sg13g2_sdfrbpq_1`` scan flops with reset, one
-``sg13g2_slgcp_1`` clock gate, two each of ``sg13g2_mux2_1``,
+Release 1.1 holds 43 clusters of spare cells, placed in the floorplan for
+metal-only changes, 1,333 cells and 17,866 um2 in all (1% of release 1.0's
+standard-cell area, from which they were sized). Release 1.0 and its views
+have none. Each cluster holds two ``sg13g2_sdfrbpq_1`` scan flops with
+reset, one ``sg13g2_slgcp_1`` clock gate, two each of ``sg13g2_mux2_1``,
 ``sg13g2_xor2_1``, ``sg13g2_buf_4`` and ``sg13g2_o21ai_1``, and four each of
 ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_2``, with seven
 ``sg13g2_tielo`` and one ``sg13g2_tiehi`` cell that hold their inputs. The
@@ -598,32 +593,33 @@ moved or removed. A spare clock gate needs a clock net on CLK. The spare
 list's check fails on a used spare, so the fix must change the site table
 or the check with it.
 
-The figures of this section come from the floorplan and placement of this
-change (run ``spare-01``), not from a signed-off run. That run took the
-spares through the clock tree, but not through routing, equivalence, LVS
-or DRC.
+The figures of this section are those of the spare list of run
+``signoff-15``, whose check passed with all 1,333 spares in 43 clusters.
+That run took the spares through routing and the whole sign-off, and its
+chain check (``make check-scan``) found the 86 spare flops off the chains
+with their scan enables tied low.
 
 12. What was run and what was not
 =================================
 
-Run ``release-1.0`` ran every check of the sign-off command on the final
-database with the release's bars, and every check passed. Run
-``signoff-11`` ran the same checks on the same database, and the project's
-own checks after them (``make signoff``), which all passed. The pending list
-is empty. Setup passed at every corner in both modes with +0.205 ns at
-worst, and hold with +0.024 ns at worst. The following were not run:
+Run ``signoff-15`` ran every check of the sign-off command on the final
+database (SIGNOFF PASS, 30 passed) and the project's own checks after them
+(``make signoff``), and all passed. The pending list is empty. Setup passed
+at every corner in both modes with +0.219 ns at worst (slow corner), and
+hold with +0.007 ns at worst (fast corner). Run ``release-1.1`` ran the
+sign-off command's checks again on the same results with the release's
+bars, and gave SIGNOFF PASS with 31 checks passing.
+The following were not run:
 
 - timing of the block in the chip, flat or with the views
 - the chip's IR drop with the block's grid
 - an antenna check of the nets that cross the block's edge
 - the kit's extra DRC rules, which a release of over 10,000 cells leaves
   out, and the density rules (the block has no metal fill)
-- a check of the chip's shapes against the block's overhang past the
-  outline (section 2)
 - a comparison of the views' parasitics file by file with sign-off's
-- the timing models with input drivers other than ``sg13g2_buf_2`` at the
-  typical corner, and with any other than ``sg13g2_buf_8`` at the slow and
-  fast corners (section 10)
+- release 1.1's timing models with input drivers other than
+  ``sg13g2_buf_2`` or output loads other than 15 fF (release 1.0's were
+  tried with ``sg13g2_buf_8`` and 60 fF, section 10)
 - a comparison with flat timing of the models' arcs at the scan, reset and
   mode pins
 - test pattern generation and capture timing

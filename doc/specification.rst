@@ -799,18 +799,20 @@ Release 1.0, on its sign-off extraction (run ``clock-10``), misses both
 targets. The current tree, judged at global route only with the
 global-route estimate (run ``clock-13``, after ``clock-11`` and
 ``clock-12``), comes within 0.021 ns of the insertion target and misses
-the spread target, as the following table shows. On release 1.0's tree the
-global-route estimate read the latest register 0.20 ns later than the
-extraction and the spread about as wide.
+the spread target. Release 1.1, built with that tree, misses all three
+targets on its sign-off extraction (run ``signoff-15``), with a spread
+wider than release 1.0's at both corners, as the following table shows.
+On release 1.0's tree the global-route estimate read the latest register
+0.20 ns later than the extraction and the spread about as wide.
 
-=================================  ========  ==============  ==============  ===
-Figure                             Target    Release 1.0,    ``clock-13``,   Met
-                                             extraction      global route
-=================================  ========  ==============  ==============  ===
-Latest register, slow (ns)         2.8       3.733           2.821           no
-Register spread, slow (ns)         0.30      0.616           0.645           no
-Register spread, fast (ns)         0.15      0.327           0.435           no
-=================================  ========  ==============  ==============  ===
+=================================  ========  ==============  ==============  ==============  ===
+Figure                             Target    Release 1.0,    ``clock-13``,   Release 1.1,    Met
+                                             extraction      global route    extraction
+=================================  ========  ==============  ==============  ==============  ===
+Latest register, slow (ns)         2.8       3.733           2.821           3.589           no
+Register spread, slow (ns)         0.30      0.616           0.645           1.226           no
+Register spread, fast (ns)         0.15      0.327           0.435           0.762           no
+=================================  ========  ==============  ==============  ==============  ===
 
 The three changes of runs ``clock-11`` to ``clock-13`` (the root buffer
 at the port, the 400 um pitch and the gate clusters) took the latest
@@ -905,7 +907,7 @@ coordinate. Spare cells are named ``spare_cNN_KIND_I`` by cluster, kind
 and index.
 
 The counts and areas of this section come from the floorplan and placement
-of this change on release 1.0's netlist (run ``spare-01``), not from a
-signed-off run. That run took the spares through the clock tree, where the
-86 flops became sinks of its leaf nets, but not through routing or
-sign-off.
+of this change on release 1.0's netlist (run ``spare-01``). Release 1.1
+carries every cluster through routing and sign-off (run ``signoff-15``),
+where the spare list of the final database found each cluster in place
+with its outputs open.

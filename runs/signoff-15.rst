@@ -91,6 +91,17 @@ The sign-off command gave::
 
 Bench 15 of 15, gate-level simulation 22 of 22, equivalence 6 of 6, RTL
 7 of 7, crossings 9 of 9, LVS 10 of 10 and DRC 3 of 3 passed among them.
+The worst paths of the functional mode were these::
+
+  setup/func/slow_1p08V_125C: 0.21903 ns, u_power_meter.path[0]$_DFFE_PN0P_/Q to u_power_meter.g_meter[0].power_register[31]$_DFF_PN0_/D
+  hold/func/fast_1p32V_m40C: 0.006857 ns, u_rls.u_solver.folded_real[24]$_DFF_P_/Q to u_rls.u_solver.residual_ring[466]$_DFF_P_/SCD
+
+The hold path is a scan link, whose data arrive through the chain's
+shift input. The routed block, from the flow's final report of ``eco2``
+scaled down, is in ``runs/signoff-15.png``.
+
+.. image:: signoff-15.png
+
 The main figures against release 1.0's record were as follows.
 
 =======================  ==============  ===============

@@ -11,130 +11,121 @@ and a register-ring node gives the chip's control ring access to the
 registers. It is one flat block, `grodno_pimc`, on IHP SG13G2 at 115.2 MHz,
 with eight `RM_IHPSG13_1P_512x64_c2_bm_bist` banks.
 
-![Routed block](runs/signoff-11.png)
+![Routed block](runs/signoff-15.png)
 
-The picture shows the routed block of run `signoff-11` (the flow's final
+The picture shows the routed block of run `signoff-15` (the flow's final
 report of the second ECO pass, scaled down): the L outline with the
-north-east notch left to the band-2 channelizer, the six banks of the west column, the band-2 history pair
-at the east end of the south arm, and the routing over the standard cells.
+north-east notch left to the band-2 channelizer, the six banks of the west
+column, the band-2 history pair at the east end of the south arm, and the
+routing over the standard cells.
 
 ## Status
 
-The RTL at this commit is not release 1.0's: commit 94aacf0 mends two
-defects (run `rtl-14`). A sub-window that closes one frame after a
-solve's issue now starts a solve, and the ring half takes the main
-domain's synchronized reset, so a ring request before `clk` has released
-the main reset is answered 0xE0 instead of stopping the ring. The runs
-`adapt` and `resets` catch both, and fail on the earlier RTL.
+The released block is release 1.1, commit 52cdd3e. Run `release-1.1`,
+`signoff run signoff/grodno_pimc.toml --release` on the results of run
+`signoff-15`, gave `SIGNOFF PASS grodno_pimc: 31 passed; not applicable: frozen,
+levels, faults`. The release record is
+`runs/release-1.1.rst`, and the integration notes (`doc/integration.rst`)
+give the chip team the block's figures from these runs. Release 1.0,
+commit 5e005dc (record `runs/release-1.0.rst`), stays buildable.
 
-The flow builds a new layout of that RTL. Its rows are inset from the
-outer edges so that nothing is drawn past the outline, 43 clusters of
-spare cells are placed before global placement, the clock tree is that of
-run `clock-13`, the views hold setup and hold models fitted to flat timing
-(run `views-12`), and global routing takes less headroom on Metal3 and
-Metal5 and no non-default rule on the clock nets (run `grt-14`). The ECO
-passes buffer bank pins over their load or slew limits. Run `signoff-15`,
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
-10bbfa9 on the 14 pinned threads, continued in its build folder from
-commit 12d8b5d (which empties the pending list and mends the views' choice
-of variant, neither read by a stage before the views), gave `SIGNOFF PASS
-grodno_pimc: 30 passed; not applicable: frozen, levels, faults, record`
-with setup +0.219 ns and hold +0.007 ns, and every own check passed.
-`runs/signoff.csv` and `runs/stage_checksums.txt` hold that run's record.
-The release of this layout as 1.1 is recorded in `runs/` once its
-`--release` run has passed; until then the released block is release 1.0,
-commit 5e005dc.
+Release 1.1 holds two RTL mends of commit 94aacf0 (run `rtl-14`). A
+sub-window that closes one frame after a solve's issue now starts a
+solve, and the ring half takes the main domain's synchronized reset, so a
+ring request before `clk` has released the main reset is answered 0xE0
+instead of stopping the ring. The runs `adapt` and `resets` catch both,
+and fail on the earlier RTL.
 
-The rest of this section and the table are release 1.0's.
-
-Release 1.0 is signed off. Run
-`release-1.0`, `signoff run signoff/grodno_pimc.toml --release` on the
-results of run `signoff-11`, gave `SIGNOFF PASS grodno_pimc: 31 passed;
-not applicable: frozen, levels, faults`. Run `signoff-11` was `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit 0c36061 on the 14
-pinned threads. It gave SIGNOFF PASS with 30 checks passing, and every own
-check passed after it. The commits between 0c36061 and 5e005dc change only
-records, documents, the views' corner capacitance and their checks, and the
-scripts that give the integration notes' figures, none of which the stages
-up to the final database read. The release record is
-`runs/release-1.0.rst`, and the integration notes (`doc/integration.rst`)
-give the chip team the block's figures from these runs. RTL is frozen at
-commit 9ecf7e5, and the outline is fixed at 3369.60 x 2245.32 um (the
-freeze record in `runs/` derives it). From RTL freeze on, an RTL change
-cites a run report, a review finding or a failing test, and coverage runs
-in CI.
+Its layout is new. The rows are inset from the outer edges so that nothing
+is drawn past the outline, 43 clusters of spare cells are placed before
+global placement, the clock tree is that of run `clock-13`, the views hold
+setup and hold models fitted to flat timing (run `views-12`), and global
+routing takes less headroom on Metal3 and Metal5 and no non-default rule
+on the clock nets (run `grt-14`). The ECO passes buffer bank pins over
+their load or slew limits. Run `signoff-15` was `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 10bbfa9 on the 14
+pinned threads, continued in its build folder from commit 12d8b5d, which
+empties the pending list and mends the views' choice of variant. No stage
+before the views reads either. It gave `SIGNOFF PASS grodno_pimc: 30
+passed; not applicable: frozen, levels, faults, record` with setup +0.219
+ns and hold +0.007 ns, and every own check passed. Commit 52cdd3e adds
+that run's record, `runs/signoff.csv`, the stage checksums and the README,
+none of which a stage reads. The outline is fixed at 3369.60 x 2245.32 um
+(the freeze record in `runs/` derives it). An RTL change cites a run
+report, a review finding or a failing test, and coverage runs in CI.
 
 The table gives each target of the specification against the release
-run's figure, or the own check's of `signoff-11` on the same database.
-`runs/runs.rst` lists every run with its record. `signoff/pending` was
-empty at release 1.0, and now lists the misses of run `signoff-14`.
+run's figure, or the own check's of `signoff-15` on the same database.
+`runs/runs.rst` lists every run with its record. `signoff/pending` is
+empty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow-corner setup | WNS >= 0 | +0.205 ns (the command's `setup_slack_ns`; +0.415 ns in shift mode) | `release-1.0` (5e005dc) |
-| Recovery and removal | >= 0 | recovery +3.181 ns, removal +0.778 ns (slow corner, function mode); no failing item in either mode | `release-1.0` (5e005dc) |
-| Hold, every corner | >= 0 | +0.024 ns at worst over corners and modes (the command's `hold_slack_ns`) | `release-1.0` (5e005dc) |
-| Slew, capacitance, fanout | Liberty's limits, the SDC's 64 fF at bank outputs, fanout 8 | no pin over; worst slew 0.487 of 0.595 ns, capacitance 62.1 of 64 fF (bank output), fanout 8 of 8 | `release-1.0` (5e005dc) |
-| Clock slew at registers | <= 150 ps at typical | 95.6 ps at most | `release-1.0` (5e005dc) |
-| Skew at port registers | <= 0.5 ns | 0.205 ns (slow corner) | `release-1.0` (5e005dc) |
-| Clock insertion at registers | latest register <= 2.8 ns (slow corner) | 3.733 ns, missed (the sign-off extraction, `make clock-report`) | `clock-10` on `release-1.0` |
-| Register clock spread | <= 0.30 ns slow, <= 0.15 ns fast | 0.616 and 0.327 ns, missed (the sign-off extraction, `make clock-report`) | `clock-10` on `release-1.0` |
-| Clock-domain crossings | every crossing listed | 8 of 8 | `release-1.0` (5e005dc) |
-| Static IR drop | <= 3% per rail | 0.087% VSS, 0.110% VDD, fed at the chip's TopMetal2 crossings | `release-1.0` (5e005dc) |
-| DRC | clean | 0 markers on the 590 rules of the kit's main deck; the kit's extra rules are left out, as a release of over 10,000 cells leaves them out, and density is not run (no metal fill) | `release-1.0` (5e005dc) |
-| LVS | clean | clean (10 of 10): 802,036 instances, 108,609 nets, 438 ports | `release-1.0` (5e005dc) |
-| Antennas | none | none | `release-1.0` (5e005dc) |
-| Equivalence | final netlist to synthesis and RTL | 6 of 6 to synthesis (141 outputs, 11,770 registers); to RTL 7 of 7 | `release-1.0` (5e005dc) |
-| Gate-level simulation | random and all-ones starts | 22 of 22 runs pass | `release-1.0` (5e005dc) |
-| Receive latency | <= 4 cycles | 3 cycles | `release-1.0` (5e005dc, goals) |
-| Reference latency beyond 15 D | <= 25 cycles | 18 cycles | `release-1.0` (5e005dc, goals) |
-| Output rate per path | >= 7.675 Msps | 7.6805 Msps | `release-1.0` (5e005dc, goals) |
-| Outputs bit-exact to the model | every run | 15 of 15 bench items pass | `release-1.0` (5e005dc) |
-| Coverage | 90% of lines and branches | 99.61% of lines, 99.28% of branches | `release-1.0` (5e005dc) |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the four survivors are proved to change nothing that the specification fixes (`make check-mutant-proofs`, verification record) | `release-1.0` (5e005dc); proofs in `signoff-11` (0c36061) |
-| Utilization over the L | 52% | 52.49% (1.778 mm2 of cells; `make check-layout`) | `signoff-11` (0c36061), `make check-layout` in its `make signoff` |
-| Cells | about 31,000 estimated | 108,249 standard-cell instances; 82,426 cells without buffers and ties (limit 93,000) | `release-1.0` (5e005dc) |
-| Global-route overflow | 0 | 0 | `signoff-11` (0c36061), the flow |
-| Router DRC markers | 0 | 0 after the base's routing (12 iterations) and its two antenna rounds, 0 after each ECO pass's routing | `signoff-11` (0c36061), the flow |
-| Scan | 8 chains, lockup latch, no chain ending on a first stage | the chain check and the shift simulation through every chain pass on the final database and netlist, and fail on their bad inputs (`make check-scan`) | `signoff-11` (0c36061), `make check-scan` in its `make signoff` |
-| Withdrawn macro in netlist or GDS | none | none (`make check-withdrawn`) | `signoff-11` (0c36061), `make check-withdrawn`; `make views` in `release-1.0` |
+| Clock, slow-corner setup | WNS >= 0 | +0.219 ns (the command's `setup_slack_ns`; +0.292 ns in shift mode) | `release-1.1` (52cdd3e) |
+| Recovery and removal | >= 0 | recovery +3.695 ns, removal +0.773 ns (slow corner, function mode); +1.378 ns recovery in shift mode | `release-1.1` (52cdd3e) |
+| Hold, every corner | >= 0 | +0.007 ns at worst over corners and modes (the command's `hold_slack_ns`) | `release-1.1` (52cdd3e) |
+| Slew, capacitance, fanout | Liberty's limits, the SDC's 64 fF at bank outputs, fanout 8 | no pin over; worst slew 0.570 of 0.595 ns (bank input), capacitance 60.5 of 64 fF (bank output), fanout 8 of 8 | `release-1.1` (52cdd3e) |
+| Clock slew at registers | <= 150 ps at typical | 127.9 ps at most | `release-1.1` (52cdd3e) |
+| Skew at port registers | <= 0.5 ns | 0.453 ns (slow corner) | `release-1.1` (52cdd3e) |
+| Clock insertion at registers | latest register <= 2.8 ns (slow corner) | 3.589 ns, missed (the sign-off extraction, `make clock-report`) | `signoff-15` (10bbfa9, 12d8b5d) |
+| Register clock spread | <= 0.30 ns slow, <= 0.15 ns fast | 1.226 and 0.762 ns, missed (the sign-off extraction, `make clock-report`) | `signoff-15` (10bbfa9, 12d8b5d) |
+| Clock-domain crossings | every crossing listed | 9 of 9 items | `release-1.1` (52cdd3e) |
+| Static IR drop | <= 3% per rail | 0.117% at worst, fed at the chip's TopMetal2 crossings | `release-1.1` (52cdd3e) |
+| DRC | clean | 0 markers on the 590 rules of the kit's main deck; the kit's extra rules are left out, as a release of over 10,000 cells leaves them out, and density is not run (no metal fill) | `release-1.1` (52cdd3e) |
+| LVS | clean | clean (10 of 10): 793,615 instances, 111,197 nets, 438 ports | `release-1.1` (52cdd3e) |
+| Antennas | none | none | `release-1.1` (52cdd3e) |
+| Equivalence | final netlist to synthesis and RTL | 6 of 6 to synthesis (141 outputs, 11,772 registers); to RTL 7 of 7 | `release-1.1` (52cdd3e) |
+| Gate-level simulation | random and all-ones starts | 22 of 22 runs pass | `release-1.1` (52cdd3e) |
+| Receive latency | <= 4 cycles | 3 cycles | `release-1.1` (52cdd3e), goals |
+| Reference latency beyond 15 D | <= 25 cycles | 18 cycles | `release-1.1` (52cdd3e), goals |
+| Output rate per path | >= 7.675 Msps | 7.6805 Msps | `release-1.1` (52cdd3e), goals |
+| Outputs bit-exact to the model | every run | 15 of 15 bench items pass | `release-1.1` (52cdd3e) |
+| Coverage | 90% of lines and branches | 99.62% of lines, 99.28% of branches | `release-1.1` (52cdd3e) |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the four survivors are proved to change nothing that the specification fixes (`make check-mutant-proofs`, verification record) | `release-1.1` (52cdd3e); proofs in `signoff-15` (10bbfa9, 12d8b5d) |
+| Utilization over the L | 52% | 53.08% (1.811 mm2 of cells; `make check-layout`) | `signoff-15` (10bbfa9, 12d8b5d) |
+| Cells | about 31,000 estimated | 110,739 placed instances; 82,544 cells without buffers and ties (limit 93,000) | `release-1.1` (52cdd3e) |
+| Global-route overflow | 0 | 0 | `signoff-15` (10bbfa9, 12d8b5d), the flow |
+| Router DRC markers | 0 | 0 after the base's routing and after each ECO pass's routing | `signoff-15` (10bbfa9, 12d8b5d), the flow |
+| Scan | 8 chains, lockup latch, no chain ending on a first stage | the chain check and the shift simulation through every chain pass on the final database and netlist, and fail on their bad inputs (`make check-scan`) | `signoff-15` (10bbfa9, 12d8b5d) |
+| Withdrawn macro in netlist or GDS | none | none (`make check-withdrawn`) | `signoff-15` (10bbfa9, 12d8b5d) |
+| GDS past the outline | none | nothing on any layer (`make check-layout`) | `signoff-15` (10bbfa9, 12d8b5d) |
 
 ## Closed and open
 
 Closed, each by the run named:
 
 - every check of the sign-off command at the release's bars, in run
-  `release-1.0`: setup, hold, recovery and removal at every corner in both
+  `release-1.1`: setup, hold, recovery and removal at every corner in both
   modes, slew, capacitance and fanout, antennas, the clock checks,
   routing, DRC of the kit's main deck, LVS, IR, crossings, equivalence,
   gate-level simulation, bench, coverage, mutants, power, the goals and
   the record of `runs/signoff.csv`;
-- every own check after the sign-off of `signoff-11`, the four mutant
-  proofs among them;
-- the hand-off views, each checked as `make views` builds it, and the
-  integration notes with the figures of `release-1.0`.
+- every own check after the sign-off of `signoff-15`, the four mutant
+  proofs among them, and nothing of the GDS past the outline;
+- the hand-off views, each checked as `make views` builds it in
+  `signoff-15`, the timing models within 20 ps optimistic and 0.1 ns
+  pessimistic of flat timing at every port and corner, and the
+  integration notes with the figures of `signoff-15` and `release-1.1`.
 
 Open, each with its figure and cause in the release record or the run
 named:
 
 - the specification's clock targets (section 12.6) are missed on the
-  release's extraction: the latest register is clocked 3.733 ns after the
-  edge against 2.8 ns, and the register spread is 0.616 ns slow and 0.327
-  ns fast against 0.30 and 0.15 ns (run `clock-10`); the flow's tree since
-  runs `clock-11` to `clock-13` (a root buffer at the port, a 400 um
-  buffer pitch, gate clusters within 200 um) gives 2.821 ns and a spread of
-  0.645 and 0.435 ns, judged at global route only; routed and extracted
-  in run `signoff-15` it read 3.589 ns and 1.226 and 0.762 ns;
-- release 1.0's GDS reaches past the outline by up to 0.63 um (TopMetal1,
-  south and north edges), which the abstract does not show, so the chip
-  must keep clear of it; `make check-layout` fails on it, and passes on
-  the new layout of run `signoff-15`, whose rows are inset;
-- the views' timing models, now a setup and a hold view for each corner,
-  agree with flat timing within 20 ps only with the specification's
-  `sg13g2_buf_2` on the inputs (run `views-12`), so a chip with other
-  input drivers must time hold at the inputs with the netlist and parasitics;
-- the integration notes and the specification's figures still describe
-  release 1.0 until release 1.1's record lands;
+  release's extraction: the latest register is clocked 3.589 ns after the
+  edge against 2.8 ns, and the register spread is 1.226 ns slow and 0.762
+  ns fast against 0.30 and 0.15 ns (run `signoff-15`); three tree designs
+  (runs `clock-11` to `clock-13`: a root buffer at the port, a 400 um
+  buffer pitch, gate clusters within 200 um) were judged at global route,
+  the best at 2.821 ns and a spread of 0.645 and 0.435 ns; bank 3 of the
+  correlation store is clocked late through a long branch, and global
+  routing spends over an hour of hold repair on its inputs (run
+  `grt-14`);
+- hold is met by +0.007 ns at the fast corner, which leaves little room
+  for a chip-level extraction that differs from the block's;
+- the views' timing models agree with flat timing within 20 ps only with
+  the specification's `sg13g2_buf_2` on the inputs (run `views-12`), so a
+  chip with other input drivers must time hold at the inputs with the
+  netlist and parasitics;
 - a whole `make signoff` has not been repeated on two machines. Release
   1.0 did not repeat: a rebuild of 765e85f on another machine of the pool
   gave `SIGNOFF FAIL grodno_pimc (not signed off): 30 passed; failed:
@@ -142,9 +133,11 @@ named:
   record, section 6). The cause, in the clock-tree stage's scan stitching,
   is fixed (run `repeat-12`), placement repeats on an Intel and an AMD
   processor (run `repeat-14`), and `make check-repeat` now compares the
-  stages from global routing on as DEF and each GDS without its dates, so
-  that the next build on another machine shows the first stage that
-  parts;
+  stages from global routing on as DEF and each GDS without its dates;
+  release 1.1's build repeated `signoff-14`'s stages up to global routing
+  on an AMD machine of the pool, and its checksums of every stage are
+  recorded, so that the next build on another machine shows the first
+  stage that parts;
 - not run at the block: the kit's extra DRC rules and the density rules,
   timing and IR in the chip, an antenna check across the edge, test
   patterns, a `clk` stopped outside a main reset and a ring master that
