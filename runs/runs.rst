@@ -147,4 +147,6 @@ signoff-14   2026-12-24  sign-off        +0.126    0.0        -0.057     0      
 signoff-15   2026-12-24  sign-off        +0.219    0.0        +0.007     0         0      1.811        signoff-15.rst (bank pin buffers in the
                                                                                                        ECO; SIGNOFF PASS, 30 passed; every
                                                                                                        own check passed)
+release-1.1  2026-12-24  --release on    +0.219    0.0        +0.007     0         0      1.811        release-1.1.rst (52cdd3e; SIGNOFF PASS,
+                         signoff-15                                                                    31 passed)
 ===========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================
