@@ -368,23 +368,31 @@ check-layout:
 #
 # Corners with the specification's targets (section 12.6, clock insertion
 # delay and skew): the latest register clock pin of clk, then the spread of
-# the register clock pins, in ns ("-" where the corner has none). A missed
-# target is reported as a MISSED line and does not fail the report.
-CLOCK_CORNERS    = slow:slow_1p08V_125C:2.8:0.30 typ:typ_1p20V_25C:-:- fast:fast_1p32V_m40C:-:0.15
+# the register clock pins, in ns ("-" where the corner has none), and then
+# the figures listed for those targets while they are missed, in the same
+# order. A listed figure is the best that a sign-off extraction has given,
+# and the README lists it: a missed target is reported as a MISSED line,
+# and a figure past its listed one fails the report. The listed figures are
+# release 1.0's (run clock-10).
+CLOCK_CORNERS    = slow:slow_1p08V_125C:2.8:0.30:3.733:0.616 typ:typ_1p20V_25C:-:-:-:- fast:fast_1p32V_m40C:-:0.15:-:0.327
 CLOCK_DB        ?= $(FINAL_RESULTS)/6_final.odb
 CLOCK_PARASITICS ?= $(SIGNOFF_OUT)/grodno_pimc/parasitics
 CLOCK_ESTIMATE  ?=
 CLOCK_OUT       ?= build/checks/clock
 CLOCK_CASE_SPEF  = tests/cases/clock_spef_without_clock_nets.spef
+# A fast target and listed spread that no clock tree reaches, for the
+# report's bad input
+CLOCK_CASE_LISTED = 0.002
 
 clock-figures:
 	@mkdir -p $(CLOCK_OUT)
 	@failed=""; \
 	for entry in $(CLOCK_CORNERS); do \
-	    IFS=: read corner name latest spread <<< "$$entry"; \
+	    IFS=: read corner name latest spread latest_listed spread_listed <<< "$$entry"; \
 	    CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_ESTIMATE=$(CLOCK_ESTIMATE) \
 	    CLOCK_SPEF=$(if $(CLOCK_ESTIMATE),,$(CLOCK_PARASITICS)/$$name.spef) \
 	    CLOCK_LATEST_TARGET=$${latest#-} CLOCK_SPREAD_TARGET=$${spread#-} \
+	    CLOCK_LATEST_LISTED=$${latest_listed#-} CLOCK_SPREAD_LISTED=$${spread_listed#-} \
 	        $(OPENROAD) scripts/clock_report.tcl > $(CLOCK_OUT)/$$corner.log 2>&1 || failed="$$failed $$corner"; \
 	    grep -v '^FIGURE' $(CLOCK_OUT)/$$corner.log; echo; \
 	done; \
@@ -405,6 +413,14 @@ clock-report: clock-figures
 	    echo "clock_report.tcl fails on tests/cases/clock_ring_clk_missing.sdc, as it should"; \
 	else \
 	    tail -n 5 $(CLOCK_OUT)/case_sdc.log; echo "clock_report.tcl passed its SDC without ring_clk"; exit 1; \
+	fi
+	@CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=fast CLOCK_SPEF=$(CLOCK_PARASITICS)/fast_1p32V_m40C.spef \
+	    CLOCK_SPREAD_TARGET=0.001 CLOCK_SPREAD_LISTED=$(CLOCK_CASE_LISTED) \
+	    $(OPENROAD) scripts/clock_report.tcl > $(CLOCK_OUT)/case_listed.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q 'past their listed figure' $(CLOCK_OUT)/case_listed.log; then \
+	    echo "clock_report.tcl fails on a fast spread past a listed $(CLOCK_CASE_LISTED) ns, as it should"; \
+	else \
+	    tail -n 5 $(CLOCK_OUT)/case_listed.log; echo "clock_report.tcl passed a fast spread past a listed $(CLOCK_CASE_LISTED) ns"; exit 1; \
 	fi
 	@CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=fast CLOCK_SPEF=$(CLOCK_OUT)/no_such_corner.spef \
 	    $(OPENROAD) scripts/clock_report.tcl > $(CLOCK_OUT)/case_corner.log 2>&1; \

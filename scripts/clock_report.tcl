@@ -69,6 +69,20 @@ dict for {figure value} $targets {
     }
 }
 
+# Listed figures in ns: the best figure on a sign-off extraction of a missed
+# target, which a new layout may not exceed. A figure past its listed one
+# fails the report. They are judged on an extraction only, not on the flow's
+# estimate, and are empty where the corner's target has none.
+set listed [dict create latest [setting CLOCK_LATEST_LISTED] spread [setting CLOCK_SPREAD_LISTED]]
+dict for {figure value} $listed {
+    if {$value ne "" && ![string is double -strict $value]} {
+        stop "listed $figure figure '$value' is not a number"
+    }
+    if {$value ne "" && [dict get $targets $figure] eq ""} {
+        stop "listed $figure figure $value is given for a corner without a $figure target"
+    }
+}
+
 set clocks {clk ring_clk}
 set measured clk
 
@@ -309,16 +323,29 @@ if {[llength $faults]} {
 # Figures against the targets
 # ----------------------------------------------------------------------------
 set labels [dict create latest "latest register" spread "register spread"]
+set past {}
 foreach figure {latest spread} {
     set value  [dict get $figures $figure]
     set target [dict get $targets $figure]
+    set bound  [dict get $listed $figure]
     set line [format "FIGURE %-4s %-3s %-16s %6.3f ns" $corner $measured [dict get $labels $figure] $value]
     if {$target eq ""} {
         puts "$line  no target"
     } elseif {$value <= $target} {
         puts [format "%s  target %5.2f  met" $line $target]
     } else {
-        puts [format "%s  target %5.2f  MISSED by %.3f" $line $target [expr {$value - $target}]]
+        set line [format "%s  target %5.2f  MISSED by %.3f" $line $target [expr {$value - $target}]]
+        if {$bound eq "" || $estimate ne ""} {
+            puts $line
+        } elseif {$value <= $bound} {
+            puts [format "%s, within the listed %.3f" $line $bound]
+        } else {
+            puts [format "%s, PAST the listed %.3f by %.3f" $line $bound [expr {$value - $bound}]]
+            lappend past "$corner $figure [format %.3f $value] ns past the listed [format %.3f $bound] ns"
+        }
     }
+}
+if {[llength $past]} {
+    stop "[llength $past] figures past their listed figure: [join $past {; }]"
 }
 puts "clock_report: done"
