@@ -114,7 +114,7 @@ cts: place
 # ----------------------------------------------------------------------------
 grt: cts
 	@$(STAGE) grt $(STAMPS)/grt.stamp $(RESULTS)/5_1_grt.odb \
-	    $(STAMPS)/cts.stamp flow/layout.mk flow/route.mk flow/layer_rc.tcl flow/global_route.tcl flow/fastroute.tcl -- \
+	    $(STAMPS)/cts.stamp flow/layout.mk flow/route.mk flow/layer_rc.tcl flow/global_route.tcl flow/clock_split.tcl flow/fastroute.tcl -- \
 	    $(ORFS) do-5_1_grt
 
 route: grt

@@ -199,6 +199,123 @@ proc clock_split {} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates copied at a bank
+# ----------------------------------------------------------------------------
+# A gated branch whose registers lie on both sides of a bank reaches one side
+# only round the bank's end. On the global route of release 1.1's layout,
+# the accumulator's even gate stood in the channel north of
+# correlation-store banks 1 and 2 with part of its 96 registers in the
+# channel south of them; the wire round the banks' east end clocked those
+# 0.40 ns after the rest of the branch at the slow corner and 0.33 ns at the
+# fast corner, and no balance of the branch as a whole removes that. Before
+# the tree is built, a gate's sinks that reach each other without crossing a
+# bank (as in clock_split) form a group. The group nearest the gate keeps
+# it; every other group of at least min_sinks sinks gets a copy of the gate
+# on the same enable, test enable and clock, at the group's centroid, and
+# the tree builder gives each copy a branch of its own. The sign-off
+# command's equivalence proves clock gates as enables, so a copy adds no
+# state. Returns the number of copies.
+proc clock_gate_clone {min_sinks} {
+    set block [ord::get_db_block]
+    set boxes [clock_split_boxes $block]
+    set copies 0
+    set moved 0
+    set kept {}
+    foreach gate [$block getInsts] {
+        set master [$gate getMaster]
+        if {![string match *lgcp* [$master getName]]} {
+            continue
+        }
+        set output [$gate findITerm GCLK]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend sinks $iterm
+            }
+        }
+        # Groups of sinks that reach each other, the first seeded by the
+        # sink nearest the gate
+        set origin [clock_split_centre $gate]
+        set nearest ""
+        set best ""
+        foreach iterm $sinks {
+            lassign [clock_split_centre [$iterm getInst]] x y
+            set distance [expr {abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $iterm
+            }
+        }
+        if {$nearest eq ""} {
+            continue
+        }
+        set rest [concat [list $nearest] [lsearch -all -inline -not -exact $sinks $nearest]]
+        set groups {}
+        while {[llength $rest] > 0} {
+            set seed [clock_split_centre [[lindex $rest 0] getInst]]
+            set group {}
+            set others {}
+            foreach iterm $rest {
+                if {[clock_split_blocked $seed [clock_split_centre [$iterm getInst]] $boxes]} {
+                    lappend others $iterm
+                } else {
+                    lappend group $iterm
+                }
+            }
+            lappend groups $group
+            set rest $others
+        }
+        if {[llength $groups] < 2} {
+            continue
+        }
+        set index 0
+        foreach group [lrange $groups 1 end] {
+            if {[llength $group] < $min_sinks} {
+                lappend kept "[$gate getName] ([llength $group])"
+                continue
+            }
+            incr index
+            set name "[$gate getName]_copy$index"
+            set copy [odb::dbInst_create $block $master $name]
+            set copy_net [odb::dbNet_create $block "${name}_gclk"]
+            $copy_net setSigType [$net getSigType]
+            foreach iterm [$gate getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+                    continue
+                }
+                if {[$iterm isOutputSignal]} {
+                    [$copy findITerm [$mterm getName]] connect $copy_net
+                } elseif {[$iterm getNet] ne "NULL"} {
+                    [$copy findITerm [$mterm getName]] connect [$iterm getNet]
+                }
+            }
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            lassign [clock_split_centroid $group] x y
+            $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $copy setPlacementStatus PLACED
+            incr copies
+            incr moved [llength $group]
+            set units [$block getDbUnitsPerMicron]
+            puts [format "Clock gate %s: %d of %d sinks across a bank, copy %s at (%.1f, %.1f) um" \
+                [$gate getName] [llength $group] [llength $sinks] $name \
+                [expr {double($x) / $units}] [expr {double($y) / $units}]]
+        }
+    }
+    global_connect
+    puts "Clock gates copied at a bank: $copies copies, $moved sinks moved;\
+          groups under $min_sinks sinks left on their gate: [llength $kept] $kept"
+    return $copies
+}
+
+# ----------------------------------------------------------------------------
 # Fanout
 # ----------------------------------------------------------------------------
 # The tree builder gives a gated clock of 16 sinks a single buffer (run
@@ -466,12 +583,16 @@ proc clock_gate_buffer {far_um master_name} {
 # Delay buffers left without a load
 # ----------------------------------------------------------------------------
 # Removes the delay buffer that drives the net when nothing else is on it,
-# and so on up the chain. Returns the number removed.
+# and so on up the chain. Delay buffers are the tree builder's and the
+# balance's, and the copies of clock_split and clock_spread, which a later
+# balance can leave without a load. Returns the number removed.
 proc clock_drop_unloaded {net} {
     set removed 0
     while {$net ne "" && [$net getBTerms] eq "" && [llength [$net getITerms]] == 1} {
         set buffer [[lindex [$net getITerms] 0] getInst]
-        if {![string match delaybuf_* [$buffer getName]]} {
+        set name [$buffer getName]
+        if {![string match delaybuf_* $name] && ![string match clkbalance_* $name]
+            && ![string match clksplit_* $name] && ![string match clkspread_* $name]} {
             break
         }
         set next ""

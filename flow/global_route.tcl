@@ -34,3 +34,56 @@ if {![llength [info procs ::repair_antennas_stock]]} {
         ::repair_antennas_stock -ratio_margin $::env(ANTENNA_RATIO_MARGIN) {*}$args
     }
 }
+
+# ----------------------------------------------------------------------------
+# Gated branches balanced again on a global route
+# ----------------------------------------------------------------------------
+# The tree step balances the gated branches on placement parasitics, which
+# take a wire as running straight. Round a bank it does not: on release
+# 1.1's layout the accumulator's even branch read early there and got a
+# delay buffer, and on the global route it came 0.58 ns after the registers'
+# mean (slow corner), the latest branch of the block. The design is
+# therefore routed globally here, the branches are balanced again on the
+# global route's parasitics (clock_branch_balance: a late gate moves up the
+# tree, an early one gets delay buffers), the changed nets are routed again,
+# and so for up to three rounds, until no gate changes. The stock step then
+# routes the whole design afresh.
+source $::env(FLOW_DIR)/flow/clock_split.tcl
+
+proc clock_register_figures {label} {
+    set arrivals {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    set count [llength $arrivals]
+    puts [format "Register clock arrivals of clk, %s (slow, global route): %d pins, %.3f to %.3f ns, mean %.3f, spread %.3f" \
+        $label $count [lindex $arrivals 0] [lindex $arrivals end] \
+        [expr {[tcl::mathop::+ {*}$arrivals] / $count}] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_balance.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+clock_register_figures "before the balance"
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+for {set round 1} {$round <= 3} {incr round} {
+    global_route -start_incremental
+    set changed [clock_branch_balance sg13g2_buf_16 $::env(CLOCK_FANOUT_LIMIT)]
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_balance_$round.rpt
+    estimate_parasitics -global_routing
+    clock_register_figures "after balance round $round"
+    if {$changed == 0} {
+        break
+    }
+}

@@ -103,6 +103,9 @@ export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets \
                              -distance_between_buffers $(CTS_BUF_DISTANCE) \
                              -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                              -macro_clustering_size 4 -macro_clustering_max_diameter 200
+# The fanout limit of the tree, under a name of the project's own, which
+# the global-route stage keeps for its balance of the gated branches
+export CLOCK_FANOUT_LIMIT  = $(CTS_CLUSTER_SIZE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(FLOW_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN   = 0.05

@@ -47,6 +47,15 @@ foreach inst [$block getInsts] {
 puts "Cells within one site of the notch's west edge, to be moved: $touching"
 
 # ----------------------------------------------------------------------------
+# Clock gates copied at a bank
+# ----------------------------------------------------------------------------
+# A gate whose registers lie on both sides of a bank gets a copy for the far
+# side (see clock_split.tcl), so that the tree builder reaches each side
+# without the wire round the bank
+source $::env(FLOW_DIR)/flow/clock_split.tcl
+clock_gate_clone 4
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/flow/scan_stitch.tcl
