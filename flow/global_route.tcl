@@ -36,18 +36,21 @@ if {![llength [info procs ::repair_antennas_stock]]} {
 }
 
 # ----------------------------------------------------------------------------
-# Gated branches balanced again on a global route
+# Gated branches balanced again on the global route
 # ----------------------------------------------------------------------------
 # The tree step balances the gated branches on placement parasitics, which
 # take a wire as running straight. Round a bank it does not: on release
 # 1.1's layout the accumulator's even branch read early there and got a
 # delay buffer, and on the global route it came 0.58 ns after the registers'
-# mean (slow corner), the latest branch of the block. The design is
-# therefore routed globally here, the branches are balanced again on the
-# global route's parasitics (clock_branch_balance: a late gate moves up the
-# tree, an early one gets delay buffers), the changed nets are routed again,
-# and so for up to three rounds, until no gate changes. The stock step then
-# routes the whole design afresh.
+# mean (slow corner), the latest branch of the block. Once the stock step has
+# routed the design globally, the branches are therefore balanced again on
+# the global route's parasitics (clock_branch_balance: a late gate moves up
+# the tree, an early one gets delay buffers) and the changed nets are routed
+# again, for up to three rounds, until no gate changes; the stock repairs
+# follow. The global route command is wrapped once for this, as
+# repair_antennas is above. Routing the design here instead, ahead of the
+# stock route, left the parasitics' estimate in a state on which the stock
+# repair_design stopped (EST-0104).
 source $::env(FLOW_DIR)/flow/clock_split.tcl
 
 proc clock_register_figures {label} {
@@ -64,26 +67,34 @@ proc clock_register_figures {label} {
         [expr {[tcl::mathop::+ {*}$arrivals] / $count}] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
 }
 
-set access_args {}
-append_env_var access_args dbProcessNode -db_process_node 1
-append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-pin_access {*}$access_args
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_balance.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-clock_register_figures "before the balance"
-set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-for {set round 1} {$round <= 3} {incr round} {
-    global_route -start_incremental
-    set changed [clock_branch_balance sg13g2_buf_16 $::env(CLOCK_FANOUT_LIMIT)]
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_balance_$round.rpt
+proc clock_balance_global_route {} {
+    set_propagated_clock [all_clocks]
     estimate_parasitics -global_routing
-    clock_register_figures "after balance round $round"
-    if {$changed == 0} {
-        break
+    clock_register_figures "before the balance"
+    set_placement_padding -global \
+        -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    for {set round 1} {$round <= 3} {incr round} {
+        global_route -start_incremental
+        set changed [clock_branch_balance sg13g2_buf_16 $::env(CLOCK_FANOUT_LIMIT)]
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_balance_$round.rpt
+        estimate_parasitics -global_routing
+        clock_register_figures "after balance round $round"
+        if {$changed == 0} {
+            break
+        }
+    }
+}
+
+set ::clock_balanced 0
+if {![llength [info procs ::global_route_stock]]} {
+    rename ::global_route ::global_route_stock
+    proc ::global_route {args} {
+        ::global_route_stock {*}$args
+        if {!$::clock_balanced && "-start_incremental" ni $args && "-end_incremental" ni $args} {
+            set ::clock_balanced 1
+            clock_balance_global_route
+        }
     }
 }
