@@ -102,19 +102,22 @@ place-global: floorplan
 # ----------------------------------------------------------------------------
 # Clock tree: chains restitched by placement, tree, port budgets, repair
 # ----------------------------------------------------------------------------
-CTS_TCL = flow/pre_cts.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/clock_split.tcl flow/clock_root.tcl flow/checks.tcl
+# The tree step's database is written again by the balance on a global
+# route (flow/clock_balance.tcl), in a session of its own
+CTS_TCL = flow/pre_cts.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/clock_split.tcl flow/clock_root.tcl flow/checks.tcl \
+          flow/clock_balance.tcl flow/global_route.tcl flow/fastroute.tcl
 
 cts: place
 	@$(STAGE) cts $(STAMPS)/cts.stamp $(RESULTS)/4_cts.odb \
 	    $(STAMPS)/place.stamp flow/layout.mk flow/route.mk flow/layer_rc.tcl $(CTS_TCL) -- \
-	    $(ORFS) do-cts
+	    sh -c '$(ORFS) do-cts && $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/flow/clock_balance.tcl RUN_LOG_NAME_STEM=4_2_clock_balance'
 
 # ----------------------------------------------------------------------------
 # Global routing with repair and antenna diodes, then detailed routing
 # ----------------------------------------------------------------------------
 grt: cts
 	@$(STAGE) grt $(STAMPS)/grt.stamp $(RESULTS)/5_1_grt.odb \
-	    $(STAMPS)/cts.stamp flow/layout.mk flow/route.mk flow/layer_rc.tcl flow/global_route.tcl flow/clock_split.tcl flow/fastroute.tcl -- \
+	    $(STAMPS)/cts.stamp flow/layout.mk flow/route.mk flow/layer_rc.tcl flow/global_route.tcl flow/fastroute.tcl -- \
 	    $(ORFS) do-5_1_grt
 
 route: grt
