@@ -722,6 +722,18 @@ Each gated branch is then balanced to the registers' mean insertion delay
 brings its branch nearest the mean, within the fanout of 8, and an early
 gate gets sg13g2_buf_16 cells in series ahead of it.
 
+A clock gate whose registers lie on both sides of a bank reaches one side
+only by a wire round the bank's end. Before the tree is built, the
+registers of each gate that reach each other without crossing a bank form
+groups, and every group away from the gate gets a copy of the gate, on the
+same enable, test enable and clock, at the group's centroid (on the
+placement of run ``signoff-15``: the accumulator's even and odd gates and
+read gate 2 of the correlation store). The balance above judges wires as
+straight, so after the tree step a session of its own routes the design
+globally, balances the gated branches again in the same way on the global
+route's parasitics, routes the changed nets again, for up to three rounds,
+and writes the tree's database again.
+
 The banks are clocked 0.4 ns ahead of the registers' mean insertion delay
 (slow corner). Their read paths bind while their inputs' setup has over 3 ns
 to spare, and an earlier bank clock gains on both the read path and the
