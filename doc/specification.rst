@@ -826,6 +826,21 @@ Register spread, slow (ns)         0.30      0.616           0.645           1.2
 Register spread, fast (ns)         0.15      0.327           0.435           0.762           no
 =================================  ========  ==============  ==============  ==============  ===
 
+A missed target is listed with the best figure that a sign-off
+extraction has given, release 1.0's: 3.733 ns for the latest register and
+0.616 and 0.327 ns for the spread. ``make clock-report`` fails on a figure
+past its listed one, and so fails on release 1.1's extraction.
+
+Release 1.1's spread is set by three clock gates whose registers lie on
+both sides of a bank: the tree reaches one side by a wire round the bank's
+end, up to 0.66 ns at the slow corner, and the balance, judging wires as
+straight, delayed the latest of them further (run ``clock-14``). The gate
+copies and the balance on a global route of section 12.5 give, on the
+base's extraction of run ``signoff-16``, the latest register at 2.907 ns
+and a spread of 0.653 ns slow and 0.324 ns fast. The first ECO pass's
+clock edits widen that to 0.681 and 0.368 ns, past both listed spreads,
+so that layout is not released.
+
 The three changes of runs ``clock-11`` to ``clock-13`` (the root buffer
 at the port, the 400 um pitch and the gate clusters) took the latest
 register from 3.931 to 2.821 ns at global route, but none of them

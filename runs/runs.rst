@@ -149,4 +149,14 @@ signoff-15   2026-12-24  sign-off        +0.219    0.0        +0.007     0      
                                                                                                        own check passed)
 release-1.1  2026-12-24  --release on    +0.219    0.0        +0.007     0         0      1.811        release-1.1.rst (52cdd3e; SIGNOFF PASS,
                          signoff-15                                                                    31 passed)
+clock-14     2026-12-24  global route    not run   not run    not run    0         not    not          clock-14.rst (release 1.1's spread set
+                         (experiments)                                             run    measured     by gates across banks; gate copies and
+                                                                                                       a balance on the global route: 0.611 ns
+                                                                                                       at global route; make clock-report
+                                                                                                       fails on release 1.1)
+signoff-16   2026-12-24  second ECO      +0.252    0.0        +0.030     0         not    not          signoff-16.rst (61e11f7; flow figures of
+                         pass (running)  (flow)               (flow)               run    measured     the second pass; spread 0.653/0.324 ns
+                                                                                                       on the base's extraction, 0.681/0.368
+                                                                                                       after the first pass's clock edits;
+                                                                                                       a second build equal to base/6_final)
 ===========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================

@@ -54,6 +54,20 @@ none of which a stage reads. The outline is fixed at 3369.60 x 2245.32 um
 (the freeze record in `runs/` derives it). An RTL change cites a run
 report, a review finding or a failing test, and coverage runs in CI.
 
+The flow at the head of the repository differs from release 1.1 in the
+clock tree, and no layout of it has been signed off yet. A clock gate
+whose registers lie on both sides of a bank gets a copy for the far side
+before the tree is built, and a session after the tree step balances the
+gated branches again on a global route (run `clock-14`). On the base's
+sign-off extraction of run `signoff-16` (commit 61e11f7) that took the
+latest register from 3.627 to 2.907 ns and the register spread from 1.314
+to 0.653 ns slow and from 0.819 to 0.324 ns fast, against release 1.1's
+base (run `clock-14`). The first ECO pass's clock edits then widened it to
+0.681 and 0.368 ns, past the figures listed for the missed targets, so
+that layout is not released. `make clock-report` fails when a clock
+figure is past its listed one: release 1.0's 3.733 ns latest register and
+0.616 and 0.327 ns spread, which release 1.1 (1.226 and 0.762 ns) is past.
+
 The table gives each target of the specification against the release
 run's figure, or the own check's of `signoff-15` on the same database.
 `runs/runs.rst` lists every run with its record. `signoff/pending` is
@@ -67,8 +81,8 @@ empty.
 | Slew, capacitance, fanout | Liberty's limits, the SDC's 64 fF at bank outputs, fanout 8 | no pin over; worst slew 0.570 of 0.595 ns (bank input), capacitance 60.5 of 64 fF (bank output), fanout 8 of 8 | `release-1.1` (52cdd3e) |
 | Clock slew at registers | <= 150 ps at typical | 127.9 ps at most | `release-1.1` (52cdd3e) |
 | Skew at port registers | <= 0.5 ns | 0.453 ns (slow corner) | `release-1.1` (52cdd3e) |
-| Clock insertion at registers | latest register <= 2.8 ns (slow corner) | 3.589 ns, missed (the sign-off extraction, `make clock-report`) | `signoff-15` (10bbfa9, 12d8b5d) |
-| Register clock spread | <= 0.30 ns slow, <= 0.15 ns fast | 1.226 and 0.762 ns, missed (the sign-off extraction, `make clock-report`) | `signoff-15` (10bbfa9, 12d8b5d) |
+| Clock insertion at registers | latest register <= 2.8 ns (slow corner) | 3.589 ns, missed (the sign-off extraction, `make clock-report`); listed figure 3.733 ns (release 1.0, run `clock-10`) | `signoff-15` (10bbfa9, 12d8b5d) |
+| Register clock spread | <= 0.30 ns slow, <= 0.15 ns fast | 1.226 and 0.762 ns, missed and past the listed 0.616 and 0.327 ns (release 1.0, run `clock-10`), on which `make clock-report` now fails | `signoff-15` (10bbfa9, 12d8b5d); `clock-14` |
 | Clock-domain crossings | every crossing listed | 9 of 9 items | `release-1.1` (52cdd3e) |
 | Static IR drop | <= 3% per rail | 0.117% at worst, fed at the chip's TopMetal2 crossings | `release-1.1` (52cdd3e) |
 | DRC | clean | 0 markers on the 590 rules of the kit's main deck; the kit's extra rules are left out, as a release of over 10,000 cells leaves them out, and density is not run (no metal fill) | `release-1.1` (52cdd3e) |
@@ -113,13 +127,14 @@ named:
 - the specification's clock targets (section 12.6) are missed on the
   release's extraction: the latest register is clocked 3.589 ns after the
   edge against 2.8 ns, and the register spread is 1.226 ns slow and 0.762
-  ns fast against 0.30 and 0.15 ns (run `signoff-15`); three tree designs
-  (runs `clock-11` to `clock-13`: a root buffer at the port, a 400 um
-  buffer pitch, gate clusters within 200 um) were judged at global route,
-  the best at 2.821 ns and a spread of 0.645 and 0.435 ns; bank 3 of the
-  correlation store is clocked late through a long branch, and global
-  routing spends over an hour of hold repair on its inputs (run
-  `grt-14`);
+  ns fast against 0.30 and 0.15 ns (run `signoff-15`), wider than the
+  listed 0.616 and 0.327 ns, so `make clock-report` fails on release 1.1.
+  The cause is three gates whose registers lie on both sides of a bank,
+  which the tree step balanced on placement parasitics (run `clock-14`).
+  The head's flow copies those gates and balances again on a global
+  route; its layout (run `signoff-16`) is within 0.037 ns of the listed
+  slow spread on the base's extraction, and the first ECO pass's clock
+  edits widen it past both listed figures;
 - hold is met by +0.007 ns at the fast corner, which leaves little room
   for a chip-level extraction that differs from the block's;
 - the views' timing models agree with flat timing within 20 ps only with
@@ -137,7 +152,10 @@ named:
   release 1.1's build repeated `signoff-14`'s stages up to global routing
   on an AMD machine of the pool, and its checksums of every stage are
   recorded, so that the next build on another machine shows the first
-  stage that parts;
+  stage that parts. Two builds of the head's flow (run `signoff-16`), from
+  fresh clones at two paths with empty build folders on 14 threads, gave
+  equal results at every stage up to the base's final database, but no
+  clean build has yet been held to a record by `make signoff`;
 - not run at the block: the kit's extra DRC rules and the density rules,
   timing and IR in the chip, an antenna check across the edge, test
   patterns, a `clk` stopped outside a main reset and a ring master that
@@ -179,8 +197,11 @@ electrical, antenna and clock checks; when they pass, `eco` is the final
 variant, and otherwise a second pass from `eco` gives `eco2`, whose
 extraction is judged the same way, and a third pass from `eco2` gives
 `eco3` when it fails. The closure writes the final variant's name to
-`build/flow/final_variant`. The flow's tree step mends the clock tree (a
+`build/flow/final_variant`. The flow's tree step copies a clock gate
+whose registers lie on both sides of a bank, mends the clock tree (a
 buffer at a clock gate far from its branch, tree nets over 400 um split),
+and a session of its own then balances the gated branches again on a
+global route (`flow/clock_balance.tcl`),
 and the first ECO pass applies the same mends to the routed tree
 (`ECO_CLOCK_EDITS=1`); later passes repair timing only. Each pass gives a
 bank output loaded over 95% of its limit a buffer at the pin, and a bank
@@ -216,7 +237,7 @@ final variant (`-j` at the pinned thread count; `SIGNOFF_ARGS=--record` renews
 | `check-fourstate-gates` | the same on the final netlist, with the kit's cell and bank models |
 | `check-layout` | floorplan rules on the final database, utilization over the L, no GDS shape in the notch or past the die on any layer |
 | `check-scan` | eight chains by their rules, and a shift simulation through every chain of the stitched netlist |
-| `clock-report` | insertion delay and spread of each clock at the registers and the banks, one session a corner on the sign-off extraction, with `clk` against the specification's targets (a missed target prints a `MISSED` line) |
+| `clock-report` | insertion delay and spread of each clock at the registers and the banks, one session a corner on the sign-off extraction, with `clk` against the specification's targets (a missed target prints a `MISSED` line) and against the figures listed for missed targets (`CLOCK_CORNERS`: a figure past its listed one fails) |
 | `check-mutant-proofs` | formal proofs that the four surviving mutants change nothing that the specification fixes (`tests/formal/`) |
 | `check-repeat` | every stage's result equal to the checksums of `runs/stage_checksums.txt` (databases from global routing on as their DEF, GDS without its dates); with `SIGNOFF_ARGS=--record`, `record-checksums` renews that file instead |
 
