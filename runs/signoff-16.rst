@@ -44,6 +44,7 @@ eco (pass 1)       1,247 s
 eco-final          431 s
 extract-eco        587 s
 eco2 (pass 2)      1,126 s
+eco3 (pass 3)      running
 =================  ========
 
 Global routing took 692 s against 6,242 s in run ``signoff-15``. Its
@@ -88,7 +89,12 @@ pass gave one clock gate a buffer and split 35 tree nets over 400 um with
 these figures, and ``make clock-report`` will fail on both spreads.
 
 The first pass's extraction failed slack (setup -0.089 ns, hold -0.057 ns)
-and slew, so the closure runs the second pass.
+and slew, so the closure ran the second pass (1,126 s). Its extraction
+(538 s) passed slack (setup +0.102 ns, hold +0.002 ns), antennas and the
+clock checks, and failed slew at the slow corner in both modes: 10 pins
+over, the worst the inputs of antenna diodes ``ANTENNA_290`` and
+``ANTENNA_291`` at 2.658 and 2.656 ns against 2.507 ns. The closure then
+ran the third pass.
 
 3. Verdict
 ==========
@@ -102,7 +108,8 @@ running.
 
 The second build's stage results, compared with the first run's by ``make
 stage-checksums`` in each build folder, were equal at every stage that both
-had reached when this record was written::
+had reached when this record was written, the first ECO pass's database
+and GDS among them::
 
     base/1_2_yosys.v             bytes  e2e7b0381a05964c6b69
     base/1_synth.odb             bytes  dc45f9ec9a11a93b4cb7
@@ -115,6 +122,8 @@ had reached when this record was written::
     base/5_1_grt.odb             def    79b955f08868951f336a
     base/5_2_route.odb           def    ef893b9f7a7490aa0935
     base/6_final.odb             def    236c52b213c0c51e8b9b
+    eco/6_final.odb              def    dc425d825b529b86d4fd
+    eco/6_final.gds              gds    050420f166469930efd7
 
 Placement equals the checksums recorded in ``runs/stage_checksums.txt`` by
 run ``signoff-15``; the tree step and later stages differ from that record,

@@ -154,7 +154,8 @@ named:
   recorded, so that the next build on another machine shows the first
   stage that parts. Two builds of the head's flow (run `signoff-16`), from
   fresh clones at two paths with empty build folders on 14 threads, gave
-  equal results at every stage up to the base's final database, but no
+  equal results at every stage up to the first ECO pass's database and
+  GDS, but no
   clean build has yet been held to a record by `make signoff`;
 - not run at the block: the kit's extra DRC rules and the density rules,
   timing and IR in the chip, an antenna check across the edge, test
