@@ -838,8 +838,8 @@ straight, delayed the latest of them further (run ``clock-14``). The gate
 copies and the balance on a global route of section 12.5 give, on the
 base's extraction of run ``signoff-16``, the latest register at 2.907 ns
 and a spread of 0.653 ns slow and 0.324 ns fast. The first ECO pass's
-clock edits widen that to 0.681 and 0.368 ns, past both listed spreads,
-so that layout is not released.
+clock edits widen that, to 0.700 and 0.371 ns on the final variant,
+past both listed spreads, so that layout is not released.
 
 The three changes of runs ``clock-11`` to ``clock-13`` (the root buffer
 at the port, the 400 um pitch and the gate clusters) took the latest

@@ -154,10 +154,10 @@ clock-14     2026-12-24  global route    not run   not run    not run    0      
                                                                                                        a balance on the global route: 0.611 ns
                                                                                                        at global route; make clock-report
                                                                                                        fails on release 1.1)
-signoff-16   2026-12-24  third ECO pass  +0.102    0.0        +0.002     0         not    not          signoff-16.rst (61e11f7; second pass's
-                         (running)                                                 run    measured     extraction, slew failed; spread 0.653/0.324 ns
+signoff-16   2026-12-24  sign-off        +0.166    0.0        +0.005     0         0      1.800        signoff-16.rst (61e11f7; FAIL on
+                                                                                                       electrical, clock-report; spread 0.653/0.324 ns
                                                                                                        on the base's extraction, 0.681/0.368
-                                                                                                       after the first pass's clock edits;
-                                                                                                       a second build equal through the first
-                                                                                                       ECO pass)
+                                                                                                       after the first pass's clock edits,
+                                                                                                       0.700/0.371 final; a second build equal
+                                                                                                       through the second ECO pass)
 ===========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================

@@ -44,8 +44,15 @@ eco (pass 1)       1,247 s
 eco-final          431 s
 extract-eco        587 s
 eco2 (pass 2)      1,126 s
-eco3 (pass 3)      running
+eco-final          442 s
+extract-eco2       538 s
+eco3 (pass 3)      943 s
+eco-final          395 s
+views              810 s
 =================  ========
+
+The sign-off command and the own checks followed; the last own check
+ended at 21:28.
 
 Global routing took 692 s against 6,242 s in run ``signoff-15``. Its
 hold repair inserted 187 buffers for 194 endpoints and reached its 0.05 ns
@@ -85,8 +92,8 @@ pipeline branch (2.254 ns). The registers' mean is 2.513 ns.
 The first ECO pass's clock edits, which narrowed release 1.1's spread,
 widen this one: 0.653 to 0.681 ns slow and 0.324 to 0.368 ns fast. The
 pass gave one clock gate a buffer and split 35 tree nets over 400 um with
-56 copies. Only the first pass edits the clock, so the final variant keeps
-these figures, and ``make clock-report`` will fail on both spreads.
+56 copies. Only the first pass edits the clock; the later passes' repairs
+moved the final variant's figures a little further (section 3).
 
 The first pass's extraction failed slack (setup -0.089 ns, hold -0.057 ns)
 and slew, so the closure ran the second pass (1,126 s). Its extraction
@@ -99,17 +106,34 @@ ran the third pass.
 3. Verdict
 ==========
 
-Not reached when this record was written: the second ECO pass, its
-extraction, the views, the sign-off command and the own checks were still
-running.
+The closure took the third pass as the final variant, as it does without
+judging it. The sign-off command gave::
+
+  SIGNOFF FAIL grodno_pimc (not signed off): 29 passed; failed: electrical; not applicable: frozen, levels, faults, record
+
+with setup +0.166 ns and hold +0.005 ns. Electrical failed on two bank
+inputs over their slew limit at the slow corner in both modes:
+``u_rls.u_corr_store.u_bank3.u_sram/A_DIN[54]`` at 0.619 ns and
+``u_bank2.u_sram/A_DIN[47]`` at 0.599 ns, against 0.595 ns. The own checks
+``check-withdrawn``, ``check-fourstate``, ``check-fourstate-gates``,
+``check-layout``, ``check-scan`` and ``check-mutant-proofs`` passed, and
+``clock-report`` failed on the final database, as it should past the
+listed figures::
+
+  FIGURE slow clk latest register   2.932 ns  target  2.80  MISSED by 0.132, within the listed 3.733
+  FIGURE slow clk register spread   0.700 ns  target  0.30  MISSED by 0.400, PAST the listed 0.616 by 0.084
+  FIGURE fast clk register spread   0.371 ns  target  0.15  MISSED by 0.221, PAST the listed 0.327 by 0.044
+
+``make signoff`` ended with ``failed: signoff clock-report``.
 
 4. Second build
 ===============
 
 The second build's stage results, compared with the first run's by ``make
 stage-checksums`` in each build folder, were equal at every stage that both
-had reached when this record was written, the first ECO pass's database
-and GDS among them::
+had reached when this record was written, the first and second ECO
+passes' databases and GDS among them. The second build had not finished
+its third pass::
 
     base/1_2_yosys.v             bytes  e2e7b0381a05964c6b69
     base/1_synth.odb             bytes  dc45f9ec9a11a93b4cb7
@@ -123,7 +147,9 @@ and GDS among them::
     base/5_2_route.odb           def    ef893b9f7a7490aa0935
     base/6_final.odb             def    236c52b213c0c51e8b9b
     eco/6_final.odb              def    dc425d825b529b86d4fd
+    eco2/6_final.odb             def    a34a2770546c50bbbf2d
     eco/6_final.gds              gds    050420f166469930efd7
+    eco2/6_final.gds             gds    7ebd9716a5b64892bfef
 
 Placement equals the checksums recorded in ``runs/stage_checksums.txt`` by
 run ``signoff-15``; the tree step and later stages differ from that record,
@@ -132,8 +158,9 @@ since the flow changed there.
 5. Not done
 ===========
 
-- The layout misses the listed spread, so it is not released and its
-  ``--record`` output is not committed; ``runs/signoff.csv`` and
+- The layout fails the sign-off command (electrical) and ``make
+  clock-report``, so it is not released and its ``--record`` output is not
+  committed; ``runs/signoff.csv`` and
   ``runs/stage_checksums.txt`` stay those of release 1.1.
 - Neither build has been held to a record of its own flow by ``make
   signoff`` without ``--record``: that needs a layout that passes and is

@@ -62,9 +62,10 @@ gated branches again on a global route (run `clock-14`). On the base's
 sign-off extraction of run `signoff-16` (commit 61e11f7) that took the
 latest register from 3.627 to 2.907 ns and the register spread from 1.314
 to 0.653 ns slow and from 0.819 to 0.324 ns fast, against release 1.1's
-base (run `clock-14`). The first ECO pass's clock edits then widened it to
-0.681 and 0.368 ns, past the figures listed for the missed targets, so
-that layout is not released. `make clock-report` fails when a clock
+base (run `clock-14`). The first ECO pass's clock edits then widened it,
+to 0.700 and 0.371 ns on the final variant, past the figures listed for
+the missed targets, and two bank inputs were over their slew limit, so
+that layout gave `SIGNOFF FAIL` (electrical) and is not released. `make clock-report` fails when a clock
 figure is past its listed one: release 1.0's 3.733 ns latest register and
 0.616 and 0.327 ns spread, which release 1.1 (1.226 and 0.762 ns) is past.
 
@@ -132,9 +133,9 @@ named:
   The cause is three gates whose registers lie on both sides of a bank,
   which the tree step balanced on placement parasitics (run `clock-14`).
   The head's flow copies those gates and balances again on a global
-  route; its layout (run `signoff-16`) is within 0.037 ns of the listed
-  slow spread on the base's extraction, and the first ECO pass's clock
-  edits widen it past both listed figures;
+  route; its layout (run `signoff-16`) is 0.037 ns past the listed slow
+  spread on the base's extraction, and the first ECO pass's clock edits
+  widen it past both listed figures;
 - hold is met by +0.007 ns at the fast corner, which leaves little room
   for a chip-level extraction that differs from the block's;
 - the views' timing models agree with flat timing within 20 ps only with
@@ -154,7 +155,7 @@ named:
   recorded, so that the next build on another machine shows the first
   stage that parts. Two builds of the head's flow (run `signoff-16`), from
   fresh clones at two paths with empty build folders on 14 threads, gave
-  equal results at every stage up to the first ECO pass's database and
+  equal results at every stage up to the second ECO pass's database and
   GDS, but no
   clean build has yet been held to a record by `make signoff`;
 - not run at the block: the kit's extra DRC rules and the density rules,
