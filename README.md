@@ -21,6 +21,11 @@ routing over the standard cells.
 
 ## Status
 
+The block is not signed off. The head's layout (run `signoff-16`) gave
+`SIGNOFF FAIL` on the sign-off command's electrical check, and `make
+clock-report` fails on it and on release 1.1's extraction alike; each miss
+has a row with its figure in `signoff/pending`.
+
 The released block is release 1.1, commit 52cdd3e. Run `release-1.1`,
 `signoff run signoff/grodno_pimc.toml --release` on the results of run
 `signoff-15`, gave `SIGNOFF PASS grodno_pimc: 31 passed; not applicable: frozen,
@@ -71,8 +76,8 @@ figure is past its listed one: release 1.0's 3.733 ns latest register and
 
 The table gives each target of the specification against the release
 run's figure, or the own check's of `signoff-15` on the same database.
-`runs/runs.rst` lists every run with its record. `signoff/pending` is
-empty.
+`runs/runs.rst` lists every run with its record. `signoff/pending` holds
+two rows: the electrical check's two bank inputs and `make clock-report`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
