@@ -146,7 +146,7 @@ final: route
 # make eco ECO_FROM=eco ECO_VARIANT=eco2. make closure runs the chain.
 ECO_FROM       ?= base
 ECO_VARIANT    ?= eco
-# The clock mends of the tree step, on the routed block (see flow/eco.tcl),
+# The gated branches held in the window on the extraction (see flow/eco.tcl),
 # in the pass on the base only (see closure)
 ECO_CLOCK_EDITS ?= $(if $(filter base,$(ECO_FROM)),1,0)
 ECO_PARASITICS ?= $(EXTRACT_OUT)/$(ECO_FROM)/grodno_pimc/parasitics

@@ -739,6 +739,20 @@ proc clock_pin_arrival {iterm} {
     get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
 }
 
+# A buffer's connected input and its output
+proc clock_buffer_pins {inst} {
+    set input ""
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set input $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    return [list $input $output]
+}
+
 proc clock_net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -793,15 +807,7 @@ proc clock_branch_balance {master_name fanout_limit} {
         if {[string match *lgcp* [$cell getName]]} {
             lappend gates $inst
         } elseif {[string match delaybuf_* [$inst getName]]} {
-            set input ""
-            set output ""
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                    set input $iterm
-                } elseif {[$iterm isOutputSignal]} {
-                    set output $iterm
-                }
-            }
+            lassign [clock_buffer_pins $inst] input output
             if {$input ne "" && $output ne ""} {
                 lappend stages [expr {[clock_pin_arrival $output] - [clock_pin_arrival $input]}]
             }
@@ -891,6 +897,240 @@ proc clock_branch_balance {master_name fanout_limit} {
         %d moved up the tree (%d delay buffers removed), %d delayed by %d buffers" \
         $mean $stage $earlier $removed $later $added]
     return [expr {$earlier + $later}]
+}
+
+# ----------------------------------------------------------------------------
+# Gated branches held in the free registers' window at every corner
+# ----------------------------------------------------------------------------
+# The balance to the mean above judges branch means at the slow corner only,
+# and the spread that the specification bounds is that of every register at
+# the slow and the fast corner. At each corner the registers outside any
+# gated branch span a window. A branch whose registers leave that window at
+# either corner is moved: a late gate's clock pin goes up the tree to the
+# net that leaves the least excess, summed over the corners, and an early
+# gate gets delay buffers ahead of it. A move stays within the fanout limit,
+# counting the single-load delay buffers that it leaves unloaded, which are
+# removed. Needs propagated clocks and parasitics at each corner. Returns the
+# number of gates changed.
+
+proc clock_pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Late arrival of clk's rising edge at a pin, at one corner (ns)
+proc clock_scene_arrival {pin_name scene} {
+    sta::redirect_string_begin
+    report_arrival -scene $scene -digits 4 [get_pins $pin_name]
+    set text [sta::redirect_string_end]
+    if {![regexp {\(clk \^\)\s+r\s+[-0-9.]+:([-0-9.]+)} $text - value]} {
+        utl::error FLW 985 "Cannot read the arrival of clk at $pin_name at $scene: $text"
+    }
+    return $value
+}
+
+proc clock_scene_arrivals {iterm scenes} {
+    set arrivals [dict create]
+    foreach scene $scenes {
+        dict set arrivals $scene [clock_scene_arrival [clock_pin_name $iterm] $scene]
+    }
+    return $arrivals
+}
+
+# The corners loaded, of slow and fast
+proc clock_window_scenes {} {
+    set scenes {}
+    foreach scene {slow fast} {
+        if {![catch {sta::find_scene $scene} found] && $found ne "" && $found ne "NULL"} {
+            lappend scenes $scene
+        }
+    }
+    if {[llength $scenes] == 0} {
+        utl::error FLW 984 "Neither the slow nor the fast corner is loaded"
+    }
+    return $scenes
+}
+
+# Register clock pins of clk, by gate, and those under no gate
+proc clock_window_registers {scenes} {
+    set block [ord::get_db_block]
+    set branches [dict create]
+    set gated [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match *lgcp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set sinks [clock_branch_sinks $inst]
+        if {[llength $sinks] == 0} {
+            continue
+        }
+        dict set branches [$inst getName] $sinks
+        foreach iterm $sinks {
+            dict set gated [[$iterm getInst] getName] 1
+        }
+    }
+    set free [dict create]
+    foreach scene $scenes {
+        dict set free $scene {}
+    }
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set name [get_full_name $pin]
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[dict exists $gated [$inst getName]] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach scene $scenes {
+            dict lappend free $scene [clock_scene_arrival $name $scene]
+        }
+    }
+    return [list $branches $free]
+}
+
+# Excess of a branch over the window at each corner, summed, after a shift
+# earlier by SHIFT (a dict by corner, ns)
+proc clock_window_excess {window low high shift} {
+    set excess 0.0
+    dict for {scene bounds} $window {
+        lassign $bounds first last
+        set moved [dict get $shift $scene]
+        set excess [expr {$excess + max(0.0, [dict get $high $scene] - $moved - $last)
+                          + max(0.0, $first - ([dict get $low $scene] - $moved))}]
+    }
+    return $excess
+}
+
+proc clock_droppable {inst} {
+    set name [$inst getName]
+    return [expr {[string match delaybuf_* $name] || [string match clkbalance_* $name]
+                  || [string match clksplit_* $name] || [string match clkspread_* $name]}]
+}
+
+proc clock_branch_window {master_name fanout_limit} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        utl::error FLW 983 "No cell $master_name for the branch window"
+    }
+    set scenes [clock_window_scenes]
+    lassign [clock_window_registers $scenes] branches free
+
+    # Window and delay-buffer stage at each corner
+    set window [dict create]
+    set stage [dict create]
+    foreach scene $scenes {
+        set arrivals [lsort -real [dict get $free $scene]]
+        if {[llength $arrivals] == 0} {
+            utl::error FLW 982 "No register of clk outside the gated branches"
+        }
+        dict set window $scene [list [lindex $arrivals 0] [lindex $arrivals end]]
+        set delays {}
+        foreach inst [$block getInsts] {
+            if {![string match delaybuf_* [$inst getName]]} {
+                continue
+            }
+            lassign [clock_buffer_pins $inst] input output
+            if {$input ne "" && $output ne ""} {
+                lappend delays [expr {[clock_scene_arrival [clock_pin_name $output] $scene]
+                                      - [clock_scene_arrival [clock_pin_name $input] $scene]}]
+            }
+        }
+        if {[llength $delays] == 0} {
+            utl::error FLW 981 "No delay buffer to measure a stage by"
+        }
+        dict set stage $scene [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]
+        puts [format "Window of the free registers at %s: %.3f to %.3f ns, delay buffer %.3f ns" \
+                  $scene {*}[dict get $window $scene] [dict get $stage $scene]]
+    }
+
+    set moved 0
+    set delayed 0
+    set added 0
+    set removed 0
+    foreach gate [lsort [dict keys $branches]] {
+        set low [dict create]
+        set high [dict create]
+        set none [dict create]
+        foreach scene $scenes {
+            set arrivals {}
+            foreach iterm [dict get $branches $gate] {
+                lappend arrivals [clock_scene_arrival [clock_pin_name $iterm] $scene]
+            }
+            set arrivals [lsort -real $arrivals]
+            dict set low $scene [lindex $arrivals 0]
+            dict set high $scene [lindex $arrivals end]
+            dict set none $scene 0.0
+        }
+        set excess [clock_window_excess $window $low $high $none]
+        if {$excess <= 0.0} {
+            continue
+        }
+        set inst [$block findInst $gate]
+        set clock [$inst findITerm CLK]
+        set before [clock_scene_arrivals $clock $scenes]
+        set best $excess
+        set choice ""
+        set count 0
+
+        # Up the tree
+        set net [$clock getNet]
+        set sole [expr {[llength [$net getITerms]] == 2}]
+        while {1} {
+            set driver [clock_net_driver $net]
+            if {$driver eq "" || ![string match *buf* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set sole [expr {$sole && [clock_droppable [$driver getInst]]}]
+            set input [lindex [clock_buffer_pins [$driver getInst]] 0]
+            if {$input eq ""} {
+                break
+            }
+            set net [$input getNet]
+            set shift [dict create]
+            dict for {scene arrival} [clock_scene_arrivals $input $scenes] {
+                dict set shift $scene [expr {[dict get $before $scene] - $arrival}]
+            }
+            set loads [expr {[llength [$net getITerms]] - 1 + ($sole ? 0 : 1)}]
+            set candidate [clock_window_excess $window $low $high $shift]
+            if {$loads <= $fanout_limit && $candidate < $best - 0.001} {
+                set best $candidate
+                set choice $net
+            }
+            set sole [expr {$sole && [llength [$net getITerms]] == 2}]
+        }
+
+        # Delay buffers ahead of the gate
+        for {set buffers 1} {$buffers <= 3} {incr buffers} {
+            set shift [dict create]
+            foreach scene $scenes {
+                dict set shift $scene [expr {-$buffers * [dict get $stage $scene]}]
+            }
+            set candidate [clock_window_excess $window $low $high $shift]
+            if {$candidate < $best - 0.001} {
+                set best $candidate
+                set choice ""
+                set count $buffers
+            }
+        }
+
+        if {$choice ne ""} {
+            set from [[$clock getNet] getName]
+            incr removed [clock_move_pin $clock $choice]
+            incr moved
+            puts [format "Gate %s: excess %.3f ns; clock pin from %s to %s, excess %.3f ns" \
+                      $gate $excess $from [$choice getName] $best]
+        } elseif {$count > 0} {
+            set location [$inst getLocation]
+            for {set step 0} {$step < $count} {incr step} {
+                clock_insert_buffer $master clkbalance $clock $location
+                incr added
+            }
+            incr delayed
+            puts [format "Gate %s: excess %.3f ns; %d delay buffers, excess %.3f ns" $gate $excess $count $best]
+        }
+    }
+    global_connect
+    puts "Gated branches held in the window: $moved moved up the tree ($removed delay buffers removed),\
+        $delayed delayed by $added buffers"
+    return [expr {$moved + $delayed}]
 }
 
 # ----------------------------------------------------------------------------

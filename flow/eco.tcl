@@ -40,22 +40,24 @@ foreach net [[ord::get_db_block] getNets] {
 # The fillers go first, so that new cells can be legalized.
 remove_fillers
 
-# Clock tree: with ECO_CLOCK_EDITS = 1, gates far from their branch get a
-# buffer and tree nets that spread over 400 um are split (see
-# clock_split.tcl). The new and moved tree buffers are legalized with every
-# other cell locked, count as changed, and their nets are routed afresh.
-# The edited nets lose the tree's non-default rule, on which the incremental
-# global route stopped with GRT-0183 (heap underflow). The incremental global
-# route is opened and closed here even without edits: on the database of an
-# earlier ECO pass, repair_design stopped with EST-0104 (inconsistent
-# parasitics state) unless it had been.
+# Clock tree: with ECO_CLOCK_EDITS = 1, the gated branches are held in the
+# free registers' window on the extraction, at both corners (see
+# clock_split.tcl). The tree step's other mends are not made again here: on
+# the routed tree of run signoff-16 a gate buffer and 35 split nets widened
+# the spread by 28 ps slow and 44 ps fast. The new and moved tree buffers
+# are legalized with every other cell locked, count as changed, and their
+# nets are routed afresh. The edited nets lose the tree's non-default rule,
+# on which the incremental global route stopped with GRT-0183 (heap
+# underflow). The incremental global route is opened and closed here even
+# without edits: on the database of an earlier ECO pass, repair_design
+# stopped with EST-0104 (inconsistent parasitics state) unless it had been.
 source $::env(FLOW_DIR)/flow/clock_split.tcl
 global_route -start_incremental
 if {$::env(ECO_CLOCK_EDITS)} {
-    clock_gate_buffer 100 sg13g2_buf_16
-    foreach name [clock_spread 400 $::env(CTS_CLUSTER_SIZE)] {
-        dict unset masters $name
-    }
+    estimate_parasitics -placement
+    read_spef -corner slow $::env(ECO_SPEF_SLOW)
+    read_spef -corner fast $::env(ECO_SPEF_FAST)
+    clock_branch_window sg13g2_buf_16 $::env(CLOCK_FANOUT_LIMIT)
     set block [ord::get_db_block]
     set locked {}
     foreach inst [$block getInsts] {
@@ -148,13 +150,15 @@ global_route -start_incremental
 source $::env(FLOW_DIR)/flow/eco_cap.tcl
 eco_cap_report 0.0 "on the extraction, before repair_design"
 
-# Bank outputs over their load limit less 5%, and bank clock pins over
-# their slew limit less 10%, get a buffer at the pin (see eco_cap.tcl and
+# Bank outputs over their load limit less 5%, bank inputs over their slew
+# limit less 5%, and bank clock pins over their slew limit less 10%, get a
+# buffer at the pin (see eco_cap.tcl and
 # clock_split.tcl), in every pass, ahead of the repairs that time them. The
 # resizer's insert_buffer goes first: after an edit by odb alone, the first
 # resizer command stopped with EST-0104 (inconsistent parasitics state) in
 # a test on a small block.
 eco_bank_output_repair 0.05 sg13g2_buf_4
+eco_bank_input_repair 0.05 sg13g2_buf_4
 clock_bank_slew 0.10 sg13g2_buf_4
 
 # Slew, capacitance and fanout first: the extracted loads are heavier than
@@ -296,8 +300,10 @@ puts "After the second repair and legalization: [eco_figures]"
 # smallest size of its cell that carries its load within the margin, or a
 # buffer where its cell has no such size. The margin covers the rerouting
 # of its net, since a resized cell's nets are routed afresh.
-# The bank outputs again, in case the timing repair took a buffer away
-if {[eco_cap_repair [expr {$::env(CAP_MARGIN) / 100.0}]] + [eco_bank_output_repair 0.05 sg13g2_buf_4] > 0} {
+# The bank outputs and inputs again, in case the timing repair took a buffer
+# away or put a slow one at a pin
+if {[eco_cap_repair [expr {$::env(CAP_MARGIN) / 100.0}]] + [eco_bank_output_repair 0.05 sg13g2_buf_4]
+    + [eco_bank_input_repair 0.05 sg13g2_buf_4] > 0} {
     set unchanged [eco_legalize $masters]
     puts "Nets estimated again: [eco_estimate_changed $unchanged]"
 }

@@ -199,3 +199,89 @@ proc eco_bank_output_repair {margin cell} {
     puts "Bank outputs buffered at a margin of [expr {$margin * 100}]%: $mended"
     return $mended
 }
+
+# ----------------------------------------------------------------------------
+# Bank inputs against their slew limits
+# ----------------------------------------------------------------------------
+# A bank's input limit (0.595 ns at the slow corner) is far below a standard
+# cell's, and a long wire to the pin slows the edge well past the driver's
+# own slew. repair_design finds such a pin on the extraction but judges the
+# wire by its own model and leaves it: in run signoff-16 two data inputs
+# stayed at 0.619 and 0.599 ns through three passes, behind a buf_1 driving
+# 69 fF and a buf_4 driving 239 fF. Each bank input over its limit less
+# MARGIN, at either corner, gets a buffer of its own beside the pin, which
+# leaves the long wire to a cell input.
+
+# Bank pin or bus -> max_transition in ns, from one corner's Liberty
+proc eco_bank_slew_limits {variable} {
+    set limits [dict create]
+    foreach lib $::env($variable) {
+        if {![string match *$::env(SRAM)* [file tail $lib]]} {
+            continue
+        }
+        set handle [open $lib]
+        set pin ""
+        while {[gets $handle line] >= 0} {
+            if {[regexp {^\s*(?:pin|bus)\s*\(\s*"?([A-Za-z_0-9]+)} $line - pin]} {
+            } elseif {$pin ne "" && [regexp {^\s*max_transition\s*:\s*"?([0-9.eE+-]+)"?\s*;} $line - value]} {
+                dict set limits $pin $value
+            }
+        }
+        close $handle
+    }
+    if {[dict size $limits] == 0} {
+        utl::error FLW 932 "eco_cap: no max_transition of $::env(SRAM) read from $::env($variable)"
+    }
+    return $limits
+}
+
+proc eco_bank_input_repair {margin cell} {
+    set limits [dict create slow [eco_bank_slew_limits SLOW_LIB_FILES] fast [eco_bank_slew_limits FAST_LIB_FILES]]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set mended 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(SRAM)} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            set group [regsub {\[\d+\]$} $pin ""]
+            set name "[$inst getName]/$pin"
+            set over ""
+            dict for {scene table} $limits {
+                if {![dict exists $table $group]} {
+                    continue
+                }
+                set limit [dict get $table $group]
+                set slew [clock_pin_slew $name $scene]
+                if {$slew > $limit * (1.0 - $margin)} {
+                    append over [format " %s %.3f ns (limit %.3f)" $scene $slew $limit]
+                }
+            }
+            if {$over eq ""} {
+                continue
+            }
+            lassign [clock_outside_pin $iterm 4] x y
+            set prefix eco_bankin_$::env(FLOW_VARIANT)_
+            insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins $name] -buffer_cell $cell \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name $prefix -net_name ${prefix}net
+            set buffer [clock_net_driver [$iterm getNet]]
+            foreach other [[$buffer getInst] getITerms] {
+                if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
+                    est::estimate_parasitic_net [sta::find_net [[$other getNet] getName]]
+                }
+            }
+            puts "Bank input $name:$over; buffer [[$buffer getInst] getName] added"
+            incr mended
+        }
+    }
+    sta::delays_invalid
+    puts "Bank inputs buffered at a margin of [expr {$margin * 100}]%: $mended"
+    return $mended
+}

@@ -21,10 +21,14 @@ routing over the standard cells.
 
 ## Status
 
-The block is not signed off. The head's layout (run `signoff-16`) gave
+The block is not signed off. The last layout (run `signoff-16`) gave
 `SIGNOFF FAIL` on the sign-off command's electrical check, and `make
-clock-report` fails on it and on release 1.1's extraction alike; each miss
-has a row with its figure in `signoff/pending`.
+clock-report` fails on it and on release 1.1's extraction alike. The
+head's flow mends both causes: the ECO passes buffer a bank input near its
+slew limit, and the gated branches are held in the window of the other
+registers' arrivals at both corners, on a global route after the tree step
+and on the extraction in the first ECO pass. No layout of it has been
+judged yet, so `signoff/pending` holds no row for it.
 
 The released block is release 1.1, commit 52cdd3e. Run `release-1.1`,
 `signoff run signoff/grodno_pimc.toml --release` on the results of run
@@ -76,8 +80,7 @@ figure is past its listed one: release 1.0's 3.733 ns latest register and
 
 The table gives each target of the specification against the release
 run's figure, or the own check's of `signoff-15` on the same database.
-`runs/runs.rst` lists every run with its record. `signoff/pending` holds
-two rows: the electrical check's two bank inputs and `make clock-report`.
+`runs/runs.rst` lists every run with its record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -207,13 +210,15 @@ extraction is judged the same way, and a third pass from `eco2` gives
 `build/flow/final_variant`. The flow's tree step copies a clock gate
 whose registers lie on both sides of a bank, mends the clock tree (a
 buffer at a clock gate far from its branch, tree nets over 400 um split),
-and a session of its own then balances the gated branches again on a
-global route (`flow/clock_balance.tcl`),
-and the first ECO pass applies the same mends to the routed tree
-(`ECO_CLOCK_EDITS=1`); later passes repair timing only. Each pass gives a
-bank output loaded over 95% of its limit a buffer at the pin, and a bank
-clock pin whose slew is over 90% of its Liberty limit at either corner a
-buffer that drives that pin alone; it then buffers weak drivers on long
+and a session of its own then holds the gated branches within the
+window of the other registers' arrivals at the slow and the fast corner,
+on a global route (`flow/clock_balance.tcl`). The first ECO pass does the
+same on the base's extraction (`ECO_CLOCK_EDITS=1`), and later passes
+repair timing only. Each pass gives a bank output loaded over 95% of its
+limit a buffer at the pin, a bank input whose slew is over 95% of its
+Liberty limit at either corner a buffer beside the pin, and a bank clock
+pin whose slew is over 90% of its limit a buffer that drives that pin
+alone; it then buffers weak drivers on long
 nets of near-critical paths, repairs against a setup margin of 0.3 ns,
 times the legalized result again and repairs once more, and gives every
 net that gets a diode a new route. `make views` writes the hand-off views of the final variant
