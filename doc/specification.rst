@@ -729,10 +729,20 @@ groups, and every group away from the gate gets a copy of the gate, on the
 same enable, test enable and clock, at the group's centroid (on the
 placement of run ``signoff-15``: the accumulator's even and odd gates and
 read gate 2 of the correlation store). The balance above judges wires as
-straight, so after the tree step a session of its own routes the design
-globally, balances the gated branches again in the same way on the global
-route's parasitics, routes the changed nets again, for up to three rounds,
-and writes the tree's database again.
+straight and the slow corner only, so after the tree step a session of its
+own routes the design globally and holds the gated branches within a
+window. At each of the slow and the fast corner the window spans the late
+arrivals of the registers under no clock gate. A gate whose registers fall
+outside it at either corner is changed, whichever way leaves the least
+excess summed over both corners: its clock pin is moved up the tree, within
+the fanout of 8, counting the delay buffers that the move leaves without a
+load and removes, or it gets up to three sg13g2_buf_16 cells in series
+ahead of it. The changed nets are routed again and the round repeats, four
+times at most. A round judges its moves on the arrivals before them, and a
+moved pin's new wire can make its branch later than foreseen, so the
+tree's database is written again only after a round that narrows the
+spread (the two corners' spreads, each as a fraction of its mean arrival,
+summed).
 
 The banks are clocked 0.4 ns ahead of the registers' mean insertion delay
 (slow corner). Their read paths bind while their inputs' setup has over 3 ns
@@ -752,17 +762,26 @@ Placement, the tree and global routing estimate wire loads with per-layer
 resistance and capacitance fitted by least squares to the sign-off
 extraction of a routed database of this block (slow corner), and repair slew
 and capacitance with a 20% margin, setup with 0.1 ns and hold with 0.05 ns.
-A timing ECO on the routed database, with the sign-off extraction, applies
-the two clock mends above to the routed tree, repairs what is left and
-routes only the changed nets again. Before the repair it buffers weak
+A timing ECO on the routed database, with the sign-off extraction, holds
+the gated branches within the window once more, on the extraction, repairs
+what is left and routes only the changed nets again. The tree step's other
+mends are not applied again to the routed tree, since on the base of run
+``signoff-16`` they widened the spread. Each bank input whose slew exceeds
+95% of its Liberty limit at either corner gets a sg13g2_buf_4 beside the
+pin. The resizer finds such a pin on the extraction but leaves it, since it
+judges the wire by its own model. A net over the fanout limit of 8 only by
+its antenna diodes, which sign-off does not count as fanout, is kept from
+the resizer's design repair, which would split it with sg13g2_buf_1 cells
+placed across the banks. Before the repair the ECO buffers weak
 drivers on long nets: each output on a path with less than 0.1 ns of setup
 slack whose slew exceeds 0.45 ns gets a sg13g2_buf_4 beside its driver, in
 rounds until none is left. The resizer's own buffering fails on the routed
-block, and gates such as a221oi and o21ai come in one size only. The ECO runs
-twice, each pass on the extraction of the database before it, and the second
-pass's database is the block that is signed off and handed off. Only the
-first pass applies the clock mends, so that the second repairs hold against
-extracted clock nets.
+block, and gates such as a221oi and o21ai come in one size only. Each pass
+runs on the extraction of the database before it, and its own extraction
+is judged by the sign-off command's slack, electrical, antenna and clock
+checks. The first pass that passes them, or else the third, gives the
+block that is signed off and handed off. Only the first pass changes the
+clock tree, so that a later pass repairs hold against extracted clock nets.
 
 12.6 Clock insertion delay and skew
 -----------------------------------

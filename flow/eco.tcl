@@ -161,9 +161,59 @@ eco_bank_output_repair 0.05 sg13g2_buf_4
 eco_bank_input_repair 0.05 sg13g2_buf_4
 clock_bank_slew 0.10 sg13g2_buf_4
 
+# Nets over the fanout limit only by their antenna diodes. The resizer
+# counts a diode as a load and sign-off does not. In the first pass of a
+# test on signoff-16's base, repair_design split 13 such nets with
+# sg13g2_buf_1 cells, and one of them drove 418 fF round a bank at a slew of
+# 2.63 ns against 2.507 ns. Such a net is kept from repair_design.
+proc eco_diode_fanout_nets {} {
+    set limit ""
+    foreach lib $::env(SLOW_LIB_FILES) {
+        set handle [open $lib]
+        regexp {default_max_fanout\s*:\s*([0-9.]+)} [read $handle] - limit
+        close $handle
+        if {$limit ne ""} {
+            break
+        }
+    }
+    if {$limit eq ""} {
+        utl::error FLW 933 "No default_max_fanout in $::env(SLOW_LIB_FILES)"
+    }
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set loads [llength [$net getBTerms]]
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+                incr diodes
+            } else {
+                incr loads
+            }
+        }
+        if {$diodes > 0 && $loads <= $limit && $loads + $diodes > $limit} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
 # Slew, capacitance and fanout first: the extracted loads are heavier than
 # the global router's estimate, which the flow repaired against
+set diode_nets [eco_diode_fanout_nets]
+puts "Nets over the fanout limit only by antenna diodes, kept from repair_design: [llength $diode_nets]"
+if {[llength $diode_nets] > 0} {
+    set_dont_touch [get_nets $diode_nets]
+}
 repair_design -verbose
+if {[llength $diode_nets] > 0} {
+    unset_dont_touch [get_nets $diode_nets]
+}
 eco_cap_report 0.0 "after repair_design"
 
 # Weak drivers on long nets. On the routed block the resizer's buffering
