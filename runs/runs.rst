@@ -160,4 +160,10 @@ signoff-16   2026-12-24  sign-off        +0.166    0.0        +0.005     0      
                                                                                                        after the first pass's clock edits,
                                                                                                        0.700/0.371 final; a second build equal
                                                                                                        through the second ECO pass)
+clock-17     2026-12-24  ECO pass        +0.057    0.0        +0.016     not run   0      not          clock-17.rst (signoff-16's base; window
+                         (test)                                                           measured     balance on the extraction: spread
+                                                                                                       0.515/0.238 ns, latest register
+                                                                                                       2.776 ns; bank inputs buffered;
+                                                                                                       electrical failed on diode-counted
+                                                                                                       fanout splits, then mended)
 ===========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================
