@@ -11,161 +11,129 @@ and a register-ring node gives the chip's control ring access to the
 registers. It is one flat block, `grodno_pimc`, on IHP SG13G2 at 115.2 MHz,
 with eight `RM_IHPSG13_1P_512x64_c2_bm_bist` banks.
 
-![Routed block](runs/signoff-15.png)
+![Routed block](runs/signoff-17.png)
 
-The picture shows the routed block of run `signoff-15` (the flow's final
-report of the second ECO pass, scaled down): the L outline with the
+The picture shows the routed block of run `signoff-17` (the flow's final
+report of its one ECO pass, scaled down): the L outline with the
 north-east notch left to the band-2 channelizer, the six banks of the west
 column, the band-2 history pair at the east end of the south arm, and the
 routing over the standard cells.
 
 ## Status
 
-The block is not signed off. The last layout (run `signoff-16`) gave
-`SIGNOFF FAIL` on the sign-off command's electrical check, and `make
-clock-report` fails on it and on release 1.1's extraction alike. The
-head's flow mends both causes: the ECO passes buffer a bank input near its
-slew limit, and the gated branches are held in the window of the other
-registers' arrivals at both corners, on a global route after the tree step
-and on the extraction in the first ECO pass. No layout of it has been
-judged yet, so `signoff/pending` holds no row for it.
+The block is signed off. Run `signoff-17`, `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout on the 14 pinned threads,
+gave `SIGNOFF PASS grodno_pimc: 30 passed; not applicable: frozen, levels,
+faults, record` with setup +0.190 ns and hold +0.003 ns, and every own
+check passed, `make clock-report` among them. Release 1.2 is made from that
+run (record `runs/release-1.2.rst`). Release 1.1, commit 52cdd3e (record
+`runs/release-1.1.rst`), and release 1.0, commit 5e005dc, stay buildable.
 
-The released block is release 1.1, commit 52cdd3e. Run `release-1.1`,
-`signoff run signoff/grodno_pimc.toml --release` on the results of run
-`signoff-15`, gave `SIGNOFF PASS grodno_pimc: 31 passed; not applicable: frozen,
-levels, faults`. The release record is
-`runs/release-1.1.rst`, and the integration notes (`doc/integration.rst`)
-give the chip team the block's figures from these runs. Release 1.0,
-commit 5e005dc (record `runs/release-1.0.rst`), stays buildable.
+Release 1.2 keeps release 1.1's RTL (commit 94aacf0, run `rtl-14`), its
+floorplan and its placement, whose stage results are equal. Its clock tree
+and ECO are new:
 
-Release 1.1 holds two RTL mends of commit 94aacf0 (run `rtl-14`). A
-sub-window that closes one frame after a solve's issue now starts a
-solve, and the ring half takes the main domain's synchronized reset, so a
-ring request before `clk` has released the main reset is answered 0xE0
-instead of stopping the ring. The runs `adapt` and `resets` catch both,
-and fail on the earlier RTL.
+- a clock gate whose registers lie on both sides of a bank gets a copy for
+  the far side before the tree is built (run `clock-14`);
+- after the tree step, and again on the base's extraction in the first ECO
+  pass, the gated branches are held within the window of the other
+  registers' arrivals at the slow and the fast corner (run `clock-17`);
+- the ECO passes no longer repeat the tree step's gate buffer and net
+  splits on the routed tree, buffer every bank input near its slew limit,
+  and keep nets that are over the fanout limit only by antenna diodes from
+  the resizer's design repair (run `clock-17`).
 
-Its layout is new. The rows are inset from the outer edges so that nothing
-is drawn past the outline, 43 clusters of spare cells are placed before
-global placement, the clock tree is that of run `clock-13`, the views hold
-setup and hold models fitted to flat timing (run `views-12`), and global
-routing takes less headroom on Metal3 and Metal5 and no non-default rule
-on the clock nets (run `grt-14`). The ECO passes buffer bank pins over
-their load or slew limits. Run `signoff-15` was `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit 10bbfa9 on the 14
-pinned threads, continued in its build folder from commit 12d8b5d, which
-empties the pending list and mends the views' choice of variant. No stage
-before the views reads either. It gave `SIGNOFF PASS grodno_pimc: 30
-passed; not applicable: frozen, levels, faults, record` with setup +0.219
-ns and hold +0.007 ns, and every own check passed. Commit 52cdd3e adds
-that run's record, `runs/signoff.csv`, the stage checksums and the README,
-none of which a stage reads. The outline is fixed at 3369.60 x 2245.32 um
+On the sign-off extraction of `signoff-17` the latest register is clocked
+at 2.672 ns, which meets the specification's 2.8 ns, and the register
+spread is 0.423 ns slow and 0.232 ns fast, within the figures listed for
+the missed targets (release 1.1: 3.589, 1.226 and 0.762 ns). The first
+ECO pass passed, so the layout has one pass. A second build from a fresh
+clone at another path, with an empty build folder, equalled every stage
+result of `signoff-17` (run `repeat-17`).
+
+The ECO pass's former clock edits, a buffer at a clock gate far from its
+branch and the split of tree nets over 400 um on the routed tree, last ran
+in `flow/eco.tcl` of commit f8eb2f5. Their procedures stay in
+`flow/clock_split.tcl`, where the tree step still uses them. The second and
+third ECO passes stay in the closure, which runs them only when a pass
+fails its extraction's checks. The outline is fixed at 3369.60 x 2245.32 um
 (the freeze record in `runs/` derives it). An RTL change cites a run
 report, a review finding or a failing test, and coverage runs in CI.
 
-The flow at the head of the repository differs from release 1.1 in the
-clock tree, and no layout of it has been signed off yet. A clock gate
-whose registers lie on both sides of a bank gets a copy for the far side
-before the tree is built, and a session after the tree step balances the
-gated branches again on a global route (run `clock-14`). On the base's
-sign-off extraction of run `signoff-16` (commit 61e11f7) that took the
-latest register from 3.627 to 2.907 ns and the register spread from 1.314
-to 0.653 ns slow and from 0.819 to 0.324 ns fast, against release 1.1's
-base (run `clock-14`). The first ECO pass's clock edits then widened it,
-to 0.700 and 0.371 ns on the final variant, past the figures listed for
-the missed targets, and two bank inputs were over their slew limit, so
-that layout gave `SIGNOFF FAIL` (electrical) and is not released. `make clock-report` fails when a clock
-figure is past its listed one: release 1.0's 3.733 ns latest register and
-0.616 and 0.327 ns spread, which release 1.1 (1.226 and 0.762 ns) is past.
-
-The table gives each target of the specification against the release
-run's figure, or the own check's of `signoff-15` on the same database.
-`runs/runs.rst` lists every run with its record.
+The table gives each target of the specification against the figure of
+run `signoff-17`, by the sign-off command or by the own check named.
+`runs/runs.rst` lists every run with its record. `signoff/pending` is
+empty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow-corner setup | WNS >= 0 | +0.219 ns (the command's `setup_slack_ns`; +0.292 ns in shift mode) | `release-1.1` (52cdd3e) |
-| Recovery and removal | >= 0 | recovery +3.695 ns, removal +0.773 ns (slow corner, function mode); +1.378 ns recovery in shift mode | `release-1.1` (52cdd3e) |
-| Hold, every corner | >= 0 | +0.007 ns at worst over corners and modes (the command's `hold_slack_ns`) | `release-1.1` (52cdd3e) |
-| Slew, capacitance, fanout | Liberty's limits, the SDC's 64 fF at bank outputs, fanout 8 | no pin over; worst slew 0.570 of 0.595 ns (bank input), capacitance 60.5 of 64 fF (bank output), fanout 8 of 8 | `release-1.1` (52cdd3e) |
-| Clock slew at registers | <= 150 ps at typical | 127.9 ps at most | `release-1.1` (52cdd3e) |
-| Skew at port registers | <= 0.5 ns | 0.453 ns (slow corner) | `release-1.1` (52cdd3e) |
-| Clock insertion at registers | latest register <= 2.8 ns (slow corner) | 3.589 ns, missed (the sign-off extraction, `make clock-report`); listed figure 3.733 ns (release 1.0, run `clock-10`) | `signoff-15` (10bbfa9, 12d8b5d) |
-| Register clock spread | <= 0.30 ns slow, <= 0.15 ns fast | 1.226 and 0.762 ns, missed and past the listed 0.616 and 0.327 ns (release 1.0, run `clock-10`), on which `make clock-report` now fails | `signoff-15` (10bbfa9, 12d8b5d); `clock-14` |
-| Clock-domain crossings | every crossing listed | 9 of 9 items | `release-1.1` (52cdd3e) |
-| Static IR drop | <= 3% per rail | 0.117% at worst, fed at the chip's TopMetal2 crossings | `release-1.1` (52cdd3e) |
-| DRC | clean | 0 markers on the 590 rules of the kit's main deck; the kit's extra rules are left out, as a release of over 10,000 cells leaves them out, and density is not run (no metal fill) | `release-1.1` (52cdd3e) |
-| LVS | clean | clean (10 of 10): 793,615 instances, 111,197 nets, 438 ports | `release-1.1` (52cdd3e) |
-| Antennas | none | none | `release-1.1` (52cdd3e) |
-| Equivalence | final netlist to synthesis and RTL | 6 of 6 to synthesis (141 outputs, 11,772 registers); to RTL 7 of 7 | `release-1.1` (52cdd3e) |
-| Gate-level simulation | random and all-ones starts | 22 of 22 runs pass | `release-1.1` (52cdd3e) |
-| Receive latency | <= 4 cycles | 3 cycles | `release-1.1` (52cdd3e), goals |
-| Reference latency beyond 15 D | <= 25 cycles | 18 cycles | `release-1.1` (52cdd3e), goals |
-| Output rate per path | >= 7.675 Msps | 7.6805 Msps | `release-1.1` (52cdd3e), goals |
-| Outputs bit-exact to the model | every run | 15 of 15 bench items pass | `release-1.1` (52cdd3e) |
-| Coverage | 90% of lines and branches | 99.62% of lines, 99.28% of branches | `release-1.1` (52cdd3e) |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the four survivors are proved to change nothing that the specification fixes (`make check-mutant-proofs`, verification record) | `release-1.1` (52cdd3e); proofs in `signoff-15` (10bbfa9, 12d8b5d) |
-| Utilization over the L | 52% | 53.08% (1.811 mm2 of cells; `make check-layout`) | `signoff-15` (10bbfa9, 12d8b5d) |
-| Cells | about 31,000 estimated | 110,739 placed instances; 82,544 cells without buffers and ties (limit 93,000) | `release-1.1` (52cdd3e) |
-| Global-route overflow | 0 | 0 | `signoff-15` (10bbfa9, 12d8b5d), the flow |
-| Router DRC markers | 0 | 0 after the base's routing and after each ECO pass's routing | `signoff-15` (10bbfa9, 12d8b5d), the flow |
-| Scan | 8 chains, lockup latch, no chain ending on a first stage | the chain check and the shift simulation through every chain pass on the final database and netlist, and fail on their bad inputs (`make check-scan`) | `signoff-15` (10bbfa9, 12d8b5d) |
-| Withdrawn macro in netlist or GDS | none | none (`make check-withdrawn`) | `signoff-15` (10bbfa9, 12d8b5d) |
-| GDS past the outline | none | nothing on any layer (`make check-layout`) | `signoff-15` (10bbfa9, 12d8b5d) |
+| Clock, slow-corner setup | WNS >= 0 | +0.190 ns (the command's `setup_slack_ns`; +0.456 ns in shift mode) | `signoff-17` |
+| Recovery and removal | >= 0 | recovery +3.871 ns, removal +0.774 ns (slow corner, function mode); +1.582 ns recovery in shift mode | `signoff-17` |
+| Hold, every corner | >= 0 | +0.003 ns at worst over corners and modes (the command's `hold_slack_ns`) | `signoff-17` |
+| Slew, capacitance, fanout | Liberty's limits, the SDC's 64 fF at bank outputs, fanout 8 | no pin over; worst slew 0.561 of 0.595 ns (bank input), capacitance 61.2 of 64 fF (bank output), fanout 8 of 8 | `signoff-17` |
+| Clock slew at registers | <= 150 ps at typical | 110.0 ps at most | `signoff-17` |
+| Skew at port registers | <= 0.5 ns | 0.210 ns (slow corner) | `signoff-17` |
+| Clock insertion at registers | latest register <= 2.8 ns (slow corner) | 2.672 ns, met (the sign-off extraction, `make clock-report`) | `signoff-17` |
+| Register clock spread | <= 0.30 ns slow, <= 0.15 ns fast | 0.423 and 0.232 ns, missed, within the listed 0.616 and 0.327 ns (release 1.0, run `clock-10`), which `make clock-report` holds | `signoff-17` |
+| Clock-domain crossings | every crossing listed | 9 of 9 items | `signoff-17` |
+| Static IR drop | <= 3% per rail | 0.125% at worst, fed at the chip's TopMetal2 crossings | `signoff-17` |
+| DRC | clean | 0 markers on the 590 rules of the kit's main deck; the kit's extra rules are left out, as a release of over 10,000 cells leaves them out, and density is not run (no metal fill) | `signoff-17` |
+| LVS | clean | clean (10 of 10): 797,566 instances, 110,296 nets, 438 ports | `signoff-17` |
+| Antennas | none | none | `signoff-17` |
+| Equivalence | final netlist to synthesis and RTL | 6 of 6 to synthesis (141 outputs, 11,772 registers); to RTL 7 of 7 | `signoff-17` |
+| Gate-level simulation | random and all-ones starts | 22 of 22 runs pass | `signoff-17` |
+| Receive latency | <= 4 cycles | 3 cycles | `signoff-17`, goals |
+| Reference latency beyond 15 D | <= 25 cycles | 18 cycles | `signoff-17`, goals |
+| Output rate per path | >= 7.675 Msps | 7.6805 Msps | `signoff-17`, goals |
+| Outputs bit-exact to the model | every run | 15 of 15 bench items pass | `signoff-17` |
+| Coverage | 90% of lines and branches | 99.62% of lines, 99.28% of branches | `signoff-17` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the four survivors are proved to change nothing that the specification fixes (`make check-mutant-proofs`, verification record) | `signoff-17` |
+| Utilization over the L | 52% | 52.76% (1.793 mm2 of cells; `make check-layout`) | `signoff-17` |
+| Cells | about 31,000 estimated | 109,816 placed instances; 82,544 cells without buffers and ties (limit 93,000) | `signoff-17` |
+| Global-route overflow | 0 | 0 | `signoff-17`, the flow |
+| Router DRC markers | 0 | 0 after the base's routing and after the ECO pass's routing | `signoff-17`, the flow |
+| Scan | 8 chains, lockup latch, no chain ending on a first stage | the chain check and the shift simulation through every chain pass on the final database and netlist, and fail on their bad inputs (`make check-scan`) | `signoff-17` |
+| Withdrawn macro in netlist or GDS | none | none (`make check-withdrawn`) | `signoff-17` |
+| GDS past the outline | none | nothing on any layer (`make check-layout`) | `signoff-17` |
 
 ## Closed and open
 
 Closed, each by the run named:
 
 - every check of the sign-off command at the release's bars, in run
-  `release-1.1`: setup, hold, recovery and removal at every corner in both
+  `signoff-17`: setup, hold, recovery and removal at every corner in both
   modes, slew, capacitance and fanout, antennas, the clock checks,
   routing, DRC of the kit's main deck, LVS, IR, crossings, equivalence,
-  gate-level simulation, bench, coverage, mutants, power, the goals and
-  the record of `runs/signoff.csv`;
-- every own check after the sign-off of `signoff-15`, the four mutant
-  proofs among them, and nothing of the GDS past the outline;
+  gate-level simulation, bench, coverage, mutants, power and the goals;
+- every own check after that sign-off, `make clock-report` within its
+  listed figures and the four mutant proofs among them, and nothing of
+  the GDS past the outline;
+- the latest register within the specification's 2.8 ns (2.672 ns);
 - the hand-off views, each checked as `make views` builds it in
-  `signoff-15`, the timing models within 20 ps optimistic and 0.1 ns
-  pessimistic of flat timing at every port and corner, and the
-  integration notes with the figures of `signoff-15` and `release-1.1`.
+  `signoff-17`, and the timing models compared with flat timing at every
+  port and corner;
+- a second build from a fresh clone at another path with an empty build
+  folder, whose stage results equal those of `signoff-17` (run
+  `repeat-17`).
 
-Open, each with its figure and cause in the release record or the run
-named:
+Open, each with its figure and cause in the run named:
 
-- the specification's clock targets (section 12.6) are missed on the
-  release's extraction: the latest register is clocked 3.589 ns after the
-  edge against 2.8 ns, and the register spread is 1.226 ns slow and 0.762
-  ns fast against 0.30 and 0.15 ns (run `signoff-15`), wider than the
-  listed 0.616 and 0.327 ns, so `make clock-report` fails on release 1.1.
-  The cause is three gates whose registers lie on both sides of a bank,
-  which the tree step balanced on placement parasitics (run `clock-14`).
-  The head's flow copies those gates and balances again on a global
-  route; its layout (run `signoff-16`) is 0.037 ns past the listed slow
-  spread on the base's extraction, and the first ECO pass's clock edits
-  widen it past both listed figures;
-- hold is met by +0.007 ns at the fast corner, which leaves little room
+- the specification's spread target (section 12.6) is missed: the register
+  spread is 0.423 ns slow and 0.232 ns fast against 0.30 and 0.15 ns, within
+  the listed 0.616 and 0.327 ns (run `signoff-17`). Within the window that
+  the tree builder's ungated registers span (0.423 ns at slow on the
+  base's extraction), the gated branches add nothing to it;
+- hold is met by +0.003 ns at the fast corner, which leaves little room
   for a chip-level extraction that differs from the block's;
 - the views' timing models agree with flat timing within 20 ps only with
   the specification's `sg13g2_buf_2` on the inputs (run `views-12`), so a
   chip with other input drivers must time hold at the inputs with the
   netlist and parasitics;
-- a whole `make signoff` has not been repeated on two machines. Release
-  1.0 did not repeat: a rebuild of 765e85f on another machine of the pool
-  gave `SIGNOFF FAIL grodno_pimc (not signed off): 30 passed; failed:
-  record` with 6,958 excepted endpoints against the recorded 6,954 (release
-  record, section 6). The cause, in the clock-tree stage's scan stitching,
-  is fixed (run `repeat-12`), placement repeats on an Intel and an AMD
-  processor (run `repeat-14`), and `make check-repeat` now compares the
-  stages from global routing on as DEF and each GDS without its dates;
-  release 1.1's build repeated `signoff-14`'s stages up to global routing
-  on an AMD machine of the pool, and its checksums of every stage are
-  recorded, so that the next build on another machine shows the first
-  stage that parts. Two builds of the head's flow (run `signoff-16`), from
-  fresh clones at two paths with empty build folders on 14 threads, gave
-  equal results at every stage up to the second ECO pass's database and
-  GDS, but no
-  clean build has yet been held to a record by `make signoff`;
+- both builds of `signoff-17` ran on one AMD machine of the pool. Release
+  1.0 did not repeat on another machine (6,958 excepted endpoints against
+  the recorded 6,954, release record, section 6); that cause, in the
+  clock-tree stage's scan stitching, is fixed (run `repeat-12`), and
+  placement repeats on an Intel and an AMD processor (run `repeat-14`);
 - not run at the block: the kit's extra DRC rules and the density rules,
   timing and IR in the chip, an antenna check across the edge, test
   patterns, a `clk` stopped outside a main reset and a ring master that
