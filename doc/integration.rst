@@ -16,7 +16,7 @@ on IHP SG13G2 at 115.2 MHz, with its eight
 registers are given in the specification (Grodno-PIMC cross-band PIM
 canceller) and the interface document (Grodno-PIMC interface).
 
-The block is signed off, and this is release 1.1. The views and figures
+The block is signed off, and this is release 1.2. The views and figures
 below are those of the runs named in the following table. Each figure
 stands in a table with the run that made it, and that run's row here gives
 its commit.
@@ -24,18 +24,18 @@ its commit.
 =============  ==========  =====================================================
 Run            Commit      What it made
 =============  ==========  =====================================================
-signoff-15     10bbfa9,    ``make signoff SIGNOFF_ARGS=--record`` from a clean
-               12d8b5d     checkout of 10bbfa9 (RTL of 94aacf0) on 14 pinned
-                           threads: the routed block, the timing ECO passes,
-                           the hand-off views of the second pass (``eco2``),
-                           the whole sign-off of ``eco2`` in both modes at
-                           every corner (SIGNOFF PASS, 30 passed), and the
-                           project's own checks, continued in the same build
-                           folder from 12d8b5d (2026-12-24)
-release-1.1    52cdd3e     ``signoff run signoff/grodno_pimc.toml --release``
-                           on the results of ``signoff-15``, and ``make
-                           integration-figures`` on that run's sign-off
-                           folder (2026-12-24)
+signoff-17     341c416,    ``make signoff SIGNOFF_ARGS=--record`` from a clean
+               4f79d29     checkout of 341c416 (RTL of 94aacf0) on 14 pinned
+                           threads, moved on to 4f79d29 before its ECO stage:
+                           the routed block, one timing ECO pass (``eco``),
+                           the hand-off views of ``eco``, the whole sign-off
+                           of ``eco`` in both modes at every corner (SIGNOFF
+                           PASS, 30 passed), and the project's own checks
+                           (2026-12-24 and 25)
+release-1.2    2f675c6     ``signoff run signoff/grodno_pimc.toml --release``
+                           on the results of ``signoff-17``, and ``make
+                           integration-figures`` on the sign-off folder of
+                           ``signoff-17`` (2026-12-25)
 views-12       98ddad8     ``make views`` on release 1.0's final database,
                            which wrote the timing models anew as setup and
                            hold views, compared them with flat timing, and
@@ -43,13 +43,13 @@ views-12       98ddad8     ``make views`` on release 1.0's final database,
                            models (2026-12-23)
 =============  ==========  =====================================================
 
-Commit 12d8b5d differs from 10bbfa9 in the pending list, the README and
-the make rule that picks the ECO variant for the views. No stage before the
-views reads them, and every stage up to the last extraction was up to date
-by content when the run went on, so the views and the sign-off judge the
-layout that the clean checkout built. Commit 52cdd3e adds only run records,
-recorded figures, stage checksums and the README. The release run gave
-SIGNOFF PASS with 31 checks passing. Run
+Commit 4f79d29 differs from 341c416 in the ECO script and the
+specification, which no stage before the ECO reads, so every stage that
+had run was up to date by content. Commit 2f675c6 adds only run records,
+recorded figures, stage checksums, the layout picture and the README.
+Synthesis, the floorplan and placement give the same results as in
+release 1.1 (the stage checksums of both runs), so the outline, pins and
+straps below are those of release 1.1 as well. Run
 ``views-12`` was made on release 1.0's layout and is cited only for the
 method of the timing models and for the driver and load runs of section 10.
 
@@ -64,20 +64,20 @@ freeze. The following table gives its figures.
 ============================  ==========================================  ==========
 Figure                        Value                                       Run
 ============================  ==========================================  ==========
-Rectangle                     3369.60 x 2245.32 um                        signoff-15
-Notch                         (1684.80, 1122.66) to (3369.60, 2245.32)    signoff-15
-L                             5.674 mm2                                   signoff-15
-Banks                         8, 1.201 mm2                                signoff-15
-Standard cells                110,739 instances, 1.811 mm2                signoff-15
-Utilization over the L        53.08%                                      signoff-15
+Rectangle                     3369.60 x 2245.32 um                        signoff-17
+Notch                         (1684.80, 1122.66) to (3369.60, 2245.32)    signoff-17
+L                             5.674 mm2                                   signoff-17
+Banks                         8, 1.201 mm2                                signoff-17
+Standard cells                109,816 instances, 1.793 mm2                signoff-17
+Utilization over the L        52.76%                                      signoff-17
 ============================  ==========================================  ==========
 
 Nothing of the block is drawn in the notch, and nothing of the GDS reaches
 past the outline, because the rows and the supply straps stand in from the
 outer edges (specification, section 12.1). The GDS was checked for shapes
 in the notch and past the die on all 36 of its layers (``make
-check-layout``, run ``signoff-15``), and ``make integration-figures`` found
-no layer past any edge of the final GDS (run ``release-1.1``).
+check-layout``, run ``signoff-17``), and ``make integration-figures`` found
+no layer past any edge of the final GDS (run ``release-1.2``).
 
 The abstract is a ``CLASS BLOCK`` macro of the rectangle's size. It covers
 the L, and only the L, with obstructions on Metal1 to TopMetal1, and draws
@@ -106,7 +106,7 @@ Every signal pin lies on an edge of the L, in a stretch that no bank
 blocks. Within a group the ``tvalid`` or ``valid`` pin comes first, then the
 data bits from bit 0 upward. Pins are counted from south to north on a
 vertical edge and from west to east on a horizontal one. The following table
-gives each group's place as built in run ``signoff-15`` (first and last pin
+gives each group's place as built in run ``signoff-17`` (first and last pin
 centre along the edge).
 
 =====================================  ========================  ========  =========  ==================
@@ -162,8 +162,8 @@ up to the notch east of it. The following table gives the straps.
 ====  =========  =======  =======  ==============================  ======  ==========
 Rail  Layer      Width    Pitch    Centres                         Count   Run
 ====  =========  =======  =======  ==============================  ======  ==========
-VDD   TopMetal1  3.2 um   75 um    x = 56.73 um + k x 75 um         45      signoff-15
-VSS   TopMetal1  3.2 um   75 um    x = 19.23 um + k x 75 um         45      signoff-15
+VDD   TopMetal1  3.2 um   75 um    x = 56.73 um + k x 75 um         45      signoff-17
+VSS   TopMetal1  3.2 um   75 um    x = 19.23 um + k x 75 um         45      signoff-17
 ====  =========  =======  =======  ==============================  ======  ==========
 
 The abstract also marks the banks' Metal5 straps, 128 for each rail, as
@@ -186,11 +186,11 @@ that limit that it uses.
 ====  ======  ========  ======================  ======  ==================  ==========
 Rail  Drop    Drop      Worst point (um)        Limit   Share of the limit  Run
 ====  ======  ========  ======================  ======  ==================  ==========
-VDD   0.117%  1.40 mV   (1973.5, 930.4)         3%      3.9%                signoff-15
-VSS   0.101%  1.21 mV   (1951.0, 926.5)         3%      3.4%                signoff-15
+VDD   0.125%  1.50 mV   (1973.5, 930.4)         3%      4.2%                signoff-17
+VSS   0.113%  1.36 mV   (2007.6, 926.5)         3%      3.8%                signoff-17
 ====  ======  ========  ======================  ======  ==================  ==========
 
-The chip's grid may therefore drop up to 2.88% of the supply down to the
+The chip's grid may therefore drop up to 2.87% of the supply down to the
 crossings. A chip grid with sparser TopMetal2 straps was not analysed.
 
 4.3 Power
@@ -208,12 +208,12 @@ includes the repair and port buffers.
 ==========================  ==========  ===========
 Part                        Power       Run
 ==========================  ==========  ===========
-Clock network               32.96 mW    release-1.1
-Registers                   29.21 mW    release-1.1
-Combinational logic         21.53 mW    release-1.1
-Banks                       3.13 mW     release-1.1
-Total                       86.82 mW    release-1.1
-Leakage, in the total       0.03 mW     release-1.1
+Clock network               31.68 mW    release-1.2
+Registers                   29.24 mW    release-1.2
+Combinational logic         20.54 mW    release-1.2
+Banks                       3.13 mW     release-1.2
+Total                       84.59 mW    release-1.2
+Leakage, in the total       0.03 mW     release-1.2
 ==========================  ==========  ===========
 
 5. Clocks and resets
@@ -232,8 +232,8 @@ Clock          Function  Shift     Uncertainty  Mean arrival at the    Run
                                    (setup)      registers, slow, typ,
                                                 fast (ns)
 =============  ========  ========  ===========  =====================  ===========
-``clk``        8.68 ns   40 ns     0.26 ns      2.549, 1.666, 1.161    signoff-15
-``ring_clk``   50 ns     40 ns     1.5 ns       1.004, 0.627, 0.404    signoff-15
+``clk``        8.68 ns   40 ns     0.26 ns      2.352, 1.543, 1.077    signoff-17
+``ring_clk``   50 ns     40 ns     1.5 ns       1.001, 0.626, 0.404    signoff-17
 =============  ========  ========  ===========  =====================  ===========
 
 The hold uncertainty is 0.05 ns on both clocks. The port budgets of
@@ -242,9 +242,9 @@ chip's registers that talk to the block must therefore be clocked at the
 block's mean arrival, which means that its tree reaches the block's clock
 pin earlier by the delay in the table. The timing models in the views hold
 that insertion delay and no source latency. The skew between the registers
-on port paths was 0.453 ns at the slow corner (limit 0.5 ns), and the
-clock slew at the registers at most 127.9 ps at the typical corner (run
-``signoff-15``).
+on port paths was 0.210 ns at the slow corner (limit 0.5 ns), and the
+clock slew at the registers at most 110.0 ps at the typical corner (run
+``signoff-17``).
 
 5.2 Resets
 ----------
@@ -289,7 +289,7 @@ where a read and a write must be answered 0xE0 and a frame for another node
 forwarded, and the registers must read their reset values once ``clk``
 runs. It passes on the RTL (run ``rtl-14``), and in gate-level simulation
 of the synthesized and the final netlist of this layout from each of the
-four memory starts (run ``signoff-15``, where all 22 gate-level items
+four memory starts (run ``signoff-17``, where all 22 gate-level items
 passed). No run covers a ``clk`` stopped outside a main reset.
 
 6. Port timing
@@ -333,23 +333,23 @@ fast corner, where each was worst.
 ======================================  ===============  ===============  ===========
 Ports                                   Setup (ns)       Hold (ns)        Run
 ======================================  ===============  ===============  ===========
-``rx1_*``                               +2.276           +0.096           release-1.1
-``rx2_*``                               +3.298           +0.130           release-1.1
-``ref*``                                +2.245           +0.097           release-1.1
-``out*``                                +1.251           +0.133           release-1.1
-``ring_in_*``                           +24.651          +0.171           release-1.1
-``ring_out_*``                          +27.409          +0.250           release-1.1
-``scan_in``                             +2.119           +0.132           release-1.1
-``scan_out``                            +2.096           +0.251           release-1.1
-``rst_n`` (recovery)                    +3.694                            release-1.1
-``ring_rst_n`` (recovery)               +5.981                            release-1.1
+``rx1_*``                               +2.193           +0.016           release-1.2
+``rx2_*``                               +3.287           +0.089           release-1.2
+``ref*``                                +2.334           +0.056           release-1.2
+``out*``                                +1.157           +0.194           release-1.2
+``ring_in_*``                           +24.752          +0.177           release-1.2
+``ring_out_*``                          +27.410          +0.252           release-1.2
+``scan_in``                             +2.261           +0.146           release-1.2
+``scan_out``                            +2.285           +0.193           release-1.2
+``rst_n`` (recovery)                    +3.871                            release-1.2
+``ring_rst_n`` (recovery)               +5.980                            release-1.2
 ======================================  ===============  ===============  ===========
 
 In the shift mode, where ``rst_n`` reaches every reset pin of the main
-domain through the bypass, its worst recovery slack is +1.378 ns at the
-slow corner (run ``signoff-15``). The figures of the table come from
+domain through the bypass, its worst recovery slack is +1.582 ns at the
+slow corner (run ``signoff-17``). The figures of the table come from
 ``make integration-figures`` on the sign-off command's folder of run
-``signoff-15``: its final database and its extraction of each corner, with
+``signoff-17``: its final database and its extraction of each corner, with
 the functional constraints, one session a corner.
 
 7. Scan
@@ -375,14 +375,14 @@ gives the chains as built.
 =====  =======  =====================  ==================  ==========
 Chain  Flops    Domains, in order      Lockup latch        Run
 =====  =======  =====================  ==================  ==========
-0      1,472    ``clk``                                    signoff-15
-1      1,472    ``clk``                                    signoff-15
-2      1,472    ``clk``                                    signoff-15
-3      1,472    ``clk``                                    signoff-15
-4      1,471    ``clk``                                    signoff-15
-5      1,471    ``clk``                                    signoff-15
-6      1,471    ``clk``, ``ring_clk``  ``scan_lockup_6``   signoff-15
-7      1,471    ``clk``                                    signoff-15
+0      1,472    ``clk``                                    signoff-17
+1      1,472    ``clk``                                    signoff-17
+2      1,472    ``clk``                                    signoff-17
+3      1,472    ``clk``                                    signoff-17
+4      1,471    ``clk``                                    signoff-17
+5      1,471    ``clk``                                    signoff-17
+6      1,471    ``clk``, ``ring_clk``  ``scan_lockup_6``   signoff-17
+7      1,471    ``clk``                                    signoff-17
 =====  =======  =====================  ==================  ==========
 
 The chains hold 11,772 flops, every flop of the block except the 86 spare
@@ -393,7 +393,7 @@ ends on the first stage of a synchronizer. The order of the flops in each
 chain follows the placement and changes with every layout run, so test
 patterns must be made from the final netlist of the release. The chain check
 and a shift simulation through every chain passed on the final database and
-netlist (``make check-scan``, run ``signoff-15``), and each fails on its
+netlist (``make check-scan``, run ``signoff-17``), and each fails on its
 bad inputs (a skipped flop, a spare flop on a chain, a chain that ends on a
 synchronizer's first stage, a missing lockup latch, ``test_mode`` low). No
 test patterns were generated, and capture with ``test_mode`` high was not
@@ -425,16 +425,16 @@ the nets that reach a pin.
 ==============================================  ================================================  ===========
 Item                                            State                                             Run
 ==============================================  ================================================  ===========
-Pin nets with antenna diodes inside the block   24 of 436 (26 diodes): 9 nets of ``ref1_ul``      release-1.1
-                                                (9 diodes), 8 of ``ring_in`` (8), 3 of
-                                                ``rx2_ul`` (4), 2 of ``rx2_dl`` (2),
-                                                ``test_mode`` (2) and ``ring_rst_n`` (1)
-Pin nets over the antenna limit                 none                                              signoff-15
-Nets over the antenna limit                     none                                              signoff-15
+Pin nets with antenna diodes inside the block   20 of 436 (20 diodes): 8 nets of ``ring_in``      release-1.2
+                                                (8 diodes), 6 of ``ref1_ul`` (6), 2 of
+                                                ``rx2_ul`` (2), ``rx2_dl``, ``test_mode``,
+                                                ``rst_n`` and ``ring_rst_n`` (1 each)
+Pin nets over the antenna limit                 none                                              signoff-17
+Nets over the antenna limit                     none                                              signoff-17
 ==============================================  ================================================  ===========
 
-The diodes were counted in the final database of run ``signoff-15`` by
-``make integration-figures`` (run ``release-1.1``), and the limits were
+The diodes were counted in the final database of run ``signoff-17`` by
+``make integration-figures`` (run ``release-1.2``), and the limits were
 checked by the sign-off command's antenna check. The chip's wire on a pin
 net adds to the antenna ratio of the gate behind the pin, and no run has
 checked that sum. The nets that cross the block's edge
@@ -451,47 +451,47 @@ has the same SHA-256 checksum as the GDS that sign-off read.
 =================================  ======================================  ===============================================  ===========
 View                               Contents                                Checks                                           Run
 =================================  ======================================  ===============================================  ===========
-``grodno_pimc.gds``                final layout                            DRC (the kit's main deck, 590 rules, 0           signoff-15
+``grodno_pimc.gds``                final layout                            DRC (the kit's main deck, 590 rules, 0           signoff-17
                                                                            markers), LVS clean, nothing in the notch,
                                                                            no withdrawn macro, and against the abstract:
                                                                            the die equals its size, all 436 signal pins
                                                                            lie at their places with their labels, and
                                                                            metal covers all 346 supply pin shapes
-``grodno_pimc.lef``                abstract                                nothing outside the L or in the notch, nothing   signoff-15
+``grodno_pimc.lef``                abstract                                nothing outside the L or in the notch, nothing   signoff-17
                                                                            on TopMetal2, and against the GDS and the pin
                                                                            order view as above and below
-``grodno_pimc.v``                  netlist without fill and decap cells    no withdrawn macro, read with each mode's view   signoff-15
+``grodno_pimc.v``                  netlist without fill and decap cells    no withdrawn macro, read with each mode's view   signoff-17
                                                                            SDC without a warning, and its database passed
                                                                            equivalence to the synthesized netlist and
                                                                            gate-level simulation (22 of 22), but the file
                                                                            itself was not simulated
-``grodno_pimc_pg.v``               netlist with supplies, all cells        elaborated with Icarus on the kit's cell and     signoff-15
+``grodno_pimc_pg.v``               netlist with supplies, all cells        elaborated with Icarus on the kit's cell and     signoff-17
                                                                            SRAM models: all 793,615 instances of 85
                                                                            cells, each supply pin on its rail
-``grodno_pimc_CORNER.spef``        parasitics at slow, typ and fast        the kit's extraction, with capacitance times     signoff-15
+``grodno_pimc_CORNER.spef``        parasitics at slow, typ and fast        the kit's extraction, with capacitance times     signoff-17
                                                                            1.12 at slow and 0.88 at fast as in sign-off's
                                                                            corners, and not compared with sign-off's
                                                                            files
-``grodno_pimc_CORNER.lib``         timing models for setup, functional     compared with flat timing at every data port,    signoff-15
+``grodno_pimc_CORNER.lib``         timing models for setup, functional     compared with flat timing at every data port,    signoff-17
                                    mode                                    as below
-``grodno_pimc_CORNER_hold.lib``    timing models for hold, functional      as above                                         signoff-15
+``grodno_pimc_CORNER_hold.lib``    timing models for hold, functional      as above                                         signoff-17
                                    mode
-``grodno_pimc_MODE.sdc``           constraints of ``func`` and ``shift``,  each read back in a new timing session with      signoff-15
+``grodno_pimc_MODE.sdc``           constraints of ``func`` and ``shift``,  each read back in a new timing session with      signoff-17
                                    one file each                           the view netlist and slow parasitics: no
                                                                            warning, both clocks, no unconstrained
                                                                            endpoint, no path of the build machine and no
-                                                                           file sourced, and in ``func`` setup +0.219 ns
-                                                                           and hold +0.127 ns at the slow corner, as
+                                                                           file sourced, and in ``func`` setup +0.190 ns
+                                                                           and hold +0.111 ns at the slow corner, as
                                                                            sign-off gives there
-``grodno_pimc_pins.txt``           pin order                               every pin at its place in the abstract, and      signoff-15
+``grodno_pimc_pins.txt``           pin order                               every pin at its place in the abstract, and      signoff-17
                                                                            equal at sign-off to the committed copy
-memory-list script                 the kit's memory list without the       no withdrawn macro in the synthesized netlist    signoff-15
+memory-list script                 the kit's memory list without the       no withdrawn macro in the synthesized netlist    signoff-17
                                    1024x64 macro                           or the GDS
 =================================  ======================================  ===============================================  ===========
 
 The views' constraints give the mean clock arrival at each corner in
-their header, 2.549, 1.666 and 1.161 ns at the slow, typical and fast
-corners for ``clk``, equal to sign-off's within 1 ps (run ``signoff-15``).
+their header, 2.352, 1.543 and 1.077 ns at the slow, typical and fast
+corners for ``clk``, equal to sign-off's within 1 ps (run ``signoff-17``).
 The constraints leave the clocks ideal, as the block's own do, so a timing
 session that reads them must propagate the clocks.
 
@@ -518,9 +518,9 @@ functional mode from the clock pins, with every port delay 0, a
 ``sg13g2_buf_2`` on each input, 15 fF on each output, and the derates of
 the views' constraints. The method was set up in run ``views-12``. The
 following table gives the largest difference, model less flat, over the
-data ports of each direction on the views of run ``signoff-15``, as
-``make integration-figures`` compared them again in run ``release-1.1``.
-``make views`` in run ``signoff-15`` gave the same figures. A positive
+data ports of each direction on the views of run ``signoff-17``, as
+``make integration-figures`` compared them again in run ``release-1.2``.
+``make views`` in run ``signoff-17`` gave the same figures. A positive
 figure means that the model is optimistic.
 
 =======  ============  ============  =============  =============
@@ -544,7 +544,7 @@ for setup by up to 0.133 ns. With 60 fF on every output they stayed within
 the limits at the slow corner, optimistic for output setup by up to 14 ps
 (``ring_out_data[5]``). These runs were made with ``MODEL_DRIVER`` and
 ``MODEL_LOAD`` of ``scripts/model_slack.tcl`` on the views of run
-``views-12`` and were not repeated on release 1.1's views. A chip that
+``views-12`` and were not repeated on the views of release 1.1 or 1.2. A chip that
 drives the inputs with other cells must time hold at them with the netlist
 and parasitics.
 
@@ -594,7 +594,7 @@ list's check fails on a used spare, so the fix must change the site table
 or the check with it.
 
 The figures of this section are those of the spare list of run
-``signoff-15``, whose check passed with all 1,333 spares in 43 clusters.
+``signoff-17``, whose check passed with all 1,333 spares in 43 clusters.
 That run took the spares through routing and the whole sign-off, and its
 chain check (``make check-scan``) found the 86 spare flops off the chains
 with their scan enables tied low.
@@ -602,11 +602,11 @@ with their scan enables tied low.
 12. What was run and what was not
 =================================
 
-Run ``signoff-15`` ran every check of the sign-off command on the final
+Run ``signoff-17`` ran every check of the sign-off command on the final
 database (SIGNOFF PASS, 30 passed) and the project's own checks after them
 (``make signoff``), and all passed. The pending list is empty. Setup passed
-at every corner in both modes with +0.219 ns at worst (slow corner), and
-hold with +0.007 ns at worst (fast corner). Run ``release-1.1`` ran the
+at every corner in both modes with +0.190 ns at worst (slow corner), and
+hold with +0.003 ns at worst (fast corner). Run ``release-1.2`` ran the
 sign-off command's checks again on the same results with the release's
 bars, and gave SIGNOFF PASS with 31 checks passing.
 The following were not run:
@@ -617,7 +617,7 @@ The following were not run:
 - the kit's extra DRC rules, which a release of over 10,000 cells leaves
   out, and the density rules (the block has no metal fill)
 - a comparison of the views' parasitics file by file with sign-off's
-- release 1.1's timing models with input drivers other than
+- release 1.2's timing models with input drivers other than
   ``sg13g2_buf_2`` or output loads other than 15 fF (release 1.0's were
   tried with ``sg13g2_buf_8`` and 60 fF, section 10)
 - a comparison with flat timing of the models' arcs at the scan, reset and

@@ -826,51 +826,43 @@ and 0.15 ns at the fast corner. Note that a path between branches that
 share no clock cell also loses 10% of its insertion delay to the 5%
 derates, which the target does not cover.
 
-Release 1.0, on its sign-off extraction (run ``clock-10``), misses both
-targets. The current tree, judged at global route only with the
-global-route estimate (run ``clock-13``, after ``clock-11`` and
-``clock-12``), comes within 0.021 ns of the insertion target and misses
-the spread target. Release 1.1, built with that tree, misses all three
-targets on its sign-off extraction (run ``signoff-15``), with a spread
-wider than release 1.0's at both corners, as the following table shows.
-On release 1.0's tree the global-route estimate read the latest register
-0.20 ns later than the extraction and the spread about as wide.
+Release 1.0, on its sign-off extraction (run ``clock-10``), misses all
+three targets, and release 1.1 (run ``signoff-15``) misses them by more.
+Release 1.2, with the gate copies and the window balance of section 12.5,
+meets the insertion target on its sign-off extraction (run
+``signoff-17``) and misses the spread target at both corners, as the
+following table shows.
 
 =================================  ========  ==============  ==============  ==============  ===
-Figure                             Target    Release 1.0,    ``clock-13``,   Release 1.1,    Met
-                                             extraction      global route    extraction
+Figure                             Target    Release 1.0,    Release 1.1,    Release 1.2,    Met
+                                             extraction      extraction      extraction
 =================================  ========  ==============  ==============  ==============  ===
-Latest register, slow (ns)         2.8       3.733           2.821           3.589           no
-Register spread, slow (ns)         0.30      0.616           0.645           1.226           no
-Register spread, fast (ns)         0.15      0.327           0.435           0.762           no
+Latest register, slow (ns)         2.8       3.733           3.589           2.672           yes
+Register spread, slow (ns)         0.30      0.616           1.226           0.423           no
+Register spread, fast (ns)         0.15      0.327           0.762           0.232           no
 =================================  ========  ==============  ==============  ==============  ===
 
-A missed target is listed with the best figure that a sign-off
-extraction has given, release 1.0's: 3.733 ns for the latest register and
-0.616 and 0.327 ns for the spread. ``make clock-report`` fails on a figure
-past its listed one, and so fails on release 1.1's extraction.
+A missed target is listed with release 1.0's figures on its extraction:
+0.616 and 0.327 ns for the spread (and 3.733 ns for the latest register,
+which is now met). ``make clock-report`` fails on a figure past its listed
+one, so it fails on release 1.1's extraction and passes on release 1.2's.
 
-Release 1.1's spread is set by three clock gates whose registers lie on
-both sides of a bank: the tree reaches one side by a wire round the bank's
+Release 1.1's spread was set by three clock gates whose registers lie on
+both sides of a bank: the tree reached one side by a wire round the bank's
 end, up to 0.66 ns at the slow corner, and the balance, judging wires as
-straight, delayed the latest of them further (run ``clock-14``). The gate
-copies and the balance on a global route of section 12.5 give, on the
-base's extraction of run ``signoff-16``, the latest register at 2.907 ns
-and a spread of 0.653 ns slow and 0.324 ns fast. The first ECO pass's
-clock edits widen that, to 0.700 and 0.371 ns on the final variant,
-past both listed spreads, so that layout is not released.
+straight, delayed the latest of them further (run ``clock-14``). In
+release 1.2 the gated branches lie within the window that the registers
+under no clock gate span, 0.423 ns at the slow corner on the base's
+extraction, so the spread that is left is that of the tree builder's own
+register tree. The first ECO pass no longer repeats the tree step's gate
+buffer and net splits, which widened the spread of run ``signoff-16`` by
+28 ps slow and 44 ps fast (run ``clock-17``).
 
 The three changes of runs ``clock-11`` to ``clock-13`` (the root buffer
 at the port, the 400 um pitch and the gate clusters) took the latest
-register from 3.931 to 2.821 ns at global route, but none of them
-narrowed the spread, which was 0.597 ns on the release flow's tree at
-global route and 0.645 ns after them. The spread lies between the gated
-branches. It is set by branches whose registers lie far from their clock
-gate, such as the accumulator's odd clock, whose registers are about 450
-um from the gate, where one stage of the gate's tree takes 0.52 ns. The
-balance of section 12.5 judges such branches on placement parasitics and
-cannot correct them. Figures at global route are estimates until the tree
-is routed and extracted.
+register from 3.931 to 2.821 ns at global route without narrowing the
+spread. Figures at global route are estimates until the tree is routed
+and extracted.
 
 12.7 Spare cells
 ----------------

@@ -166,4 +166,13 @@ clock-17     2026-12-24  ECO pass        +0.057    0.0        +0.016     not run
                                                                                                        2.776 ns; bank inputs buffered;
                                                                                                        electrical failed on diode-counted
                                                                                                        fanout splits, then mended)
+signoff-17   2026-12-24  sign-off        +0.190    0.0        +0.003     0         0      1.793        signoff-17.rst (341c416, 4f79d29; PASS,
+                                                                                                       30 passed; one ECO pass; spread
+                                                                                                       0.423/0.232 ns, latest register
+                                                                                                       2.672 ns)
+release-1.2  2026-12-25  --release on    +0.190    0.0        +0.003     0         0      1.793        release-1.2.rst (2f675c6; SIGNOFF PASS,
+                         signoff-17                                                                    31 passed)
+repeat-17    2026-12-25  sign-off        +0.190    0.0        +0.003     0         0      1.793        repeat-17.rst (second clean build of
+                         (repeats)                                                                     signoff-17: SIGNOFF PASS, record 19 of
+                                                                                                       19, check-repeat 13 of 13)
 ===========  ==========  ==============  ========  =========  =========  ========  =====  ===========  =======================================

@@ -25,9 +25,14 @@ The block is signed off. Run `signoff-17`, `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout on the 14 pinned threads,
 gave `SIGNOFF PASS grodno_pimc: 30 passed; not applicable: frozen, levels,
 faults, record` with setup +0.190 ns and hold +0.003 ns, and every own
-check passed, `make clock-report` among them. Release 1.2 is made from that
-run (record `runs/release-1.2.rst`). Release 1.1, commit 52cdd3e (record
-`runs/release-1.1.rst`), and release 1.0, commit 5e005dc, stay buildable.
+check passed, `make clock-report` among them. The released block is
+release 1.2, commit 2f675c6. Run `release-1.2`, `signoff run
+signoff/grodno_pimc.toml --release` on the results of `signoff-17`, gave
+`SIGNOFF PASS grodno_pimc: 31 passed; not applicable: frozen, levels,
+faults`. The release record is `runs/release-1.2.rst`, and the integration
+notes (`doc/integration.rst`) give the chip team the block's figures from
+these runs. Release 1.1, commit 52cdd3e (record `runs/release-1.1.rst`),
+and release 1.0, commit 5e005dc, stay buildable.
 
 Release 1.2 keeps release 1.1's RTL (commit 94aacf0, run `rtl-14`), its
 floorplan and its placement, whose stage results are equal. Its clock tree
@@ -49,7 +54,8 @@ spread is 0.423 ns slow and 0.232 ns fast, within the figures listed for
 the missed targets (release 1.1: 3.589, 1.226 and 0.762 ns). The first
 ECO pass passed, so the layout has one pass. A second build from a fresh
 clone at another path, with an empty build folder, equalled every stage
-result of `signoff-17` (run `repeat-17`).
+result of `signoff-17`, and its `make signoff` gave SIGNOFF PASS with the
+record check passing (run `repeat-17`).
 
 The ECO pass's former clock edits, a buffer at a clock gate far from its
 branch and the split of tree nets over 400 um on the routed tree, last ran
@@ -100,11 +106,12 @@ empty.
 
 Closed, each by the run named:
 
-- every check of the sign-off command at the release's bars, in run
-  `signoff-17`: setup, hold, recovery and removal at every corner in both
-  modes, slew, capacitance and fanout, antennas, the clock checks,
-  routing, DRC of the kit's main deck, LVS, IR, crossings, equivalence,
-  gate-level simulation, bench, coverage, mutants, power and the goals;
+- every check of the sign-off command at the release's bars, in runs
+  `signoff-17` and `release-1.2`: setup, hold, recovery and removal at
+  every corner in both modes, slew, capacitance and fanout, antennas, the
+  clock checks, routing, DRC of the kit's main deck, LVS, IR, crossings,
+  equivalence, gate-level simulation, bench, coverage, mutants, power, the
+  goals and, in `release-1.2`, the record of `runs/signoff.csv`;
 - every own check after that sign-off, `make clock-report` within its
   listed figures and the four mutant proofs among them, and nothing of
   the GDS past the outline;
@@ -113,7 +120,8 @@ Closed, each by the run named:
   `signoff-17`, and the timing models compared with flat timing at every
   port and corner;
 - a second build from a fresh clone at another path with an empty build
-  folder, whose stage results equal those of `signoff-17` (run
+  folder, whose `make signoff` gave SIGNOFF PASS with the record check
+  passing and `make check-repeat` equal at all 13 stages (run
   `repeat-17`).
 
 Open, each with its figure and cause in the run named:
